@@ -1,0 +1,438 @@
+.. ===========================================================================
+.. interface.rst : ports, registers and channel function
+.. ===========================================================================
+
+=====================================
+Pendant-DEMOD interface specification
+=====================================
+
+1 Overview
+==========
+
+Pendant-DEMOD takes four channels of 12-bit I/Q samples, one range bin per
+cycle of each channel's own 100 MHz clock, and returns the unwrapped phase of
+every bin as a 16-bit value. The four phase streams leave on one 128-bit
+valid/ready stream clocked by ``fab_clk``. Channel configuration and status are
+reached over a 32-bit AHB-Lite slave, also on ``fab_clk``.
+
+This document states what is seen at the ports and registers of the top
+(``pendant_demod``) and of the channel partition (``demod_channel``). Every
+arithmetic step that reaches a port is given bit-exactly, so that a reference
+model can be written from this document alone.
+
+Numbers are two's complement unless marked unsigned. ``>>>`` is an arithmetic
+right shift (rounding towards minus infinity). ``sat16(x)`` limits ``x`` to
+the range -32768 to 32767. ``wrap16(x)`` keeps the low 16 bits of ``x``,
+``wrap32(x)`` the low 32 bits. A phase of 2π is 2^16 units of the CORDIC's
+least significant bit.
+
+2 Top-level ports
+=================
+
+2.1 Port list
+-------------
+
+The top's ports are listed in the following table. Directions are from the
+block's point of view.
+
+===================== ===== ====== ============ ==========================================
+Port                  Dir   Width  Clock        Function
+===================== ===== ====== ============ ==========================================
+``ch_clk0..3``        in    1                   channel clocks, forwarded by each ADC
+``adc{k}_i``          in    12     ``ch_clk{k}`` channel k in-phase sample
+``adc{k}_q``          in    12     ``ch_clk{k}`` channel k quadrature sample
+``fe{k}_marker``      in    1      ``ch_clk{k}`` channel k pulse marker (bin 0)
+``fe{k}_freq``        in    2      ``ch_clk{k}`` channel k probe-frequency index
+``fab_clk``           in    1                   fabric clock
+``rst_n``             in    1      async        chip reset, active low
+``st_data``           out   128    ``fab_clk``  eight phases of one channel
+``st_valid``          out   1      ``fab_clk``  stream word valid
+``st_ready``          in    1      ``fab_clk``  sink ready
+``st_chan``           out   2      ``fab_clk``  channel of the word
+``st_freq``           out   2      ``fab_clk``  frequency index of the word's trace
+``st_first``          out   1      ``fab_clk``  word holds bin 0
+``st_last``           out   1      ``fab_clk``  word holds bin 2047
+``ahb_hsel``          in    1      ``fab_clk``  AHB-Lite slave select
+``ahb_haddr``         in    8      ``fab_clk``  byte address
+``ahb_htrans``        in    2      ``fab_clk``  transfer type
+``ahb_hwrite``        in    1      ``fab_clk``  write
+``ahb_hsize``         in    3      ``fab_clk``  transfer size
+``ahb_hburst``        in    3      ``fab_clk``  burst type (not used)
+``ahb_hprot``         in    4      ``fab_clk``  protection (not used)
+``ahb_hmastlock``     in    1      ``fab_clk``  locked transfer (not used)
+``ahb_hwdata``        in    32     ``fab_clk``  write data
+``ahb_hready``        in    1      ``fab_clk``  bus ready
+``ahb_hrdata``        out   32     ``fab_clk``  read data
+``ahb_hreadyout``     out   1      ``fab_clk``  slave ready
+``ahb_hresp``         out   1      ``fab_clk``  0 OKAY, 1 ERROR
+``scan_clk``          in    1                   scan shift clock, 25 MHz
+``test_mode``         in    1      static       1 selects ``scan_clk`` and the test resets
+``scan_en``           in    1      static       1 shifts the scan chains
+``scan_in``           in    13     ``scan_clk`` scan chain inputs
+``scan_out``          out   13     ``scan_clk`` scan chain outputs
+===================== ===== ====== ============ ==========================================
+
+``test_mode`` and ``scan_en`` are 0 in functional operation.
+
+2.2 Input timing
+----------------
+
+Input timing is stated at the pins, against the clock named in the port list.
+
+========================= ============ ============ ==========================
+Ports                     Valid after  Held after   Reference
+========================= ============ ============ ==========================
+``adc{k}_i``, ``adc{k}_q`` 5.0 ns       0.4 ns       ``ch_clk{k}`` at its pin
+``fe{k}_*``               4.0 ns       0.0 ns       ``ch_clk{k}``
+``st_ready``              4.5 ns       0.0 ns       ``fab_clk``
+``ahb_*`` inputs          5.5 ns       0.0 ns       ``fab_clk``
+========================= ============ ============ ==========================
+
+Outputs ``st_*`` must be valid 4.5 ns before the next ``fab_clk`` edge at the
+sink, and ``ahb_*`` outputs 5.0 ns before it. Both hold for at least 0 ns.
+
+3 Channel function
+==================
+
+Each channel is processed independently by its own copy of the channel
+partition. The channel's inputs are sampled on the rising edge of its clock.
+
+3.1 Traces
+----------
+
+A trace is 2,048 consecutive samples, bins 0 to 2047, one per cycle. The sample
+of the cycle in which ``fe_marker`` is 1 is bin 0. ``fe_freq`` in that cycle is
+the trace's frequency index f (0 to 3).
+
+A marker is accepted when no trace is running in its cycle, so a marker that
+arrives exactly 2,048 cycles after the previous accepted one starts the next
+trace back to back. A marker in any of bins 1 to 2047 of a running trace is
+ignored and counted. A trace, once started, always runs for its 2,048 bins
+unless the channel is reset.
+
+Samples outside a trace are not used.
+
+3.2 State of a channel
+----------------------
+
+The channel keeps the following state, all of which survives between traces.
+
+================= ======================================== ==================
+State             Content                                  After reset
+================= ======================================== ==================
+R[f][b]           reference phasor of frequency f, bin b   unknown (memory)
+                  (16-bit I and Q)
+U[b]              unwrapped phase of bin b (32 bits)       unknown (memory)
+primed_ref[f]     R[f] holds data of this channel          0
+primed_phase      U holds data of this channel             0
+θ                 offset loop phase accumulator (16 bits)  0
+================= ======================================== ==================
+
+When a marker with frequency index f is accepted, the trace takes the tags
+``ref_ok = primed_ref[f]`` and ``phase_ok = primed_phase``, and then
+``primed_ref[f]`` and ``primed_phase`` are set to 1. The tags hold for every
+bin of that trace.
+
+3.3 Per-bin arithmetic
+----------------------
+
+For bin b of a trace with frequency index f and sample (I, Q), the channel
+computes the following, in order.
+
+Reference and its update. ``S = I * 16`` and ``T = Q * 16`` are the sample at
+the reference scale. The reference used is::
+
+    (Ri, Rq) = ref_ok ? R[f][b] : (S, T)
+
+and the stored reference becomes, with k = ``cfg_avg_shift``::
+
+    R[f][b].i = Ri + ((S - Ri) >>> k)
+    R[f][b].q = Rq + ((T - Rq) >>> k)
+
+The result always fits in 16 bits. With ``ref_ok`` = 0 the stored value is the
+scaled sample itself.
+
+Conjugate product::
+
+    Pi = sat16((I * Ri + Q * Rq) >>> 12)
+    Pq = sat16((Q * Ri - I * Rq) >>> 12)
+
+Offset rotation. With ``(C, Sn) = TABLE[θ_b[15:8]]``, where θ_b is the
+accumulator value that this bin sees (section 3.4)::
+
+    Zi = sat16((Pi * C + Pq * Sn) >>> 11)
+    Zq = sat16((Pq * C - Pi * Sn) >>> 11)
+
+``TABLE[j]`` holds ``C = round(2047 * cos(2πj/256))`` and
+``Sn = round(2047 * sin(2πj/256))``, rounded to the nearest integer (no value
+lies at a half), for j = 0 to 255.
+
+Loop error and filter, with s = ``cfg_loop_shift``::
+
+    E = Zq >>> 6
+    u = ref_ok ? (E >>> s) : 0
+
+Phase extraction by a vectoring CORDIC of N = ``CORDIC_STAGES`` stages
+(N = 14 in this design), on 20-bit signed x and y::
+
+    if Zi < 0:  x = -Zi * 4;  y = -Zq * 4;  a = 32768
+    else:       x =  Zi * 4;  y =  Zq * 4;  a = 0
+    for i in 0 .. N-1:
+        if y < 0:  x, y, a = x - (y >>> i), y + (x >>> i), a - ATAN[i]
+        else:      x, y, a = x + (y >>> i), y - (x >>> i), a + ATAN[i]
+    W = wrap16(a)
+
+All right-hand sides use the values from before the stage. x and y never leave
+the 20-bit range. The table ``ATAN[i] = round(65536 * atan(2^-i) / 2π)`` is:
+
+===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+i=0   1     2     3     4     5     6     7     8     9     10    11    12    13    14    15
+===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+8192  4836  2555  1297  651   326   163   81    41    20    10    5     3     1     1     0
+===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+Unwrap. W is the wrapped phase, taken as unsigned. With the stored U[b]::
+
+    if phase_ok:  D = signed16(wrap16(W - U[b]))
+                  U[b] = wrap32(U[b] + D)
+    else:         U[b] = W
+
+``signed16`` reads 16 bits as a two's complement number. The low 16 bits of
+U[b] always equal W.
+
+Output. ``ph_data = sat16(U[b] >>> 4)``, reading U[b] as a signed 32-bit
+number. One unit of ``ph_data`` is 2π/4096, and the output saturates beyond
+eight turns either way.
+
+3.4 Offset loop timing
+----------------------
+
+The offset loop runs in cycles, not bins. Let c count the cycles of the
+channel clock after the alignment stage (section 3.5), so that the bins of one
+trace occupy consecutive values of c. Then::
+
+    θ(c) = wrap16(θ(c-1) + u(c-6))
+
+where u(c) is the loop term of the bin at cycle c, or 0 in a cycle without a
+bin. The bin at cycle c uses θ(c). The error of a bin therefore corrects the
+rotation of the bin six cycles later, and not before.
+
+Between two traces the loop goes on running. For traces back to back, bins
+2042 to 2047 of the first trace act on bins 0 to 5 of the next exactly as
+within a trace. After a gap of seven input cycles or more, every term of the
+first trace has reached θ before the next trace's bin 0. For gaps of one to
+six cycles the result depends on the slot alignment of both traces (section
+3.5), which is not visible at the ports.
+
+3.5 Slot alignment
+------------------
+
+The five memories of a channel alternate a read slot and a write slot on a
+free-running toggle. A marker that falls on the wrong slot parity is delayed
+by one cycle, together with its frequency index and all samples of its trace.
+The delay holds for the whole trace and moves only the output timing. Traces
+back to back keep the same parity, so they stay back to back.
+
+3.6 Partition outputs
+---------------------
+
+Each bin leaves the partition on ``ph_*`` one cycle wide, in bin order, at a
+fixed latency from its sample (the latency and the alignment delay are not
+part of this specification).
+
+============== ===== ======================================================
+Port           Width Meaning
+============== ===== ======================================================
+``ph_valid``   1     a bin is on ``ph_data``
+``ph_data``    16    the bin's output phase (section 3.3)
+``ph_first``   1     bin 0
+``ph_last``    1     bin 2047
+``ph_freq``    2     frequency index of the bin's trace
+============== ===== ======================================================
+
+Outputs other than ``ph_valid`` are don't-care while ``ph_valid`` is 0.
+
+4 Channel partition ports
+=========================
+
+The partition ``demod_channel`` has the ports below. Every output is driven
+from a register.
+
+==================== ===== ====== ================================================
+Port                 Dir   Width  Function
+==================== ===== ====== ================================================
+``ch_clk``           in    1      channel clock (after the top's test mux)
+``rst_n``            in    1      channel reset, asynchronous assert, released
+                                  synchronously to ``ch_clk``
+``adc_i``, ``adc_q`` in    12     samples
+``fe_marker``        in    1      marker
+``fe_freq``          in    2      frequency index
+``ph_*``             out          section 3.6
+``cfg_avg_shift``    in    3      k of the reference average (static)
+``cfg_loop_shift``   in    3      s of the loop filter (static)
+``sts_traces``       out   8      accepted markers, Gray-coded count
+``sts_ignored``      out   8      ignored markers, Gray-coded count
+``sts_running``      out   1      a trace is running
+``scan_en``          in    1      scan shift; also selects ``rst_n`` as the
+                                  regional reset
+``scan_in``          in    2      scan chain inputs
+``scan_out``         out   2      scan chain outputs
+==================== ===== ====== ================================================
+
+The ``cfg_*`` inputs change only while ``rst_n`` is low. The Gray counts
+advance by one code per event and wrap at 256.
+
+5 Output stream
+===============
+
+5.1 Words
+---------
+
+Each channel's phases are packed, in the channel's clock, into words of eight
+consecutive bins of one trace. A trace gives 256 words. Bin 8j + i of the
+trace lands in ``st_data[16i+15:16i]`` of word j.
+
+============ ================================================================
+Field        Value
+============ ================================================================
+``st_data``  ``ph_data`` of bins 8j to 8j+7
+``st_chan``  channel number
+``st_freq``  frequency index of the trace
+``st_first`` 1 in word 0
+``st_last``  1 in word 255
+============ ================================================================
+
+5.2 Handshake
+-------------
+
+A word is transferred in every ``fab_clk`` cycle in which ``st_valid`` and
+``st_ready`` are both 1. While ``st_valid`` is 1 and ``st_ready`` is 0, every
+``st_*`` output holds. Words of one channel leave in order. Between channels
+the order is round-robin: after a word of channel c, the next word is from the
+first channel after c, cyclically, that has a word waiting.
+
+5.3 Sink rules
+--------------
+
+The sink must keep ``st_ready`` to both of these rules:
+
+* ``st_ready`` is never low for more than 6 consecutive ``fab_clk`` cycles.
+* In any 16 consecutive ``fab_clk`` cycles, ``st_ready`` is high in at least
+  10.
+
+The channel clocks may run up to 1% faster than ``fab_clk``. Under these rules
+no word is lost. The FIFO depth of eight words that this needs is derived in
+the design specification.
+
+5.4 Throughput
+--------------
+
+With four channels in back-to-back traces and every clock at 10 ns, the block
+delivers 4 × 16 bits per ns, 6.4 Gb/s of phase, on a stream of 12.8 Gb/s.
+
+6 Resets, enables and stopped clocks
+====================================
+
+6.1 Chip reset
+--------------
+
+``rst_n`` low resets the whole block asynchronously. It is released to each
+domain through that domain's reset synchronizer. After ``rst_n`` rises, the
+AHB-Lite slave accepts a transfer in the fourth ``fab_clk`` cycle at the
+latest; before that ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY, and a
+transfer started then is ignored and returns zero read data.
+
+6.2 Channel reset
+-----------------
+
+Channel k is held in reset while any of these is true:
+
+* ``rst_n`` is low,
+* bit k of ``CTRL`` is 0,
+* the clock-activity detector reports no ``ch_clk{k}``.
+
+While held, channel k accepts no marker, produces no ``ph_valid``, and its
+FIFO is empty. A word of channel k already in the stream's output register is
+still delivered. Words of the other channels are not affected. The trace that
+was running is cut, and its words that did not reach the output register are
+dropped, so the stream can end a trace without a word that has ``st_last``
+set. The memories are not cleared. The primed flags and θ are cleared, so the
+channel restarts as after power-up.
+
+6.3 Clock-activity detector
+---------------------------
+
+A divided copy of each channel clock, cleared only by ``rst_n``, is sampled in
+``fab_clk``. The clock is reported present after two changes of that copy, and
+lost after 8 ``fab_clk`` cycles without a change. A stop shorter than that
+pauses the channel without a reset.
+
+6.4 Restart
+-----------
+
+After a channel clock returns, or after its enable bit is set with the clock
+running, the channel accepts a marker within 64 of its own clock cycles.
+
+7 Registers
+===========
+
+7.1 Access
+----------
+
+The AHB-Lite slave answers every transfer with no wait state, except that an
+ERROR response takes two cycles as the protocol requires. A transfer with
+``ahb_hsize`` other than word (2), or with ``ahb_haddr[1:0]`` not 0, gets an
+ERROR response and changes nothing. IDLE and BUSY transfers get OKAY. Bursts
+are taken as single transfers. Writes take effect at the end of the data
+phase. Reads return the value at the start of the data phase.
+
+7.2 Register map
+----------------
+
+The registers are listed below. Addresses not listed read 0 and ignore
+writes, with an OKAY response.
+
+======== ============ ===== ==================================================
+Address  Name         Type  Fields
+======== ============ ===== ==================================================
+0x00     ``ID``       RO    [31:0] 0x50444D31
+0x04     ``CTRL``     RW    [3:0] channel enables, reset value 0
+0x08     ``STATUS``   RO    [3:0] clock present, [7:4] channel held in reset,
+                            [11:8] trace running
+0x10     ``CFG0``     RW    [2:0] ``avg_shift``, [6:4] ``loop_shift``
+0x14     ``COUNT0``   RO    [7:0] accepted traces, [15:8] ignored markers
+0x20     ``CFG1``     RW    as ``CFG0``, channel 1
+0x24     ``COUNT1``   RO    as ``COUNT0``, channel 1
+0x30     ``CFG2``     RW    as ``CFG0``, channel 2
+0x34     ``COUNT2``   RO    as ``COUNT0``, channel 2
+0x40     ``CFG3``     RW    as ``CFG0``, channel 3
+0x44     ``COUNT3``   RO    as ``COUNT0``, channel 3
+======== ============ ===== ==================================================
+
+Unused bits read 0. ``CFG`` registers reset to ``avg_shift`` 3 and
+``loop_shift`` 2. ``COUNT`` fields are binary, wrap at 256, and are cleared
+while the channel is held in reset. ``STATUS`` and ``COUNT`` values cross from
+the channel clocks and lag the channel by up to four ``fab_clk`` cycles.
+
+7.3 Writes that meet other events
+---------------------------------
+
+A write to ``CFGk`` while channel k is not held in reset gets an ERROR
+response and leaves the register unchanged. The test uses the hold state in
+the cycle of the address phase. A ``CFGk`` write whose address phase follows
+the data phase of a ``CTRL`` write that sets bit k is therefore accepted, and
+it completes before the channel leaves reset, because the channel's reset
+release takes at least two of its own clock cycles after the request clears.
+
+A ``CTRL`` write that clears bit k of a running channel cuts its trace as in
+section 6.2. A read of ``STATUS`` or ``COUNTk`` in the same cycle as a change
+returns either the old or the new value.
+
+8 Scan
+======
+
+With ``test_mode`` and ``scan_en`` at 1, every register shifts on
+``scan_clk``, and no asynchronous clear acts unless ``rst_n`` is low. Chains
+0 to 7 run through the channel partitions (chains 2k and 2k+1 through channel
+k), chains 8 to 11 through the top logic of channels 0 to 3, and chain 12
+through the top's ``fab_clk`` logic. Each chain is within one clock domain.
