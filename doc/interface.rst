@@ -173,7 +173,7 @@ Loop error and filter, with s = ``cfg_loop_shift``::
     u = ref_ok ? (E >>> s) : 0
 
 Phase extraction by a vectoring CORDIC of N = ``CORDIC_STAGES`` stages
-(N = 14 in this design), on 20-bit signed x and y::
+(N = 15 in this design), on 20-bit signed x and y::
 
     if Zi < 0:  x = -Zi * 4;  y = -Zq * 4;  a = 32768
     else:       x =  Zi * 4;  y =  Zq * 4;  a = 0
