@@ -321,7 +321,7 @@ The sink must keep ``st_ready`` to both of these rules:
   10.
 
 The channel clocks may run up to 1% faster than ``fab_clk``. Under these rules
-no word is lost. The FIFO depth of eight words that this needs is derived in
+no word is lost. The FIFO depth of eight words, with its margin, is derived in
 the design specification.
 
 5.4 Throughput

@@ -1,0 +1,176 @@
+.. ===========================================================================
+.. design_review.rst : review result of the Pendant-DEMOD architecture
+.. ===========================================================================
+
+===========================
+Pendant-DEMOD design review
+===========================
+
+1 Result
+========
+
+The architecture of Pendant-DEMOD was reviewed before any design work, from the
+requirements and the architecture plan alone. Concrete cases were worked
+through the plan step by step: traces and hops through the memories, sink
+patterns through the FIFOs, clock stops through the detector, scan shift
+through the resets, and the floorplan, clock and power plans against the sizes,
+routes and budgets that they imply. Only faults shown by a failing case are
+listed. Fourteen were found, ten serious and four minor. Thirteen changed the
+plan, which became the Pendant-DEMOD design specification, and one needed no
+change. A later change of the architecture is reviewed in the same way.
+
+2 Findings
+==========
+
+Each finding is listed below with its failing case, its fix and the run or
+check that covers it. Sections named in the fixes are those of the
+Pendant-DEMOD design specification unless another document is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Traces hop frequency back to back. The write-backs of the last pairs of
+       trace T land after the marker of trace T+1, when only the new
+       frequency's macro is enabled. Bins 2042 to 2047 of T are then not
+       updated, or are written into the wrong macro.
+     - serious
+     - Each access carries the frequency and primed tags of its trace, and each
+       macro's enable and the 4:1 select follow the access in that slot
+       (section 3.3).
+     - Bench run with hopping traces at full rate, compared bin by bin with
+       the model, bins 2040 to 2047 included after each hop.
+   * - 2
+     - Markers exactly 2,048 cycles apart arrive on the wrong slot parity.
+       The trace is delayed one cycle, the next marker arrives while bin 2047
+       is still running and is ignored, and the channel loses every second
+       trace (0.8 Gb/s).
+     - serious
+     - The alignment stage delays marker, frequency and samples together,
+       ahead of the framer's test for a running trace (section 3.3).
+     - Workload run with back-to-back traces started on both parities, no
+       trace lost, ``FIGURE phase_gbps`` at 6.4.
+   * - 3
+     - The wrapped and the unwrapped phase are both kept in 16 bits at the
+       same scale. The unwrapped one then equals the wrapped one plus a
+       constant and carries no information.
+     - serious
+     - One 32-bit unwrapped phase per bin at the CORDIC's scale, whose low
+       16 bits are the wrapped phase, and ``ph_data`` is a stated 16-bit
+       window with a stated overflow rule (interface specification, section
+       3.3).
+     - Model and bench case with a bin whose phase advances through several
+       turns across traces.
+   * - 4
+     - A sink holds ``st_ready`` low for 16 cycles and high for 15, again and
+       again. It keeps to a rule on the longest low interval, yet each FIFO
+       gains an eighth of a word every 31 cycles and overflows after about
+       500 cycles.
+     - serious
+     - The sink rules state a longest low interval and a least ready
+       fraction over a window, above one half at the worst clock offset, and
+       the FIFO depth is derived from both (section 4.2).
+     - Bench run with the worst allowed ``st_ready`` pattern and channel
+       clocks 1% faster than ``fab_clk``, no word lost.
+   * - 5
+     - After power-up the macros return unknown data. The first trace
+       multiplies by it, the offset loop integrates it and the phase history
+       adds to it. All later outputs of the channel are then unknown or depend
+       on the power-up contents.
+     - serious
+     - While unprimed, the reference select returns the sample and the
+       offset loop holds, and the first trace after reset stores the
+       unwrapped phase equal to the wrapped one. The model does the same
+       (section 3.4).
+     - Gate-level runs from random and all-ones starts, the four-state reset
+       simulation, and the 40,000-cycle netlist run with restarts, each
+       matching the model.
+   * - 6
+     - In scan shift, shifting through the enable bits, the clock-activity
+       detectors, the reset synchronizers or the regional reset flops asserts
+       asynchronous clears mid-shift and corrupts 12 of the 13 chains.
+     - serious
+     - With ``test_mode`` at 1, each asynchronous clear comes from
+       ``rst_n`` through a multiplexer after its last flop, and the enable
+       and detector terms are masked (section 4.5).
+     - Scan shift simulation through all chains with a 0101 pattern and the
+       channel clocks idle, and the crossings check in ``shift``.
+   * - 7
+     - A detector that samples ``ch_clk`` in ``fab_clk`` sees a constant at
+       equal frequencies. One whose divider the channel reset clears cannot
+       release that reset. One without a reset stays unknown.
+     - serious
+     - A divider cleared only by ``rst_n`` through a separate ``reset_sync``,
+       synchronized into ``fab_clk``, present after two changes and lost
+       after a derived count, with a restart in about 15 of the 64 cycles
+       allowed (section 4.3).
+     - Bench runs that stop and restart each channel clock mid-trace, a run
+       with all clocks at 10 ns and in phase, and the check that a
+       restarted channel accepts a marker within 64 cycles.
+   * - 8
+     - The partitions fill the west arm up to the die edge. The top has
+       no room for the ADC and clock port buffers or the test-clock
+       multiplexers, and top signals cannot cross a partition.
+     - serious
+     - A 40 um top strip along the arm's west edge holds the port buffers
+       and each channel's test-clock multiplexer at its port (section 5.2).
+     - Floorplan check in continuous integration (strip, pin sides,
+       blockages) and the flat insertion and skew check.
+   * - 9
+     - With the test-clock multiplexer in the top region, ``ch_clk0`` runs
+       about 9.3 mm to the multiplexer and back, about 3.2 ns. A top
+       budget of 3.0 ns and the 5.1 ns insertion limit fail once the 5%
+       derate is added.
+     - serious
+     - The multiplexer sits at the port (No. 8), and the budget is 2.8 ns at
+       the top plus 2.0 ns in the partition, times 1.05, within 5.1 ns
+       (section 7.1).
+     - Flat insertion and skew check at the slow corner with derates, for
+       each domain.
+   * - 10
+     - In ``shift``, ``scan_clk`` reaches the top's scan-port registers
+       through five trees whose insertions differ by about 2.5 ns. The
+       port-register arrival rule (0.8 ns at 40 ns) and the 0.7 ns skew both
+       fail.
+     - serious
+     - All five functional trees are built to one insertion target, and the
+       ``scan_clk`` legs to the multiplexers are matched (section 7.1).
+     - Sign-off timing in ``shift`` and the flat skew check in ``shift``.
+   * - 11
+     - Eight 16-bit phases fill 128 bits, which leaves no room in the FIFO
+       word for frequency, first and last.
+     - minor
+     - The gather word and the FIFO entry are 132 bits, and ``st_chan``
+       follows from the FIFO index (section 4.1).
+     - Bench scoreboard check of ``st_first``, ``st_last`` and ``st_freq``
+       on each word.
+   * - 12
+     - The phase macro's access parity follows the framer-to-unwrap latency,
+       and one of the accepted CORDIC depths puts all phase reads in write
+       slots.
+     - minor
+     - The phase macro's slot is the toggle combined with the parity of that
+       latency (section 3.3).
+     - Assertion in the macro wrapper that each access falls in its
+       slot, active in all bench runs.
+   * - 13
+     - The kit's fast view of the macro is at -55 C, not at the cells' -40 C.
+     - minor
+     - The specification states it, and the fast corner uses that view for
+       the macros (section 2).
+     - Sign-off timing at the fast corner.
+   * - 14
+     - At 27,000 or 36,000 cells the partition no longer fits 53% in the
+       planned outline.
+     - minor
+     - No change. The cell limits are twice the estimates on purpose, the
+       partition outline is derived from the first synthesis (section 5.1),
+       and the die outline joins the limits at RTL freeze.
+     - Utilization and channel-width check on each layout, and the size
+       check of sign-off.

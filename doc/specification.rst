@@ -1,0 +1,675 @@
+.. ===========================================================================
+.. specification.rst : design, floorplan and clocking of Pendant-DEMOD
+.. ===========================================================================
+
+==================================
+Pendant-DEMOD design specification
+==================================
+
+1 Design
+========
+
+Pendant-DEMOD demodulates the phase of four fiber-sensing channels. Each
+channel takes 12-bit I and Q samples from its ADC, one range bin per cycle of a
+100 MHz clock of its own, in traces of 2,048 bins that hop between four probe
+frequencies, and returns one 16-bit unwrapped phase per bin. The four phase
+streams leave on one 128-bit valid/ready stream clocked by ``fab_clk``. Ports,
+registers and arithmetic are given in the Pendant-DEMOD interface specification
+and are not repeated here.
+
+The block is built in IHP SG13G2 at two levels. The channel partition is
+hardened once and placed four times under the top. The names below are fixed,
+because the sign-off limits use them.
+
+================= ================= ================================ =====================================
+Level             Module            Instances                        Limits
+================= ================= ================================ =====================================
+Top               ``pendant_demod`` one                              ``signoff/pendant_demod.limits.toml``
+Channel partition ``demod_channel`` ``u_channel0`` to ``u_channel3`` ``signoff/demod_channel.limits.toml``
+================= ================= ================================ =====================================
+
+Samples enter each partition on its west edge and pass the framer, the
+reference store, the conjugate multiplier, the offset loop, the CORDIC and the
+unwrap from west to east. At the top, a gather per channel packs eight phases
+into one word in the channel clock, a dual-clock FIFO per channel carries the
+word into ``fab_clk``, and the packer sends the words round-robin onto the
+stream.
+
+The CORDIC depth ``CORDIC_STAGES`` moves the size of the partition more than
+any other choice. The first synthesis gave 13,600 cells at 11 stages, 14,500 at
+14, 14,800 at 15 and 14,800 at 16, all below the 18,000-cell estimate. The
+depth is set to 15 (interface specification, section 3.3). A sixteenth stage
+would be nearer the estimate by 14 cells, but its angle term rounds to zero, so
+it would only add a cycle of latency. The depth is never changed to pad or
+trim the logic.
+
+2 Clocks, modes and corners
+===========================
+
+All clocks are mutually asynchronous. They are listed below by the names of the
+top's ports.
+
+========================== ====== ========== =================================================
+Clock                      Period Enters     Clocks
+========================== ====== ========== =================================================
+``ch_clk0`` to ``ch_clk3`` 10 ns  west edge  partition k, and at the top channel k's reset
+                                             synchronizer, divider, gather and FIFO write side
+``fab_clk``                10 ns  south edge AHB-Lite slave, registers, FIFO read sides,
+                                             packer, detector sampling
+``scan_clk``               40 ns  south edge all registers, in mode ``shift`` only
+========================== ====== ========== =================================================
+
+Any set of channel clocks may stop at any time, and a channel clock may run up
+to 1% faster than ``fab_clk``. Inside a partition the clock port is ``ch_clk``,
+constrained at 10 ns in ``func`` and 40 ns in ``shift``. The two timed modes
+are fixed by case analysis on the test pins.
+
+========= ============= =========== ============================ ============================
+Mode      ``test_mode`` ``scan_en`` Clock at each domain root    Uncertainty (setup, hold)
+========= ============= =========== ============================ ============================
+``func``  0             0           the domain's own clock       0.3 ns, 0.05 ns
+``shift`` 1             1           ``scan_clk``, through a mux  1.2 ns, 0.05 ns
+========= ============= =========== ============================ ============================
+
+The corners and their checks are listed below. Cell and net delays carry 5%
+derates, early and late. Parasitics are extracted with maximum RC at the slow
+corner and minimum RC at the fast one.
+
+=================== =================== ===============================================
+Corner              Macro view          Checks
+=================== =================== ===============================================
+``slow_1p08V_125C`` ``slow_1p08V_125C`` setup, hold, recovery, removal, insertion, skew
+``fast_1p32V_m40C`` ``fast_1p32V_m55C`` hold, removal
+``typ_1p20V_25C``   ``typ_1p20V_25C``   power, static IR drop, clock slew
+=================== =================== ===============================================
+
+The kit characterizes the fast view of the macro at -55 C, not at the cells'
+-40 C, and the fast corner uses that view as it is.
+
+3 Channel partition
+===================
+
+3.1 Pipeline
+------------
+
+The pipeline of the partition is listed below in data order. Each stage ends in
+a register. The interface specification leaves the latency open (section 3.6),
+and the cycle counts are those of the RTL at 15 CORDIC stages.
+
+==================== ======================== ============================================= ========
+Unit                 Module                   Function                                      Cycles
+==================== ======================== ============================================= ========
+Input                ``channel_input``        registers samples, marker and frequency       1
+Alignment            ``slot_align``           delays marker, frequency and samples by 0 or  1 or 2
+                                              1 cycle
+Framer               ``channel_framer``       bin counter, trace state, tags, counts        1
+Reference store      ``reference_store``      four reference macros, read by pair, select   2
+Reference update     ``reference_update``     slow average, written back by pair            (1)
+Conjugate multiplier ``conjugate_multiplier`` sample times the conjugate reference          2
+Offset loop          ``offset_loop``          rotation, error, filter, accumulator, lookup  2
+CORDIC               ``cordic_vectoring``     pre-rotation and ``CORDIC_STAGES`` stages     16
+Unwrap               ``phase_unwrap``         phase macro read, difference, write back      1
+Output               ``channel_output``       ``ph_*`` registers                            1
+==================== ======================== ============================================= ========
+
+The reference update runs beside the main path, and the phase macro is read
+three cycles ahead of the angle and written two cycles after it. A sample reaches ``ph_data``
+28 cycles after its pin, or 29 in a trace that the alignment stage delays. Each
+stage holds at most about 6 ns of logic at the slow corner, and the rest of the
+period covers uncertainty, derates, register overhead and scan multiplexers. A
+16 by 12 bit multiply takes two stages, and a CORDIC stage holds one 20-bit
+addition.
+
+3.2 Offset loop
+---------------
+
+The error of bin n corrects the rotation of bin n+6 and of no earlier bin
+(interface specification, section 3.4). The six cycles of the loop are allotted
+as follows.
+
+================================= ======
+Step                              Cycles
+================================= ======
+Rotator multiply                  2
+Error detection and loop filter   1
+Phase accumulator                 1
+Sine and cosine lookup            1
+Rotation register                 1
+Total                             6
+================================= ======
+
+Because the loop has no spare cycle, the rotator multiply, the filter and the
+lookup are the critical paths of the partition. A register added in the loop
+would change the function and cannot be used to meet timing.
+
+3.3 Memories and slot scheme
+----------------------------
+
+Each partition holds five single-port macros
+``RM_IHPSG13_1P_1024x64_c2_bm_bist`` behind the wrapper ``sram_1024x64``, one
+reference macro per frequency (``u_ref0`` to ``u_ref3``) and one phase macro
+(``u_phase``). A word holds bins 2j and 2j+1 at address j. A reference word
+holds I in bits 15:0 and Q in bits 31:16 for the even bin, and the same in bits
+63:32 for the odd bin. A phase word holds U of the even bin in bits 31:0 and U
+of the odd bin in bits 63:32.
+
+Each macro alternates a read slot and a write slot on a free-running toggle. A
+pair of bins is read in a read slot and written back in a write slot at a fixed
+latency. One read and one write per pair use the single port fully. The toggle
+does not follow the bin counter. When a marker falls on the wrong parity, the
+alignment stage delays the marker, its frequency index and all samples of the
+trace by one cycle. The framer's test for a running trace sees the delayed
+marker, and traces that arrive 2,048 cycles apart stay back to back. The phase
+macro is accessed in the unwrap stage, whose distance from the framer depends
+on ``CORDIC_STAGES``. Its slot is the toggle combined with the parity of that
+distance, which keeps reads in read slots at all accepted depths. The wrapper
+asserts in all simulations that each access falls in its slot.
+
+Each access carries the frequency index and primed flag of its trace. In each
+slot, ``A_MEN`` of a macro follows the access in that slot, the read request
+from the framer or the write request from the delayed write-back. After a hop
+the macro of the old frequency therefore takes the last write-backs of the old
+trace, up to bin 2047, while the new macro is read. A macro with no access in a
+slot has ``A_MEN`` low, and the wrapper holds it low while ``scan_en`` is 1.
+
+The clock-to-output of the macro is 7.35 ns at the slow corner (IHP SG13G2 SRAM
+datasheet, RM_IHPSG13_1P_1024x64_c2_bm_bist, Timing Characteristics). With
+derate and uncertainty, 10 - 7.35 x 1.05 - 0.3 = 1.98 ns remain for the wire,
+the setup of the capturing register and skew. ``A_DOUT`` therefore goes
+straight into a register beside the macro, the 4:1 select follows that
+register, and the macro's clock must not arrive later than the register's. The
+hold times of the data and mask inputs reach about 1 ns at the slow corner, and
+hold into the macros is repaired at both corners.
+
+3.4 Primed flags
+----------------
+
+The macros are not cleared. Their contents are unknown after power-up and stale
+after a channel reset. The primed flags and the tags of each trace follow the
+interface specification (sections 3.2 and 3.3). While ``ref_ok`` is 0, a
+multiplexer after the ``A_DOUT`` register selects the scaled sample, which
+keeps an unknown word out even in four-state simulation. The loop term is then
+0, and the offset loop holds. While ``phase_ok`` is 0, the unwrap stores the
+wrapped phase as the unwrapped one and ignores the stored word. A restarted
+channel needs no clearing pass and accepts a marker as soon as its reset ends.
+
+3.5 Reset regions
+-----------------
+
+The channel reset enters on ``rst_n`` from the top's synchronizer. The
+partition registers it once more in three regions, each with one
+``reset_region`` flop (asynchronous clear, D tied high): ``u_reset_west``
+(input to conjugate multiplier), ``u_reset_middle`` (offset loop) and
+``u_reset_east`` (CORDIC, unwrap, output). The synchronizer at the top then has
+a full cycle to reach three flops, and each region's tree has a full cycle to
+reach its part of about 5,000 flops, around macro rows that block Metal1 to
+Metal4. Assertion stays asynchronous through both. While ``scan_en`` is 1, the
+regional reset is ``rst_n`` itself, through a multiplexer after the flop of the
+region. Control registers (valid bits, tags, counters, state, slot toggle, θ,
+primed flags) have an asynchronous clear. Datapath registers that a valid bit
+qualifies have none.
+
+4 Top level
+===========
+
+4.1 Units
+---------
+
+The top holds the units below.
+
+======================= ======================= ================================ ==========================================
+Unit                    Module                  Instances                        Function
+======================= ======================= ================================ ==========================================
+AHB-Lite slave          ``ahb_registers``       ``u_registers``                  registers of interface section 7
+Clock and reset control ``clock_reset_control`` ``u_clock_reset``                activity detectors, reset synchronizers
+Clock multiplexers      ``clock_mux``           ``u_clock_mux_ch0`` to ``_ch3``, test clock at each domain root
+                                                ``u_clock_mux_fab``
+Gather                  ``channel_gather``      ``u_gather0`` to ``u_gather3``   eight phases, frequency, first and last
+                                                                                 into one 132-bit word
+Dual-clock FIFO         ``async_fifo``          ``u_fifo0`` to ``u_fifo3``       eight words, Gray pointers, gated storage
+Packer                  ``stream_packer``       ``u_packer``                     round-robin onto ``st_*``, output register
+======================= ======================= ================================ ==========================================
+
+The word is 132 bits because frequency index, first and last travel with the
+eight phases. ``st_chan`` is not stored, since it follows from the FIFO that
+the packer reads. A ``CFGk`` register changes only while channel k is held in
+reset (interface specification, section 7.3), and ``cfg_*`` therefore reach the
+partition without a synchronizer. The marker counts cross into ``fab_clk`` as
+Gray codes through ``sync_bits``, and ``sts_running`` through ``sync_bits``.
+
+4.2 Stream load and FIFO depth
+------------------------------
+
+A channel writes one word every 8 of its cycles and never faster, because
+accepted traces start at least 2,048 cycles apart. The four channels offer at
+most 4 x 1.01 / 8 = 0.505 words per ``fab_clk`` cycle, which is 6.4 Gb/s of
+phase on a 12.8 Gb/s stream with all clocks at 10 ns.
+
+The sink keeps ``st_ready`` low for at most 6 consecutive cycles, and high in
+at least 10 of any 16 cycles (interface specification, section 5.3). The second
+rule guarantees 0.625 transfers per cycle against the 0.505 offered, so the
+backlog stays bounded. The first rule alone bounds nothing, since 6 cycles low
+and 1 high, repeated, keep to it and pass one word in seven cycles. The second
+rule also makes the 10 cycles after a 6-cycle low interval high.
+
+A FIFO entry stays taken, as the write side sees it, from its write until the
+read pointer that frees it has crossed back. Gray pointers take 2 to 3 cycles
+to cross each way. The worst case is summed below.
+
+========================================================= ======
+Step                                                      Cycles
+========================================================= ======
+Write pointer crosses into ``fab_clk``                    3
+``st_ready`` low                                          6
+One word of each of the three other channels goes first   3
+The word is loaded into the output register               1
+Read pointer crosses back into the channel clock          3
+Total                                                     16
+========================================================= ======
+
+A pointer register on each side adds one cycle each way, 18 in all. In 18
+``fab_clk`` cycles a channel 1% fast writes at most two more words, so the
+write side never sees more than 3 entries taken. Depth 4 meets both rules with
+one spare entry, which a single stall of 8 cycles beyond the rules uses up.
+Depth 8, which the interface specification fixes, leaves five spare entries and
+absorbs a single stall of about 40 cycles beyond the rules. It costs
+4 x 4 x 132 = 2,112 storage flops more than depth 4. The pointers are 4-bit
+Gray codes.
+
+4.3 Clock-activity detector
+---------------------------
+
+Each channel clock drives a divider whose output changes every second channel
+cycle. Each of its levels lasts at least 19.8 ns, about two ``fab_clk``
+periods. Only ``rst_n`` clears the divider, through a ``reset_sync`` of its own
+in the channel clock. The channel reset must not clear it, because the changes
+of the divider are the condition for releasing that reset. A two-stage
+``sync_bits`` brings the divider into ``fab_clk``, where a register detects its
+changes. Since each level spans two samples, one sample lies clear of the
+edges, and no change is lost even with both clocks at 10 ns and in phase. A
+divider at the clock rate could be read there as a constant.
+
+With the channel clock running, a change is observed at least every 4
+``fab_clk`` cycles (2 cycles between changes within 1%, one of sampling, one of
+a late resolution in the first stage). The detector reports the clock lost
+after 8 cycles without a change, a margin of 4 cycles, and thus within about
+11 cycles of the last change. It reports the clock present after two changes,
+because the first change after a stop may be the last one from before it.
+
+From the first edge of a returning channel clock, with the channel enabled, the
+channel accepts a marker within the cycles below. The interface specification
+allows 64 (section 6.4). Channel and ``fab_clk`` cycles are both taken as
+10 ns.
+
+========================================================= ======
+Step                                                      Cycles
+========================================================= ======
+Two changes of the divider                                4
+Synchronizer and change detection in ``fab_clk``          3
+Reset request register                                    1
+Release through the channel's ``reset_sync``              3
+Regional reset flop in the partition                      1
+Marker through input, alignment and framer                3
+Total                                                     15
+========================================================= ======
+
+Setting an enable bit with the clock running takes the register write and the
+last four steps, about 9 cycles.
+
+4.4 Resets
+----------
+
+Each reset is asserted asynchronously and released through a ``reset_sync`` in
+the clock of the logic it releases, as listed below.
+
+===================== ================================ ============= =========================================
+Reset                 Request                          Released in   Reaches
+===================== ================================ ============= =========================================
+``fab_clk`` domain    ``rst_n`` low                    ``fab_clk``   AHB-Lite slave, registers, packer,
+                                                                      detector sampling
+Channel k             ``rst_n`` low, ``CTRL`` bit k    ``ch_clk{k}`` partition k, gather k, FIFO k write side
+                      clear, or clock k lost
+FIFO k read side      the same request                 ``fab_clk``   FIFO k read pointer, held empty
+Divider k             ``rst_n`` low                    ``ch_clk{k}`` channel k's detector divider
+===================== ================================ ============= =========================================
+
+The enable and detector terms of a channel meet in one ``fab_clk`` register,
+which ``rst_n`` sets asynchronously through the ``fab_clk`` reset. The clear of
+the channel synchronizer then sees no glitch when both terms change in the same
+cycle.
+
+A reset of channel k alone, by its enable bit or by a lost clock, acts as the
+interface specification states (section 6.2). The other channels and the stream
+continue, and a word of channel k already in the output register is delivered.
+The ``fab_clk`` domain and the dividers are reset only by ``rst_n``, which
+resets all domains. No port takes a transfer while the logic behind it is in
+reset: a held channel accepts no marker, its empty FIFO offers no word, and the
+AHB-Lite slave acts on no transfer before its reset ends (section 6.1).
+
+4.5 Test-mode bypass
+--------------------
+
+With ``test_mode`` at 1, each asynchronous clear of the top comes from
+``rst_n`` through the multiplexer after the last stage of its ``reset_sync``:
+the channel resets, the FIFO read-side clears, the ``fab_clk`` reset and the
+divider resets. The enable and detector terms are masked, and in the partitions
+the regional reset follows ``rst_n`` while ``scan_en`` is 1. Scan shift
+therefore clears no register while ``rst_n`` is high. Clock gates are open
+while ``scan_en`` is 1, and ``A_MEN`` of all macros is low.
+
+5 Floorplan
+===========
+
+5.1 Partition
+-------------
+
+The macro is 784.48 by 336.46 um, with all signal pins on one long edge and its
+supply pins upright on Metal4. The partition holds two macro rows against its
+north and south edges, with the pins facing the logic between them.
+
+=================================== =========== =========== =========
+Macros, west to east                Row         Orientation Pins face
+=================================== =========== =========== =========
+``u_ref0``, ``u_ref1``, ``u_phase`` north       R0          south
+``u_ref2``, ``u_ref3``              south, west MX          north
+=================================== =========== =========== =========
+
+Three macros side by side, with gaps of g = 15.36 um between them, set the core
+width W = 3 x 784.48 + 2 x 15.36 = 2,384 um, and the die margins bring the
+partition to about 2,400 um. The logic fills the band between the rows and the
+pocket east of the south row, under ``u_phase``. Rows stop h = 40 um short of a
+macro's pin edge, which leaves the pins room to escape, and s = 15.36 um short
+of its other edges. With macro width w = 784.48 um and height m = 336.46 um,
+the pocket's free area is P = (W - 2w - g - s) m. For N cells of mean area a at
+the utilization u = 0.53 of the core less macros and halos, the band and the
+core height are::
+
+    band   = (N * a / u - P) / W + 2 * h
+    height = band + 2 * m
+
+The planning figures N = 18,000 and a = 30 um² (scan flops included) give
+P = 784 x 336 = 264,000 um², a band of 397 um and a core height of 1,070 um.
+The first estimate of 1,040 um left out the pin halos. Each 1,000 cells more
+add a / (u W) x 1,000 = 24 um of height. The floorplan computes the outline
+from the cell area of the synthesized netlist, and the band is never made
+narrower than 150 um. The outline used and its utilization are recorded in the
+run records (``runs/``).
+
+Data flows from west to east, and the logic is placed in that order: input and
+framer at the west end of the band, the reference logic and the multiplier in
+its west half beside the reference macros, the offset loop in the middle, and
+the CORDIC, the unwrap and the outputs in the east half and the pocket beside
+``u_phase``. The pins are placed by edge as follows.
+
+============================ ===================================================== =====
+Edge                         Pins                                                  Count
+============================ ===================================================== =====
+West, at band height         ``ch_clk``, ``adc_i``, ``adc_q``                      25
+East, at band height         ``fe_marker``, ``fe_freq``                            3
+South, east of the south row ``rst_n``, ``ph_*``, ``cfg_*``, ``sts_*``, ``scan_*`` 50
+============================ ===================================================== =====
+
+Signals route on Metal1 to Metal5, and TopMetal1 carries only the supply.
+
+5.2 Top
+-------
+
+The outline of the top is an L. The die is its bounding box, and the northeast
+quarter is a placement and routing blockage on every layer, where the optical
+front-end controller sits beside its pads. With a partition of width Wp and
+height Hp, the die is 40 + Wp + 40 + Wp + 2 x 40 wide (strip, arm, vertical
+channel, partition 3, east strip) and 40 + 3 Hp + 2 x 40 + 20 high (south
+channel, three partitions, two channels, north edge). For the planned 2,400 by
+1,040 um partition this is 40 + 2,400 + 40 + 2,480 = 4,960 um by 3,260 um. Each
+um of partition height adds 3 um to the die. The floorplan takes Wp and Hp from
+the partition's LEF, and the die used is recorded in the run records. The
+regions are listed below for the planned partition. All partitions are placed
+in R0.
+
+================ ============== =========== ============================================================
+Region           x (um)         Height (um) Content
+================ ============== =========== ============================================================
+Top strip        0 to 40        3,240       ADC and clock port buffers, ``u_clock_mux_ch0`` to ``_ch3``
+West arm         40 to 2,440    3,200       ``u_channel0`` to ``u_channel2`` from north to south, 40 um
+                                            channels between them
+South channel    40 to 2,440    40          ``ch_clk3`` and ADC 3 routes, under ``u_channel2``
+Vertical channel 2,440 to 2,480 3,240       routes between the arm, the notch and ``u_channel3``
+Partition 3      2,480 to 4,880 1,040       ``u_channel3``, its north edge on the notch's south edge
+East strip       4,880 to 4,960 1,040       front-end routes of channel 3
+Top logic        2,480 to 4,960 530         top units and ``u_clock_mux_fab``, above the south pins
+Notch            2,480 to 4,960 about 1,690 blockage for the front-end controller
+================ ============== =========== ============================================================
+
+The top logic region is 2,480 x 530 um, 1.31 mm². The 10,000 estimated cells at
+30 um² fill 23% of it, which leaves room for the FIFO storage and for the
+buffers of long routes. The pins of the top are placed by edge as follows.
+
+============================= ============================================================ =====
+Edge                          Pins                                                         Count
+============================= ============================================================ =====
+West, from north              ``ch_clk{k}``, ``adc{k}_*`` beside partition k, channel 3    100
+                              at the south end
+Notch, west edge              ``fe0_*``, ``fe1_*``, ``fe2_*``                              9
+Notch, south edge, east end   ``fe3_*``                                                    3
+South, under the top logic    ``st_*``, ``ahb_*``, ``fab_clk``, ``rst_n``, ``scan_clk``,   257
+                              ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+============================= ============================================================ =====
+
+The long routes are ``ch_clk3`` with ADC 3, about 3.4 mm along the south and
+vertical channels, the output stream of ``u_channel0``, up to about 5 mm to its
+gather, and the top branch of ``ch_clk0``, about 6 mm from its multiplexer to
+the top logic. They are buffered and timed like any other path. Channels
+between partitions are 40 um, the specification's limit, and signals route on
+Metal1 to Metal5.
+
+6 Power grid
+============
+
+The grid of each level is listed below. Strap widths and pitches are set in the
+grid script of each level.
+
+========= =============== ========== ========================================================
+Level     Layer           Direction  Role
+========= =============== ========== ========================================================
+Partition Metal1          horizontal cell rails
+Partition Metal4          vertical   straps that carry the rails up to Metal5
+Partition Metal5          horizontal straps over the core and the macros, crossing the
+                                     macros' Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!``
+Partition TopMetal1       vertical   straps, which are the partition's ``VDD`` and ``VSS``
+                                     pins
+Top       Metal1, Metal5, as above   grid of the top logic, the strips and the channels
+          TopMetal1
+Top       TopMetal2       horizontal straps joining the partitions' TopMetal1 and the top
+                                     grid, which are the block's supply pins
+========= =============== ========== ========================================================
+
+``VDDARRAY!`` of each macro joins ``VDD``. The specification allows a static
+drop of 3% per rail. Because the drops of the two levels add, the limit is
+shared: 2.0% (24 mV at 1.20 V) from the partition's TopMetal1 pins to its
+cells, and 1.0% (12 mV) from the top's TopMetal2 straps to its cells and to the
+partition pins. Both are analysed at the typical corner with the activity of
+the workload run, and the measured drops are in the run records.
+
+7 Clock structure
+=================
+
+7.1 Roots and insertion
+-----------------------
+
+Each functional clock passes one ``clock_mux`` at its port, which selects
+``scan_clk`` in ``shift``. The four channel multiplexers sit in the top strip
+beside their ports, and ``u_clock_mux_fab`` beside the ``fab_clk`` port. The
+partition's ``ch_clk`` pin and the branch to the channel's logic in the top
+region leave from the same multiplexer. The insertion delay from a clock port
+to any flop or macro clock pin is budgeted at 2.8 ns for the top, from the port
+through the multiplexer to a top flop or a partition clock pin, and at 2.0 ns
+for the partition, from its ``ch_clk`` pin to any flop or macro pin. With the
+5% derate the sum is (2.8 + 2.0) x 1.05 = 5.04 ns, within the specification's
+5.1 ns.
+
+All five functional trees are built to one insertion target, set by the longest
+branch. The latency of the partition comes from its timing views, and the top
+delays the partition's clock leg as needed to meet the target. Skew within a
+domain, over the registers of both levels together, is at most 0.7 ns. A
+macro's clock pin and the register that takes its ``A_DOUT`` hang on the same
+branch, with the macro no later than the register.
+
+``scan_clk`` enters on the south edge and reaches each multiplexer through its
+own leg. The legs are matched, so in ``shift`` the whole block is one domain
+within the 0.7 ns skew limit, and the top's scan-port registers lie within
+0.8 ns (2% of 40 ns) of their mean arrival. Note that the insertion from the
+``scan_clk`` port is the leg plus a functional tree. The 5.1 ns limit holds in
+``shift`` only if the trees come in under their budget by the delay of the leg.
+The insertion and skew of both modes are recorded in the run records.
+
+7.2 Port timing
+---------------
+
+The ADC data window is stated at the pins, against ``ch_clk{k}`` at its pin
+(interface specification, section 2.2). With an insertion L from the clock pin
+to the input register and a data delay D from the ``adc`` pin, hold and setup
+require::
+
+    0.4 + D >= L + 0.05 + hold
+    5.0 + D <= 10 + L - 0.3 - setup
+
+The data paths thus carry a delay near L, within a window of about 4.8 ns,
+which hold repair inserts at the top ahead of the partition pins. The other
+budgets count from the mean clock arrival at the registers. The stream and
+AHB-Lite registers lie in the top logic beside the south pins, and registers on
+port paths lie within 0.3 ns of their domain's mean arrival.
+
+The port budgets of the partition are set here, from the budgets and routes of
+the top. They count from the mean arrival of ``ch_clk`` at the partition's
+registers, as listed below.
+
+========================= ===================== ========================================================
+Partition ports           Delay (min, max)      Basis
+========================= ===================== ========================================================
+``adc_i``, ``adc_q``      input 0.0, 5.6 ns     top window 5.0 ns plus 0.6 ns of top path, with the hold
+                                                delay added at the top
+``fe_*``                  input 0.0, 4.6 ns     top budget 4.0 ns plus 0.6 ns of top path
+``ph_*``, ``sts_*``       output 0.0, 4.0 ns    2.4 ns for up to 5 mm of top route, repeaters, gather
+                                                setup and skew, and 1.6 ns to spare
+``scan_en``               input 0.0, 2.5 ns     static in each mode
+``rst_n``, ``cfg_*``      10 ns maximum delay   asynchronous clear and static configuration
+                                                (section 9)
+``scan_in``, ``scan_out`` 10 ns each, ``shift`` a quarter of the 40 ns scan period
+========================= ===================== ========================================================
+
+8 Budgets
+=========
+
+The main budgets are summed up below. Measured figures are in the run records.
+
+============================ ===================================== =============
+Budget                       Value                                 Limit
+============================ ===================================== =============
+Partition cells              18,000, estimate                      36,000
+Top cells                    10,000, estimate                      20,000
+Partition utilization        53% of the core less macros and halos specification
+Channels between partitions  40 um                                 40 um
+Insertion, port to any sink  (2.8 + 2.0) x 1.05 = 5.04 ns          5.1 ns
+Skew per domain, flat        0.7 ns, in ``shift`` too              0.7 ns
+Static IR drop               partition 2.0%, top 1.0%              3% per rail
+Stream load                  6.4 of 12.8 Gb/s                      four channels
+FIFO entries taken           3                                     8
+Restart to accepted marker   about 15 cycles                       64 cycles
+Macro read path, slow corner 8.02 ns                               10 ns
+============================ ===================================== =============
+
+The cell limits are twice the estimates, because synthesis settings alone move
+the count by half.
+
+9 Constraints and exceptions
+============================
+
+Constraints are written per mode and arranged by clock and interface, for the
+partition (``constraints/demod_channel_func.sdc`` and ``_shift.sdc``) and for
+the top (``constraints/pendant_demod_func.sdc`` and ``_shift.sdc``). The flow
+reads them again once the clock tree is built, so that port budgets count from
+the real clock arrival. Exceptions are limited to the kinds below.
+
+============= ================================= ====================================================
+Kind          Paths                             Form and reason
+============= ================================= ====================================================
+Mode          ``test_mode``, ``scan_en``        case analysis, 0 in ``func`` and 1 in ``shift``,
+                                                because both pins are static in a mode
+Gray codes    FIFO pointers, ``sts_traces``,    10 ns maximum delay without clock latency and no
+              ``sts_ignored``                   hold check, so that the bits of a code arrive within
+                                                one period of each other
+Single bits   divider, ``sts_running``          the same, into the first stage of ``sync_bits``
+FIFO words    storage to the packer             the same, because a word is read only after its
+                                                pointer has crossed, two cycles or more later
+Resets        ``rst_n``, channel reset requests the same, because assertion is asynchronous and
+                                                release passes a ``reset_sync``
+Configuration ``cfg_*`` into the partitions     the same, because a write lands at least two
+                                                channel cycles before the reset ends
+============= ================================= ====================================================
+
+No multicycle path, clock group or blanket false path is used. Each exception
+carries its reason in a comment beside it and must match paths in some mode.
+
+10 Scan
+=======
+
+The block has 13 scan chains, each within one clock domain and without lockup
+latches.
+
+=========== ============================================================== =================
+Chains      Through                                                        Clock in ``func``
+=========== ============================================================== =================
+2k, 2k+1    partition k                                                    ``ch_clk{k}``
+8 + k       channel k's logic at the top: reset synchronizer, divider,     ``ch_clk{k}``
+            gather, FIFO write side and storage
+12          the top's ``fab_clk`` logic                                    ``fab_clk``
+=========== ============================================================== =================
+
+Scan flops replace plain flops after the floorplan and are stitched by location
+after the first global placement, and the cell budgets include them. No chain
+ends on the first stage of a synchronizer, and no macro is in a chain. The
+chain lengths are in the scan report of each layout run.
+
+11 Verification
+===============
+
+The interface specification and a bit-exact reference model come before the
+RTL. The self-checking testbench of the top is written from the specification
+by an engineer other than the author of the RTL, and it checks each stream word
+against the model. Its runs and the project's checks cover the requirements as
+listed below.
+
+=============================== ===================================================================
+Requirement                     Run or check
+=============================== ===================================================================
+Channel function, bit-exact     all bench runs, on RTL, the synthesized and the final netlist,
+                                from random and all-ones starts
+6.4 Gb/s of phase               workload run (``+test=workload``), all clocks at 10 ns, printing
+                                ``FIGURE phase_gbps``, which also gives the activity for power
+Hops, back-to-back traces       hopping traces at full rate with bins 2040 to 2047 checked after
+                                each hop, and traces started on both slot parities
+Unwrap                          a bin whose phase turns several times, past saturation
+Sink rules, FIFO depth          worst ``st_ready`` pattern with channel clocks at 9.9 ns
+Stopped clocks, restart         stop and restart of each channel clock mid-trace, next marker 64
+                                cycles after the first edge back, and all clocks in phase
+Each reset alone                ``rst_n``, an enable bit and a clock loss in mid-traffic, each
+                                followed by an access in the first cycle after the reset ends
+Registers                       all registers, ERROR cases, back-to-back accesses
+Sixteen stops, 40,000 cycles    long run (``+test=long_stops``) on the routed netlists, log handed
+                                over (``scripts/run_long_stops.sh``)
+No unknown control output       four-state simulation after reset (``scripts/check_reset_x.sh``)
+Scan shift                      0101 and its complement through every chain, channel clocks idle
+                                (``scripts/check_scan_shift.sh``)
+Insertion, skew, flat timing    flat timing across both levels (``scripts/flat_timing.tcl``)
+Floorplan and scan targets      utilization, halos, pin sides, orientation, channels, layers,
+                                chains (``scripts/check_floorplan.tcl``)
+Timing, layout, equivalence     sign-off command at each level, both modes and corners, recovery
+                                and removal, crossings, grid, IR drop, DRC and LVS
+=============================== ===================================================================
+
+The listed bench runs take at most 40 seconds together, since sign-off repeats
+them on netlists and for mutants. Continuous integration runs the design and
+bench checks, the partition flow through global placement with equivalence, the
+early sign-off of both levels and the floorplan check. ``make signoff``
+rebuilds both levels to GDS and runs all of the above, and its results are kept
+in the run records.
