@@ -1,0 +1,209 @@
+# ============================================================================
+# Makefile : Pendant-DEMOD build, synthesis to GDS and sign-off
+# ============================================================================
+# Each stage writes build/<design>/<stage>.odb and is redone when the content
+# of its inputs changes (scripts/stamp.sh), not their dates.
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := channel
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+PDK_ROOT      ?= /opt/pdk
+FLOW_HOME     ?= /opt/orfs/flow
+KIT_DIR        = $(PDK_ROOT)/ihp-sg13g2
+PLATFORM_DIR   = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM           = RM_IHPSG13_1P_1024x64_c2_bm_bist
+
+# The kit's views as the flow platform ships them, which sign-off reads too
+TECH_LEF       = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF       = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+MACRO_LEFS     = $(PLATFORM_DIR)/lef/$(SRAM).lef
+SLOW_CELL_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TYP_CELL_LIBS  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+FAST_CELL_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SLOW_MACRO_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+TYP_MACRO_LIBS  = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+FAST_MACRO_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+CELL_GDS       = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+MACRO_GDS      = $(PLATFORM_DIR)/gds/$(SRAM).gds
+RC_FILE        = $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES      = $(KIT_DIR)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+KLAYOUT_MAP    = $(KIT_DIR)/libs.tech/klayout/tech/sg13g2.map
+KIT_VIEWS      = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_CELL_LIBS) $(TYP_CELL_LIBS) \
+                 $(FAST_CELL_LIBS) $(SLOW_MACRO_LIBS) $(TYP_MACRO_LIBS) $(FAST_MACRO_LIBS) \
+                 $(RC_FILE) $(RCX_RULES)
+
+# Synthesis bars IO pads, the bus keeper, antenna diodes, delay cells (left
+# to hold repair), scan flops (swapped in after the floorplan) and the cells
+# that the kit's flow bars for layout.
+SYNTH_DONT_USE = sg13g2_IOPad* sg13g2_sighold sg13g2_antennanp sg13g2_dlygate4sd* \
+                 sg13g2_sdf* sg13g2_lgcp_1 sg13g2_dfrbp_2
+SYNTH_EFFORT  ?= high
+
+export PDK_ROOT FLOW_HOME PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEFS \
+       SLOW_CELL_LIBS TYP_CELL_LIBS FAST_CELL_LIBS \
+       SLOW_MACRO_LIBS TYP_MACRO_LIBS FAST_MACRO_LIBS \
+       CELL_GDS MACRO_GDS RC_FILE RCX_RULES KLAYOUT_MAP \
+       SYNTH_DONT_USE SYNTH_EFFORT SYNTH_THREADS NUM_THREADS PNR_HOOK_LOAD
+
+STAMP          = scripts/stamp.sh
+SCRIPTS        = flow/scripts
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Stage rules, shared by every hardened level
+# ----------------------------------------------------------------------------
+# $(call layout_env,DESIGN,BUILD): environment of a layout session
+layout_env = DESIGN=$(1) BUILD_DIR=$(2) REPORTS_DIR=$(2)/reports FLOW_DIR=flow/$(1) SCRIPTS_DIR=$(SCRIPTS) \
+             SDC_FILE=constraints/$(1)_func.sdc
+
+# $(call layout_stage,DESIGN,BUILD,STAGE,SCRIPT,PREVIOUS,INPUTS,SETTINGS_PATTERN)
+# The stage's outputs follow from the stamp of its inputs alone.
+define layout_stage
+$(2)/$(3).odb: $(2)/stamps/$(3)
+	@mkdir -p $(2)/logs $(2)/reports
+	$$(call layout_env,$(1),$(2)) $$(PNR_RUN) $(4) 2>&1 | tee $(2)/logs/$(3).log > /dev/null || \
+	    { tail -40 $(2)/logs/$(3).log; exit 1; }
+	@test -s $$@
+
+$(2)/stamps/$(3): $(5) $(6) FORCE
+	@$$(STAMP) $$@ $(5) $(6) -l flow/$(1)/settings.tcl '$(7)' \
+	    -s '$$(PNR_RUN)' -s '$$(call layout_env,$(1),$(2))' -s '$$(KIT_VIEWS)'
+endef
+
+LAYOUT_COMMON = $(SCRIPTS)/load.tcl $(wildcard constraints/$(1)_*.sdc) \
+                $(wildcard $(PNR_HOOK_LOAD))
+
+# ----------------------------------------------------------------------------
+# Channel partition
+# ----------------------------------------------------------------------------
+CHANNEL       ?= demod_channel
+CHANNEL_BUILD ?= build/$(CHANNEL)
+CB             = $(CHANNEL_BUILD)
+CHANNEL_RTL   ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(CHANNEL).json)
+CHANNEL_SDC    = constraints/$(CHANNEL)_func.sdc
+
+# The routed stage that finish starts from: route, or eco after a repair round
+FINISH_FROM   ?= route
+export FINISH_FROM
+
+# Hook points for scan: used where the scripts exist
+SCAN_SWAP     ?= $(wildcard $(SCRIPTS)/scan_swap.tcl)
+SCAN_STITCH   ?= $(wildcard $(SCRIPTS)/scan_stitch.tcl)
+export SCAN_SWAP SCAN_STITCH
+
+# Synthesis
+$(CB)/synth.v: $(CB)/stamps/synth
+	@mkdir -p $(CB)/logs $(CB)/reports
+	DESIGN=$(CHANNEL) SYNTH_DIR=$(CB)/reports SYNTH_NETLIST=$@ RTL_FILES="$(CHANNEL_RTL)" \
+	    SYNTH_SDC=$(CHANNEL_SDC) $(SYNTH_RUN) 2>&1 | tee $(CB)/logs/synth.log > /dev/null || \
+	    { tail -40 $(CB)/logs/synth.log; exit 1; }
+	@test -s $@
+
+$(CB)/stamps/synth: $(CHANNEL_RTL) $(SYNTH_SCRIPT) $(wildcard constraints/$(CHANNEL)_*.sdc) FORCE
+	@$(STAMP) $@ $(CHANNEL_RTL) $(SYNTH_SCRIPT) $(wildcard constraints/$(CHANNEL)_*.sdc) \
+	    -s '$(SYNTH_RUN) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_THREADS)' -s '$(KIT_VIEWS)'
+
+# Layout stages
+$(eval $(call layout_stage,$(CHANNEL),$(CB),floorplan,flow/$(CHANNEL)/floorplan.tcl,$(CB)/synth.v,\
+    $(call LAYOUT_COMMON,$(CHANNEL)) $(wildcard flow/$(CHANNEL)/*.tcl) $(SCAN_SWAP),^set (kit|floorplan|pdn)_))
+$(eval $(call layout_stage,$(CHANNEL),$(CB),place,$(SCRIPTS)/place.tcl,$(CB)/floorplan.odb,\
+    $(call LAYOUT_COMMON,$(CHANNEL)) $(SCRIPTS)/place.tcl $(SCAN_STITCH),^set (kit|place)_))
+$(eval $(call layout_stage,$(CHANNEL),$(CB),cts,$(SCRIPTS)/cts.tcl,$(CB)/place.odb,\
+    $(call LAYOUT_COMMON,$(CHANNEL)) $(SCRIPTS)/cts.tcl,^set (kit|cts)_))
+$(eval $(call layout_stage,$(CHANNEL),$(CB),groute,$(SCRIPTS)/groute.tcl,$(CB)/cts.odb,\
+    $(call LAYOUT_COMMON,$(CHANNEL)) $(SCRIPTS)/groute.tcl,^set (kit|groute)_))
+$(eval $(call layout_stage,$(CHANNEL),$(CB),route,$(SCRIPTS)/route.tcl,$(CB)/groute.odb,\
+    $(call LAYOUT_COMMON,$(CHANNEL)) $(SCRIPTS)/route.tcl,^set (kit|route)_))
+$(eval $(call layout_stage,$(CHANNEL),$(CB),eco,$(SCRIPTS)/eco.tcl,$(CB)/route.odb,\
+    $(call LAYOUT_COMMON,$(CHANNEL)) $(SCRIPTS)/eco.tcl,^set (kit|groute|route|eco)_))
+$(eval $(call layout_stage,$(CHANNEL),$(CB),final,$(SCRIPTS)/finish.tcl,$(CB)/$(FINISH_FROM).odb,\
+    $(call LAYOUT_COMMON,$(CHANNEL)) $(SCRIPTS)/finish.tcl,^set (kit|finish)_))
+
+# GDS merge of the final DEF with the kit's cell and SRAM layouts
+$(CB)/final.gds: $(CB)/stamps/gds
+	$(KLAYOUT) -zz -r $(SCRIPTS)/gds_merge.py -rd def=$(CB)/final.def -rd out=$@ \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd gds="$(CELL_GDS) $(MACRO_GDS)" \
+	    -rd map=$(KLAYOUT_MAP) 2>&1 | tee $(CB)/logs/gds.log > /dev/null || \
+	    { tail -20 $(CB)/logs/gds.log; exit 1; }
+	@test -s $@
+
+$(CB)/stamps/gds: $(CB)/final.odb $(SCRIPTS)/gds_merge.py FORCE
+	@$(STAMP) $@ $(CB)/final.def $(SCRIPTS)/gds_merge.py -s '$(KLAYOUT) $(CELL_GDS) $(MACRO_GDS) $(KLAYOUT_MAP)'
+
+# Views: the LEF, and Liberty for each corner in a session of its own
+CHANNEL_CORNERS = slow typ fast
+CHANNEL_VIEWS   = $(CB)/views/$(CHANNEL).lef $(foreach c,$(CHANNEL_CORNERS),$(CB)/views/$(CHANNEL)_$(c).lib)
+
+$(CB)/views/$(CHANNEL).lef: $(CB)/stamps/views_lef
+	@mkdir -p $(CB)/views
+	$(call layout_env,$(CHANNEL),$(CB)) VIEW=lef $(PNR_RUN) $(SCRIPTS)/views.tcl \
+	    2>&1 | tee $(CB)/logs/views_lef.log > /dev/null || { tail -20 $(CB)/logs/views_lef.log; exit 1; }
+	@test -s $@
+
+$(CB)/views/$(CHANNEL)_%.lib: $(CB)/stamps/views_%
+	@mkdir -p $(CB)/views
+	$(call layout_env,$(CHANNEL),$(CB)) VIEW=$* $(PNR_RUN) $(SCRIPTS)/views.tcl \
+	    2>&1 | tee $(CB)/logs/views_$*.log > /dev/null || { tail -20 $(CB)/logs/views_$*.log; exit 1; }
+	@test -s $@
+
+$(CB)/stamps/views_%: $(CB)/final.odb $(SCRIPTS)/views.tcl $(call LAYOUT_COMMON,$(CHANNEL)) FORCE
+	@$(STAMP) $@ $(CB)/final.odb $(SCRIPTS)/views.tcl $(call LAYOUT_COMMON,$(CHANNEL)) \
+	    -s '$(PNR_RUN) $(KIT_VIEWS)'
+
+# Pictures, drawn by OpenROAD from the DEF
+$(CB)/pictures/%.png: $(CB)/stamps/picture_%
+	@mkdir -p $(CB)/pictures
+	QT_QPA_PLATFORM=offscreen STAGE=$* PICTURE=$@ DEF=$(CB)/$*.def \
+	    $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/picture.tcl \
+	    > $(CB)/logs/picture_$*.log 2>&1 || { tail -20 $(CB)/logs/picture_$*.log; exit 1; }
+	@test -s $@
+
+.PRECIOUS: $(CB)/stamps/views_% $(CB)/stamps/picture_%
+$(CB)/stamps/picture_%: $(CB)/%.odb $(SCRIPTS)/picture.tcl FORCE
+	@$(STAMP) $@ $(CB)/$*.def $(SCRIPTS)/picture.tcl
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+.PHONY: channel synth floorplan place cts groute route eco finish views picture \
+        signoff-channel early-channel ci-channel clean-channel versions
+
+synth:     $(CB)/synth.v
+floorplan: $(CB)/floorplan.odb
+place:     $(CB)/place.odb
+cts:       $(CB)/cts.odb
+groute:    $(CB)/groute.odb
+route:     $(CB)/route.odb
+eco:       $(CB)/eco.odb
+finish:    $(CB)/final.odb $(CB)/final.gds
+views:     $(CHANNEL_VIEWS)
+picture:   $(foreach s,floorplan place final,$(CB)/pictures/$(s).png)
+channel:   finish views
+
+signoff-channel: finish
+	signoff run signoff/$(CHANNEL).toml
+
+early-channel: $(CB)/place.odb
+	signoff run signoff/$(CHANNEL).toml --early $(CB)/place.def --out build/signoff_early_channel
+
+ci-channel: $(CB)/place.odb
+
+clean-channel:
+	rm -rf $(CB)
+
+versions:
+	@$(SYNTH_VERSION); $(PNR_VERSION); $(SIM_VERSION); $(EQUIV_VERSION)
+
+# ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+# The top's own targets go into this file; layout_stage and layout_env serve
+# it as they serve the partition, and the channel's views are its inputs.
+TOP_FLOW_MK ?= flow/pendant_demod/flow.mk
+-include $(TOP_FLOW_MK)

@@ -1,0 +1,98 @@
+# ============================================================================
+# settings.tcl : layout settings of the channel partition, by stage
+# ============================================================================
+# One setting a line: the Makefile hashes each stage's lines (kit_, then the
+# stage's own prefix) to decide which stages to redo.
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+set kit_site              CoreSite
+set kit_site_width        0.48
+set kit_row_height        3.78
+set kit_track_x_pitch     0.48
+set kit_track_y_pitch     0.42
+set kit_track_layers      {Metal1 Metal2 Metal3 Metal4 Metal5}
+set kit_signal_layers     Metal2-Metal5
+set kit_clock_layers      Metal2-Metal5
+set kit_dont_use          {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2}
+set kit_fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set kit_diode_cell        sg13g2_antennanp
+set kit_tie_low           {sg13g2_tielo L_LO}
+set kit_tie_high          {sg13g2_tiehi L_HI}
+set kit_macro_master      RM_IHPSG13_1P_1024x64_c2_bm_bist
+set kit_scan_free         1
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set floorplan_utilization 0.53
+set floorplan_min_band    150.0
+set floorplan_macro_gap   15.36
+set floorplan_pin_halo    40.0
+set floorplan_side_halo   15.36
+set floorplan_margin_x    9.6
+set floorplan_margin_y    7.56
+set floorplan_north_row   {u_ref0 u_ref1 u_phase}
+set floorplan_south_row   {u_ref2 u_ref3}
+set floorplan_pin_layer_h Metal3
+set floorplan_pin_layer_v Metal4
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set pdn_rail_width        0.44
+set pdn_m4_width          1.2
+set pdn_m4_pitch          75.6
+set pdn_m4_offset         37.8
+set pdn_m5_width          2.0
+set pdn_m5_pitch          60.48
+set pdn_m5_offset         10.0
+set pdn_tm1_width         4.0
+set pdn_tm1_pitch         75.6
+set pdn_tm1_offset        20.0
+set pdn_macro_m5_width    2.0
+set pdn_macro_m5_pitch    20.0
+set pdn_macro_m5_offset   4.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density         0.70
+set place_pad_sites       1
+set place_setup_margin    0.0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set cts_cluster_size      8
+set cts_cluster_diameter  60
+set cts_max_skew          0.15
+set cts_setup_margin      0.05
+set cts_hold_margin       0.1
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+set groute_adjustments    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set groute_setup_margin   0.0
+set groute_hold_margin    0.1
+set groute_antenna_rounds 5
+set groute_antenna_margin 30
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+set route_end_iteration   64
+set route_seed            17
+
+# ----------------------------------------------------------------------------
+# Repair round on the routed database (make eco, then FINISH_FROM=eco)
+# ----------------------------------------------------------------------------
+set eco_setup_margin      0.05
+set eco_hold_margin       0.05
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+set finish_netlist_skip   {sg13g2_fill_* sg13g2_decap_*}

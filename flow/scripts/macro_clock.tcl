@@ -1,0 +1,86 @@
+# ============================================================================
+# macro_clock.tcl : SRAM clock arrival against its read registers
+# ============================================================================
+# The SRAM's clock must not arrive later than that of the registers that
+# take its read data. A tree balances the macro with the registers, so
+# hoist_macro_clocks moves each macro's clock pin up its branch to the
+# nearest net of the same polarity.
+# check_macro_clocks compares each macro with its earliest reader by late
+# arrivals, the slow corner's, where the 7.4 ns read binds; early arrivals
+# are printed beside them.
+
+proc net_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { return $term }
+    }
+    return ""
+}
+
+proc hoist_macro_clocks {pin_name} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set clock_term [$inst findITerm $pin_name]
+        set leaf_net [$clock_term getNet]
+
+        # Up the branch to the nearest net of the same polarity
+        set net $leaf_net
+        set inverted 0
+        set steps 0
+        while {$steps == 0 || $inverted} {
+            set driver [net_driver $net]
+            if {$driver eq ""} break
+            set cell [$driver getInst]
+            set master [[$cell getMaster] getName]
+            if {![string match *buf* $master] && ![string match *inv* $master]} break
+            set net [[$cell findITerm A] getNet]
+            if {[string match *inv* $master]} { set inverted [expr {!$inverted}] }
+            incr steps
+        }
+        if {$steps == 0 || $inverted} {
+            puts "hoist_macro_clocks: [$inst getName] stays on [$leaf_net getName]"
+            continue
+        }
+
+        $clock_term disconnect
+        $clock_term connect $net
+        puts "hoist_macro_clocks: [$inst getName]/$pin_name moved $steps stages up to [$net getName]"
+    }
+}
+
+proc check_macro_clocks {} {
+
+    set late_macros 0
+    set out [open $::reports/macro_clock.rpt w]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set clock_pin [get_pins $name/A_CLK]
+        set macro_late  [get_property $clock_pin arrival_max_rise]
+        set macro_early [get_property $clock_pin arrival_min_rise]
+        set reader_late  1e30
+        set reader_early 1e30
+        set reader ""
+        foreach data_pin [get_pins $name/A_DOUT*] {
+            foreach end [get_fanout -from $data_pin -endpoints_only -flat] {
+                set cell [get_cells -of_objects $end]
+                set clk [lindex [get_pins -quiet -of_objects $cell -filter "is_clock == 1"] 0]
+                if {$clk eq ""} continue
+                set late  [get_property $clk arrival_max_rise]
+                set early [get_property $clk arrival_min_rise]
+                if {$late < $reader_late} { set reader_late $late; set reader [get_full_name $clk] }
+                set reader_early [expr {min($reader_early, $early)}]
+            }
+        }
+        set verdict ok
+        if {$reader ne "" && $macro_late > $reader_late} {
+            set verdict LATE
+            incr late_macros
+        }
+        puts $out [format "%-40s macro %.3f/%.3f ns  earliest reader %.3f/%.3f ns  %-4s %s" \
+            $name $macro_early $macro_late $reader_early $reader_late $verdict $reader]
+    }
+    close $out
+    puts "macro clock: $late_macros macro(s) clocked after their read registers"
+    return $late_macros
+}

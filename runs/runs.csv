@@ -1,0 +1,5 @@
+run,commit,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
+000,27bb83f,2026-12-22,demod_channel,gds,-1.874,-89.403,-0.590,0,0,115018,stand-in netlist (5683 cells) to debug the flow; route figures without wires
+001,27bb83f,2026-12-22,demod_channel,gds,1.047,0.000,0.085,0,0,285947,first channel RTL on the kit's views; sign-off could not read the DEF (platform tech LEF differs)
+002,51e1a66,2026-12-22,demod_channel,gds,1.182,0.000,0.096,0,0,291975,platform views; sign-off 27 checks PASS (setup 1.118 hold 0.081 IR 0.19%); mutants and record fail
+003,51e1a66,2026-12-22,pendant_demod,route,1.008,0.000,-0.001,223,12,464675,first top layout on run 002 views; overflow fixed by regrouping top-logic buffers; 12 shorts at front-end pins touching the notch; area is std cells without partitions

@@ -1,0 +1,98 @@
+# ============================================================================
+# demod_channel.toml : sign-off configuration of the channel partition
+# ============================================================================
+include = "signoff/demod_channel.limits.toml"
+design  = "designs/demod_channel.json"
+
+[vars]
+channel = "build/demod_channel"
+
+[files]
+synth = "$channel/synth.v"
+def   = "$channel/final.def"
+gds   = "$channel/final.gds"
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Derived from the top's pin timing in the channel constraints; every port
+# has the data ports' driver and load.
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name     = "adc*"
+input_ns = [0.0, 5.6]
+
+[[timing.port]]
+name     = "fe*"
+input_ns = [0.0, 4.6]
+
+[[timing.port]]
+name      = "ph*"
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "sts*"
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 10.0]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/demod_channel_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/demod_channel_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Asynchronous and static inputs
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+reason = "the top's reset synchronizer releases rst_n in step with ch_clk (interface specification, section 4); each region retimes it in one flop, and while the chains shift scan_en selects rst_n itself"
+
+[[crossing]]
+scheme = "static"
+from   = ["cfg_avg_shift", "cfg_loop_shift"]
+reason = "written by the top only while rst_n holds the channel in reset"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan flops and the two chains of the partition are added by the layout flow"
