@@ -48,9 +48,17 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=hop",
+      "+test=unwrap",
+      "+test=backpressure",
+      "+test=stops",
+      "+test=chip_reset",
+      "+test=enable_reset",
+      "+test=ahb",
+      "+test=inphase"
     ],
     "instance": "dut.u_channel0"
   },

@@ -1,0 +1,2014 @@
+// ============================================================================
+// pendant_demod_tb.sv : self-checking testbench of the demodulator top
+// ============================================================================
+`timescale 1ns / 1ps
+
+module pendant_demod_tb;
+
+  import demod_model_pkg::*;
+
+  localparam int          CHANNELS    = 4;
+  localparam realtime     FAB_PERIOD  = 10.0;
+  localparam realtime     SCAN_PERIOD = 40.0;
+  localparam logic [31:0] ID_VALUE    = 32'h5044_4D31;
+
+  localparam int PAT_TONE   = 0;
+  localparam int PAT_RANDOM = 1;
+  localparam int PAT_UNWRAP = 2;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_WORST  = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_STALL  = 3;
+
+  localparam int CMD_TRACE  = 0;
+  localparam int CMD_IDLE   = 1;
+  localparam int CMD_SYNC   = 2;
+  localparam int CMD_MARKER = 3;
+
+  localparam int      NO_GAP          = 1000;
+  localparam realtime STATUS_WINDOW   = 300.0;
+  localparam realtime COUNT_WINDOW    = 150.0;
+  localparam realtime ARBITER_SLACK   = 40.0;
+  localparam realtime WORD_LATENCY_MAX = 3000.0;
+
+  // ==========================================================================
+  // Records
+  // ==========================================================================
+  class trace_record;
+    int           uid;
+    int           chan;
+    int           number;
+    int           freq;
+    logic [127:0] words [WORDS];
+    realtime      last_sample [WORDS];
+    int           delivered;
+    bit           may_cut;
+    bit           disturbed;
+  endclass
+
+  typedef struct {
+    int  kind;
+    int  freq;
+    int  pattern;
+    int  count;
+    realtime after;
+    int  ignore_from [2];
+    int  ignore_to [2];
+  } command_t;
+
+  typedef struct {
+    int      chan;
+    int      uid;
+    realtime appear;
+    realtime sampled;
+    bit      usable;
+  } grant_t;
+
+  typedef struct {
+    bit        sel;
+    bit [1:0]  trans;
+    bit        write;
+    bit [7:0]  addr;
+    bit [2:0]  size;
+    bit [2:0]  burst;
+    bit [31:0] wdata;
+    int        other_wait;
+    bit        early;
+    bit        expect_error;
+  } ahb_op_t;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+  logic          ch_clk [CHANNELS];
+  logic          fab_clk;
+  logic          scan_clk;
+  logic          rst_n = 1'b1;
+  logic [11:0]   adc_i [CHANNELS];
+  logic [11:0]   adc_q [CHANNELS];
+  logic          fe_marker [CHANNELS];
+  logic [1:0]    fe_freq [CHANNELS];
+  logic [127:0]  st_data;
+  logic          st_valid;
+  logic          st_ready;
+  logic [1:0]    st_chan;
+  logic [1:0]    st_freq;
+  logic          st_first;
+  logic          st_last;
+  logic          ahb_hsel;
+  logic [7:0]    ahb_haddr;
+  logic [1:0]    ahb_htrans;
+  logic          ahb_hwrite;
+  logic [2:0]    ahb_hsize;
+  logic [2:0]    ahb_hburst;
+  logic [3:0]    ahb_hprot;
+  logic          ahb_hmastlock;
+  logic [31:0]   ahb_hwdata;
+  logic          ahb_hready;
+  logic [31:0]   ahb_hrdata;
+  logic          ahb_hreadyout;
+  logic          ahb_hresp;
+  logic          test_mode;
+  logic          scan_en;
+  logic [12:0]   scan_in;
+  logic [12:0]   scan_out;
+
+  pendant_demod dut (
+    .ch_clk0       (ch_clk[0]),
+    .ch_clk1       (ch_clk[1]),
+    .ch_clk2       (ch_clk[2]),
+    .ch_clk3       (ch_clk[3]),
+    .fab_clk       (fab_clk),
+    .rst_n         (rst_n),
+    .adc0_i        (adc_i[0]),
+    .adc0_q        (adc_q[0]),
+    .fe0_marker    (fe_marker[0]),
+    .fe0_freq      (fe_freq[0]),
+    .adc1_i        (adc_i[1]),
+    .adc1_q        (adc_q[1]),
+    .fe1_marker    (fe_marker[1]),
+    .fe1_freq      (fe_freq[1]),
+    .adc2_i        (adc_i[2]),
+    .adc2_q        (adc_q[2]),
+    .fe2_marker    (fe_marker[2]),
+    .fe2_freq      (fe_freq[2]),
+    .adc3_i        (adc_i[3]),
+    .adc3_q        (adc_q[3]),
+    .fe3_marker    (fe_marker[3]),
+    .fe3_freq      (fe_freq[3]),
+    .st_data       (st_data),
+    .st_valid      (st_valid),
+    .st_ready      (st_ready),
+    .st_chan       (st_chan),
+    .st_freq       (st_freq),
+    .st_first      (st_first),
+    .st_last       (st_last),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hmastlock (ahb_hmastlock),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .scan_clk      (scan_clk),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+  string   test_name;
+  int      errors = 0;
+  bit      finished = 1'b0;
+  realtime watchdog_ns = 2.0e6;
+
+  // clocks
+  realtime ch_period [CHANNELS] = '{default: 10.0};
+  realtime ch_offset [CHANNELS] = '{default: 0.0};
+  bit      ch_run [CHANNELS] = '{default: 1'b1};
+  bit      ch_stopped [CHANNELS] = '{default: 1'b0};
+  bit      clocks_started = 1'b0;
+  longint  fab_cycle;
+
+  // model and scoreboard
+  demod_channel_model model [CHANNELS];
+  trace_record        expected [CHANNELS][$];
+  grant_t             grants [$];
+  realtime            min_latency [int];
+  int                 next_uid;
+  int                 traces_checked [CHANNELS];
+  int                 traces_cut [CHANNELS];
+  int                 words_checked [CHANNELS];
+  int                 cut_words [CHANNELS];
+  realtime            max_latency [CHANNELS];
+  int                 ph_scratch [BINS];
+
+  // channel drivers
+  command_t    commands [CHANNELS][$];
+  command_t    current [CHANNELS];
+  bit          current_valid [CHANNELS];
+  int          drive_bin [CHANNELS];
+  int          sample_bin [CHANNELS];
+  bit          sample_marker [CHANNELS];
+  int          sample_freq [CHANNELS];
+  int          since_end [CHANNELS];
+  int          sync_seen [CHANNELS];
+  int          idle_left [CHANNELS];
+  bit          abort [CHANNELS];
+  int          trace_count [CHANNELS];
+  longint      channel_edges [CHANNELS];
+  int          position_trace [CHANNELS];
+  int          position_bin [CHANNELS];
+  bit          disturb [CHANNELS];
+  bit          announce [CHANNELS];
+  trace_record active_record [CHANNELS];
+  int          trace_i [CHANNELS][BINS];
+  int          trace_q [CHANNELS][BINS];
+  int unsigned noise_state [CHANNELS];
+  int unsigned bench_state;
+
+  // register and channel view
+  bit      chip_in_reset;
+  bit      rst_fell;
+  bit [3:0] ctrl;
+  int      cfg_avg [CHANNELS];
+  int      cfg_loop [CHANNELS];
+  int      setup_avg [CHANNELS];
+  int      setup_loop [CHANNELS];
+  longint  ctrl_set_cycle [CHANNELS];
+  bit      present [CHANNELS];
+  bit      held [CHANNELS];
+  bit      running [CHANNELS];
+  realtime status_change [CHANNELS];
+  realtime release_time [CHANNELS];
+  int      accepted_count [CHANNELS];
+  int      accepted_prev [CHANNELS];
+  int      ignored_count [CHANNELS];
+  int      ignored_prev [CHANNELS];
+  realtime count_change [CHANNELS];
+
+  // stream monitor
+  int           ready_mode;
+  int           ready_phase;
+  bit [15:0]    ready_history;
+  int           ready_filled;
+  int           ready_low_run;
+  int           stall_channel;
+  int           stall_left;
+  event         stall_started;
+  bit           judge = 1'b0;
+  logic         cap_valid;
+  logic [127:0] cap_data;
+  logic [1:0]   cap_chan;
+  logic [1:0]   cap_freq;
+  logic         cap_first;
+  logic         cap_last;
+  bit           cap_ready;
+  bit           word_shown;
+  realtime      word_appear;
+  realtime      last_progress;
+  longint       handshakes;
+  realtime      measure_from;
+  realtime      measure_to;
+  longint       measured_words;
+
+  // bus master
+  ahb_op_t ahb_ops [$];
+  bit      ahb_active;
+  int      long_stops_done;
+  realtime event_time;
+  int      ahb_transfers;
+  int      ahb_error_responses;
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+  function automatic void fail(string reason);
+    errors++;
+    if (errors <= 20) begin
+      $display("BENCH FAIL %s (t=%0.1f ns)", reason, $realtime);
+      $error("%s", reason);
+    end
+  endfunction
+
+  function automatic void plan_error(string reason);
+    fail({"bench plan: ", reason});
+  endfunction
+
+  // ==========================================================================
+  // Random numbers (own generator, independent of the simulator's seeding)
+  // ==========================================================================
+  function automatic int unsigned mix32(int unsigned value);
+    int unsigned x;
+    x = value;
+    x = x ^ (x >> 16);
+    x = x * 32'h7FEB_352D;
+    x = x ^ (x >> 15);
+    x = x * 32'h846C_A68B;
+    x = x ^ (x >> 16);
+    return x;
+  endfunction
+
+  function automatic int unsigned next_random(ref int unsigned state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  function automatic int bench_random(int modulus);
+    return int'(next_random(bench_state) % modulus);
+  endfunction
+
+  function automatic int clip12(int value);
+    if (value > 2047) begin
+      return 2047;
+    end
+    if (value < -2048) begin
+      return -2048;
+    end
+    return value;
+  endfunction
+
+  // ==========================================================================
+  // Stimulus
+  // ==========================================================================
+  function automatic void make_trace(int k, int pattern, int number, int freq);
+    int unsigned h;
+    int          amplitude;
+    real         turns;
+    real         drift;
+    int          noise_i;
+    int          noise_q;
+    for (int b = 0; b < BINS; b++) begin
+      h       = mix32(32'(k * 7919 + b * 104729 + 1));
+      noise_i = int'(next_random(noise_state[k]) % 9) - 4;
+      noise_q = int'(next_random(noise_state[k]) % 9) - 4;
+      case (pattern)
+        PAT_RANDOM: begin
+          trace_i[k][b] = int'(next_random(noise_state[k]) % 4096) - 2048;
+          trace_q[k][b] = int'(next_random(noise_state[k]) % 4096) - 2048;
+        end
+        PAT_UNWRAP: begin
+          if (b % 16 == 3) begin
+            turns = 0.45 * number;
+          end else if (b % 16 == 11) begin
+            turns = -0.45 * number;
+          end else begin
+            turns = real'(h % 1024) / 1024.0;
+          end
+          trace_i[k][b] = clip12(round_nearest(1500.0 * $cos(2.0 * PI * turns)) + noise_i / 2);
+          trace_q[k][b] = clip12(round_nearest(1500.0 * $sin(2.0 * PI * turns)) + noise_q / 2);
+        end
+        default: begin
+          amplitude = 500 + int'(h % 1400);
+          drift     = (real'(int'(mix32(h + 3) % 41)) - 20.0) * 0.001;
+          turns     = real'(mix32(h) % 65536) / 65536.0 + drift * number + 0.17 * freq
+                      + ((k == 0) ? 0.3 : 0.03) * number + 0.00004 * b * (number % 3);
+          // a phase step in the last bins gives large loop terms that reach
+          // the first bins of a following trace
+          if (b >= BINS - 6) begin
+            turns = turns + 0.15 * (number % 3);
+          end
+          trace_i[k][b] = clip12(round_nearest(amplitude * $cos(2.0 * PI * turns)) + noise_i);
+          trace_q[k][b] = clip12(round_nearest(amplitude * $sin(2.0 * PI * turns)) + noise_q);
+          if (b % 512 == 77) begin
+            trace_i[k][b] = -2048;
+            trace_q[k][b] = -2048;
+          end
+          if (b % 512 == 333) begin
+            trace_i[k][b] = 2047;
+            trace_q[k][b] = -2048;
+          end
+        end
+      endcase
+    end
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  for (genvar k = 0; k < CHANNELS; k++) begin : g_channel_clock
+    initial begin
+      ch_clk[k] = 1'b0;
+      wait (clocks_started);
+      #(1.0 + ch_offset[k]);
+      forever begin
+        if (!ch_run[k]) begin
+          ch_stopped[k] = 1'b1;
+          wait (ch_run[k]);
+          ch_stopped[k] = 1'b0;
+        end
+        ch_clk[k] = 1'b1;
+        #(ch_period[k] / 2.0);
+        ch_clk[k] = 1'b0;
+        #(ch_period[k] / 2.0);
+      end
+    end
+  end
+
+  initial begin
+    fab_clk = 1'b0;
+    wait (clocks_started);
+    #(1.0);
+    forever begin
+      fab_clk = 1'b1;
+      #(FAB_PERIOD / 2.0);
+      fab_clk = 1'b0;
+      #(FAB_PERIOD / 2.0);
+    end
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    wait (clocks_started);
+    #(3.0);
+    forever begin
+      scan_clk = 1'b1;
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = 1'b0;
+      #(SCAN_PERIOD / 2.0);
+    end
+  end
+
+  always @(posedge fab_clk) begin
+    fab_cycle = fab_cycle + 1;
+  end
+
+  // ==========================================================================
+  // Register and channel view
+  // ==========================================================================
+  function automatic void set_running(int k, bit value);
+    if (running[k] != value) begin
+      running[k]       = value;
+      status_change[k] = $realtime;
+    end
+  endfunction
+
+  function automatic void count_event(int k, bit accepted);
+    accepted_prev[k] = accepted_count[k];
+    ignored_prev[k]  = ignored_count[k];
+    if (accepted) begin
+      accepted_count[k] = (accepted_count[k] + 1) % 256;
+    end else begin
+      ignored_count[k] = (ignored_count[k] + 1) % 256;
+    end
+    count_change[k] = $realtime;
+  endfunction
+
+  // Every word not yet delivered may now be dropped; the records stay in
+  // place until the channel's next accepted marker.
+  function automatic void channel_hold(int k);
+    for (int i = 0; i < expected[k].size(); i++) begin
+      expected[k][i].may_cut = 1'b1;
+    end
+    commands[k].delete();
+    current_valid[k]  = 1'b0;
+    sync_seen[k]      = 0;
+    abort[k]          = 1'b1;
+    model[k].reset();
+    accepted_prev[k]  = accepted_count[k];
+    ignored_prev[k]   = ignored_count[k];
+    accepted_count[k] = 0;
+    ignored_count[k]  = 0;
+    count_change[k]   = $realtime;
+    set_running(k, 1'b0);
+  endfunction
+
+  function automatic void update_held(int k);
+    bit now_held;
+    now_held = chip_in_reset || !ctrl[k] || !present[k];
+    if (now_held && !held[k]) begin
+      channel_hold(k);
+    end
+    if (!now_held && held[k]) begin
+      release_time[k] = (event_time >= 0.0) ? event_time : $realtime;
+    end
+    if (now_held != held[k]) begin
+      status_change[k] = $realtime;
+    end
+    held[k] = now_held;
+  endfunction
+
+  function automatic bit cfg_accepted(int k);
+    if (chip_in_reset || !ctrl[k]) begin
+      return 1'b1;
+    end
+    if (fab_cycle == ctrl_set_cycle[k] + 1) begin
+      return 1'b1;
+    end
+    if (fab_cycle <= ctrl_set_cycle[k] + 40) begin
+      plan_error($sformatf("CFG%0d write too close to its enable", k));
+      return 1'b1;
+    end
+    if ($realtime - status_change[k] < STATUS_WINDOW) begin
+      plan_error($sformatf("CFG%0d write while channel %0d changes state", k, k));
+    end
+    return !present[k];
+  endfunction
+
+  function automatic bit predict_error(ahb_op_t op);
+    int k;
+    if (op.size != 3'd2 || op.addr[1:0] != 2'b00) begin
+      return 1'b1;
+    end
+    if (op.write && op.addr[3:0] == 4'h0 && op.addr >= 8'h10 && op.addr <= 8'h40) begin
+      k = int'(op.addr[7:4]) - 1;
+      return !cfg_accepted(k);
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void apply_write(bit [7:0] addr, bit [31:0] data);
+    int k;
+    bit [3:0] old_ctrl;
+    if (addr == 8'h04) begin
+      old_ctrl = ctrl;
+      ctrl     = data[3:0];
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (ctrl[c] && !old_ctrl[c]) begin
+          ctrl_set_cycle[c] = fab_cycle;
+        end
+        update_held(c);
+      end
+    end else if (addr[3:0] == 4'h0 && addr >= 8'h10 && addr <= 8'h40) begin
+      k           = int'(addr[7:4]) - 1;
+      cfg_avg[k]  = int'(data[2:0]);
+      cfg_loop[k] = int'(data[6:4]);
+      model[k].configure(cfg_avg[k], cfg_loop[k]);
+    end
+  endfunction
+
+  function automatic void check_count(int k, logic [31:0] data);
+    bit recent;
+    recent = ($realtime - count_change[k]) < COUNT_WINDOW;
+    if (data[31:16] !== 16'h0) begin
+      fail($sformatf("COUNT%0d unused bits 0x%08h", k, data));
+    end
+    if (!(data[7:0] === 8'(accepted_count[k]) ||
+          (recent && data[7:0] === 8'(accepted_prev[k])))) begin
+      fail($sformatf("COUNT%0d accepted %0d, expected %0d", k, data[7:0], accepted_count[k]));
+    end
+    if (!(data[15:8] === 8'(ignored_count[k]) ||
+          (recent && data[15:8] === 8'(ignored_prev[k])))) begin
+      fail($sformatf("COUNT%0d ignored %0d, expected %0d", k, data[15:8], ignored_count[k]));
+    end
+  endfunction
+
+  function automatic void check_status(logic [31:0] data);
+    if (data[31:12] !== 20'h0) begin
+      fail($sformatf("STATUS unused bits 0x%08h", data));
+    end
+    for (int k = 0; k < CHANNELS; k++) begin
+      if ($realtime - status_change[k] >= STATUS_WINDOW) begin
+        if (data[k] !== present[k] || data[4+k] !== held[k] || data[8+k] !== running[k]) begin
+          fail($sformatf("STATUS 0x%08h channel %0d: present %0b held %0b running %0b expected",
+                         data, k, present[k], held[k], running[k]));
+        end
+      end
+    end
+  endfunction
+
+  function automatic logic [31:0] register_value(bit [7:0] addr);
+    int k;
+    if (addr == 8'h00) begin
+      return ID_VALUE;
+    end
+    if (addr == 8'h04) begin
+      return {28'h0, ctrl};
+    end
+    if (addr[3:0] == 4'h0 && addr >= 8'h10 && addr <= 8'h40) begin
+      k = int'(addr[7:4]) - 1;
+      return {25'h0, 3'(cfg_loop[k]), 1'b0, 3'(cfg_avg[k])};
+    end
+    return 32'h0;
+  endfunction
+
+  function automatic void check_read(bit [7:0] addr, logic [31:0] data, bit early);
+    logic [31:0] value;
+    if (early) begin
+      value = register_value(addr);
+      if (data !== 32'h0 && data !== value) begin
+        fail($sformatf("early read 0x%02h returned 0x%08h", addr, data));
+      end
+      return;
+    end
+    if (addr == 8'h08) begin
+      check_status(data);
+    end else if (addr[3:0] == 4'h4 && addr >= 8'h14 && addr <= 8'h44) begin
+      check_count(int'(addr[7:4]) - 1, data);
+    end else begin
+      value = register_value(addr);
+      if (data !== value) begin
+        fail($sformatf("read 0x%02h returned 0x%08h, expected 0x%08h", addr, data, value));
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Bus master
+  // ==========================================================================
+  function automatic bit transfer_to_us(ahb_op_t op);
+    return op.sel && op.other_wait == 0 && op.trans[1];
+  endfunction
+
+  task automatic ahb_execute(bit immediate = 1'b0);
+    ahb_op_t a_op;
+    ahb_op_t d_op;
+    ahb_op_t ended;
+    bit      a_valid;
+    bit      d_valid;
+    bit      hready_prev;
+    bit      hready_now;
+    bit      first;
+    int      error_stage;
+    int      other_left;
+
+    a_valid     = 1'b0;
+    d_valid     = 1'b0;
+    hready_prev = 1'b1;
+    first       = 1'b1;
+    error_stage = 0;
+    other_left  = 0;
+    ahb_active  = 1'b1;
+    a_op        = make_op(1'b0, 8'h00, 32'h0);
+    d_op        = a_op;
+    if (!immediate) begin
+      @(posedge fab_clk);
+      #1;
+    end
+    forever begin
+      // edge just passed
+      if (!first && hready_prev) begin
+        ended = d_op;
+        if (a_valid && transfer_to_us(a_op) && !a_op.early) begin
+          a_op.expect_error = predict_error(a_op);
+        end
+        if (d_valid && transfer_to_us(ended) && !ended.expect_error && ended.write && !ended.early) begin
+          event_time = $realtime - 1.0;
+          apply_write(ended.addr, ended.wdata);
+          event_time = -1.0;
+        end
+        d_valid     = a_valid;
+        d_op        = a_op;
+        a_valid     = 1'b0;
+        error_stage = 0;
+        other_left  = d_op.other_wait;
+      end
+      first = 1'b0;
+
+      // data phase response
+      hready_now = 1'b1;
+      if (d_valid && transfer_to_us(d_op)) begin
+        if ($isunknown(ahb_hreadyout) || $isunknown(ahb_hresp)) begin
+          fail("AHB response unknown");
+        end else if (d_op.expect_error) begin
+          if (error_stage == 0) begin
+            if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b1) begin
+              fail($sformatf("AHB 0x%02h size %0d: first ERROR cycle missing (hreadyout %b hresp %b)",
+                             d_op.addr, d_op.size, ahb_hreadyout, ahb_hresp));
+            end
+            error_stage = 1;
+          end else begin
+            if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b1) begin
+              fail($sformatf("AHB 0x%02h: second ERROR cycle wrong (hreadyout %b hresp %b)",
+                             d_op.addr, ahb_hreadyout, ahb_hresp));
+            end
+            ahb_error_responses++;
+          end
+        end else begin
+          if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+            fail($sformatf("AHB 0x%02h %s: expected OKAY, got hreadyout %b hresp %b",
+                           d_op.addr, d_op.write ? "write" : "read", ahb_hreadyout, ahb_hresp));
+          end else if (!d_op.write) begin
+            check_read(d_op.addr, ahb_hrdata, d_op.early);
+          end
+          ahb_transfers++;
+        end
+        hready_now = (ahb_hreadyout === 1'b0) ? 1'b0 : 1'b1;
+      end else begin
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+          fail($sformatf("AHB idle response: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+        end
+        if (d_valid && other_left > 0) begin
+          hready_now = 1'b0;
+          other_left--;
+        end
+      end
+
+      // next address phase
+      if (!a_valid && ahb_ops.size() > 0) begin
+        a_op    = ahb_ops.pop_front();
+        a_valid = 1'b1;
+      end
+      if (a_valid) begin
+        ahb_hsel   = a_op.sel;
+        ahb_haddr  = a_op.addr;
+        ahb_htrans = a_op.trans;
+        ahb_hwrite = a_op.write;
+        ahb_hsize  = a_op.size;
+        ahb_hburst = a_op.burst;
+      end else begin
+        ahb_hsel   = 1'b0;
+        ahb_haddr  = 8'(bench_random(256));
+        ahb_htrans = 2'b00;
+        ahb_hwrite = 1'(bench_random(2));
+        ahb_hsize  = 3'd2;
+        ahb_hburst = 3'd0;
+      end
+      ahb_hprot     = 4'(bench_random(16));
+      ahb_hmastlock = 1'(bench_random(2));
+      if (d_valid && d_op.write && transfer_to_us(d_op)) begin
+        ahb_hwdata = d_op.wdata;
+      end else begin
+        ahb_hwdata = next_random(bench_state);
+      end
+      ahb_hready  = hready_now;
+      hready_prev = hready_now;
+
+      if (!a_valid && !d_valid) begin
+        break;
+      end
+      @(posedge fab_clk);
+      #1;
+    end
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_active = 1'b0;
+  endtask
+
+  function automatic ahb_op_t make_op(bit write, bit [7:0] addr, bit [31:0] wdata);
+    ahb_op_t op;
+    op.sel          = 1'b1;
+    op.trans        = 2'b10;
+    op.write        = write;
+    op.addr         = addr;
+    op.size         = 3'd2;
+    op.burst        = 3'd0;
+    op.wdata        = wdata;
+    op.other_wait   = 0;
+    op.early        = 1'b0;
+    op.expect_error = 1'b0;
+    return op;
+  endfunction
+
+  task automatic ahb_write(bit [7:0] addr, bit [31:0] data);
+    ahb_ops.push_back(make_op(1'b1, addr, data));
+    ahb_execute();
+  endtask
+
+  task automatic ahb_read(bit [7:0] addr);
+    ahb_ops.push_back(make_op(1'b0, addr, 32'h0));
+    ahb_execute();
+  endtask
+
+  // idle response outside the master's sequences
+  initial begin
+    forever begin
+      @(posedge fab_clk);
+      #2;
+      if (judge && !ahb_active && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+        fail($sformatf("AHB idle response: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Channel drivers
+  // ==========================================================================
+  function automatic void drive_idle(int k, bit marker);
+    adc_i[k]     = 12'(next_random(noise_state[k]));
+    adc_q[k]     = 12'(next_random(noise_state[k]));
+    fe_marker[k] = marker;
+    fe_freq[k]   = 2'(next_random(noise_state[k]));
+    sample_bin[k]    = -1;
+    sample_marker[k] = marker;
+  endfunction
+
+  function automatic void drive_bin_values(int k, int b);
+    bit marker;
+    marker = (b == 0);
+    for (int r = 0; r < 2; r++) begin
+      if (current[k].ignore_from[r] > 0 && b >= current[k].ignore_from[r] && b <= current[k].ignore_to[r]) begin
+        marker = 1'b1;
+      end
+    end
+    adc_i[k]         = 12'(trace_i[k][b]);
+    adc_q[k]         = 12'(trace_q[k][b]);
+    fe_marker[k]     = marker;
+    fe_freq[k]       = (b == 0) ? 2'(current[k].freq) : 2'(next_random(noise_state[k]));
+    sample_bin[k]    = b;
+    sample_marker[k] = marker;
+    sample_freq[k]   = current[k].freq;
+  endfunction
+
+  function automatic void finalize_cut(int k);
+    while (expected[k].size() > 0 && expected[k][0].may_cut) begin
+      if (expected[k][0].delivered > 0) begin
+        $display("  channel %0d trace %0d cut after %0d words", k, expected[k][0].number,
+                 expected[k][0].delivered);
+      end
+      traces_cut[k]++;
+      cut_words[k] += expected[k][0].delivered;
+      void'(expected[k].pop_front());
+    end
+  endfunction
+
+  function automatic void accept_trace(int k);
+    trace_record rec;
+    if (held[k]) begin
+      plan_error($sformatf("marker on held channel %0d", k));
+    end
+    if (since_end[k] > 0 && since_end[k] < 8) begin
+      plan_error($sformatf("gap of %0d cycles on channel %0d", since_end[k], k));
+    end
+    finalize_cut(k);
+    rec           = new();
+    rec.uid       = next_uid++;
+    rec.chan      = k;
+    rec.number    = trace_count[k];
+    rec.freq      = sample_freq[k];
+    rec.delivered = 0;
+    rec.may_cut   = 1'b0;
+    rec.disturbed = 1'b0;
+    model[k].run_trace(rec.freq, since_end[k] == 0, trace_i[k], trace_q[k], ph_scratch);
+    for (int w = 0; w < WORDS; w++) begin
+      for (int i = 0; i < 8; i++) begin
+        rec.words[w][16*i +: 16] = 16'(ph_scratch[8*w+i]);
+      end
+      rec.last_sample[w] = 0.0;
+    end
+    expected[k].push_back(rec);
+    active_record[k] = rec;
+    if (announce[k]) begin
+      $display("channel %0d restarted: trace %0d (freq %0d) accepted at %0.1f ns", k, rec.number, rec.freq,
+               $realtime);
+      announce[k] = 1'b0;
+    end
+    trace_count[k]++;
+    count_event(k, 1'b1);
+    set_running(k, 1'b1);
+  endfunction
+
+  function automatic bit sync_pending(int k);
+    if (current_valid[k]) begin
+      return current[k].kind == CMD_SYNC && $realtime >= current[k].after;
+    end
+    return commands[k].size() > 0 && commands[k][0].kind == CMD_SYNC && $realtime >= commands[k][0].after;
+  endfunction
+
+  function automatic void channel_sampled(int k);
+    int b;
+    channel_edges[k]++;
+    if (abort[k]) begin
+      abort[k]         = 1'b0;
+      drive_bin[k]     = -1;
+      since_end[k]     = NO_GAP;
+      active_record[k] = null;
+    end else if (sample_bin[k] >= 0) begin
+      b                 = sample_bin[k];
+      position_trace[k] = trace_count[k] - ((b == 0) ? 0 : 1);
+      position_bin[k]   = b;
+      if (b == 0) begin
+        accept_trace(k);
+      end else if (sample_marker[k]) begin
+        count_event(k, 1'b0);
+      end
+      if (active_record[k] != null) begin
+        if (b % 8 == 7) begin
+          active_record[k].last_sample[b/8] = $realtime;
+        end
+        if (disturb[k]) begin
+          active_record[k].disturbed = 1'b1;
+        end
+      end
+      if (b == BINS - 1) begin
+        since_end[k] = 0;
+        set_running(k, 1'b0);
+      end
+    end else begin
+      if (since_end[k] < NO_GAP) begin
+        since_end[k]++;
+      end
+      if (sample_marker[k] && !held[k]) begin
+        plan_error($sformatf("stray marker on running channel %0d", k));
+      end
+    end
+    if (sync_pending(k)) begin
+      sync_seen[k]++;
+    end
+  endfunction
+
+  function automatic void channel_drive(int k);
+    if (drive_bin[k] >= 0 && drive_bin[k] < BINS - 1) begin
+      drive_bin[k]++;
+      drive_bin_values(k, drive_bin[k]);
+      return;
+    end
+    drive_bin[k] = -1;
+    forever begin
+      if (!current_valid[k]) begin
+        if (commands[k].size() == 0) begin
+          drive_idle(k, 1'b0);
+          return;
+        end
+        current[k]       = commands[k].pop_front();
+        current_valid[k] = 1'b1;
+        idle_left[k]     = current[k].count;
+      end
+      case (current[k].kind)
+        CMD_TRACE: begin
+          make_trace(k, current[k].pattern, trace_count[k], current[k].freq);
+          drive_bin[k]     = 0;
+          drive_bin_values(k, 0);
+          current_valid[k] = 1'b0;
+          return;
+        end
+        CMD_IDLE: begin
+          if (idle_left[k] > 0) begin
+            idle_left[k]--;
+            drive_idle(k, 1'b0);
+            return;
+          end
+          current_valid[k] = 1'b0;
+        end
+        CMD_SYNC: begin
+          if (sync_seen[k] >= current[k].count - 1) begin
+            sync_seen[k]     = 0;
+            current_valid[k] = 1'b0;
+          end else begin
+            drive_idle(k, 1'b0);
+            return;
+          end
+        end
+        default: begin
+          drive_idle(k, 1'b1);
+          current_valid[k] = 1'b0;
+          return;
+        end
+      endcase
+    end
+  endfunction
+
+  for (genvar k = 0; k < CHANNELS; k++) begin : g_channel_driver
+    initial begin
+      wait (clocks_started);
+      drive_idle(k, 1'b0);
+      forever begin
+        @(posedge ch_clk[k]);
+        channel_sampled(k);
+        #1;
+        channel_drive(k);
+      end
+    end
+  end
+
+  function automatic command_t make_command(int kind);
+    command_t cmd;
+    cmd.kind           = kind;
+    cmd.freq           = 0;
+    cmd.pattern        = PAT_TONE;
+    cmd.count          = 0;
+    cmd.after          = 0.0;
+    cmd.ignore_from[0] = 0;
+    cmd.ignore_to[0]   = 0;
+    cmd.ignore_from[1] = 0;
+    cmd.ignore_to[1]   = 0;
+    return cmd;
+  endfunction
+
+  function automatic void queue_trace(int k, int freq, int pattern);
+    command_t cmd;
+    cmd         = make_command(CMD_TRACE);
+    cmd.freq    = freq;
+    cmd.pattern = pattern;
+    commands[k].push_back(cmd);
+  endfunction
+
+  function automatic void queue_trace_ignoring(int k, int freq, int from0, int to0, int from1, int to1);
+    command_t cmd;
+    cmd                = make_command(CMD_TRACE);
+    cmd.freq           = freq;
+    cmd.ignore_from[0] = from0;
+    cmd.ignore_to[0]   = to0;
+    cmd.ignore_from[1] = from1;
+    cmd.ignore_to[1]   = to1;
+    commands[k].push_back(cmd);
+  endfunction
+
+  function automatic void queue_idle(int k, int cycles);
+    command_t cmd;
+    cmd       = make_command(CMD_IDLE);
+    cmd.count = cycles;
+    commands[k].push_back(cmd);
+  endfunction
+
+  // the next command starts on the given channel edge at or after the time
+  function automatic void queue_sync(int k, realtime after, int edge_number);
+    command_t cmd;
+    cmd       = make_command(CMD_SYNC);
+    cmd.after = after;
+    cmd.count = edge_number;
+    commands[k].push_back(cmd);
+  endfunction
+
+  function automatic void queue_held_marker(int k);
+    commands[k].push_back(make_command(CMD_MARKER));
+  endfunction
+
+  function automatic bit channel_busy(int k);
+    return commands[k].size() > 0 || current_valid[k] || drive_bin[k] >= 0;
+  endfunction
+
+  task automatic wait_position(int k, int number, int bin);
+    while (!(position_trace[k] > number || (position_trace[k] == number && position_bin[k] >= bin))) begin
+      @(posedge fab_clk);
+    end
+  endtask
+
+  task automatic wait_channels_idle();
+    for (int k = 0; k < CHANNELS; k++) begin
+      while (channel_busy(k)) begin
+        @(posedge fab_clk);
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Stream monitor
+  // ==========================================================================
+  function automatic bit ready_next();
+    bit value;
+    int highs;
+    case (ready_mode)
+      READY_WORST: begin
+        value       = (ready_phase >= 6);
+        ready_phase = (ready_phase + 1) % 16;
+      end
+      READY_STALL: begin
+        value = 1'b1;
+        if (stall_left > 0) begin
+          value = 1'b0;
+          stall_left--;
+        end else if (stall_channel >= 0 && $countones(ready_history) == 16 && st_valid === 1'b1
+                     && st_chan === 2'(stall_channel)) begin
+          value         = 1'b0;
+          stall_left    = 5;
+          stall_channel = -1;
+          -> stall_started;
+        end
+      end
+      READY_RANDOM: begin
+        highs = $countones(ready_history[14:0]);
+        value = 1'b1;
+        if (bench_random(100) < 35 && ready_low_run < 6 && (ready_filled < 15 || highs >= 10)) begin
+          value = 1'b0;
+        end
+      end
+      default: begin
+        value = 1'b1;
+      end
+    endcase
+
+    // sink rules of the stream
+    ready_history = {ready_history[14:0], value};
+    ready_low_run = value ? 0 : ready_low_run + 1;
+    if (ready_filled < 16) begin
+      ready_filled++;
+    end
+    sink_low_run : assert (ready_low_run <= 6)
+      else fail("st_ready low for more than 6 cycles");
+    sink_high_count : assert (ready_filled < 16 || $countones(ready_history) >= 10)
+      else fail("st_ready high in fewer than 10 of 16 cycles");
+    return value;
+  endfunction
+
+  function automatic void take_word(realtime appear);
+    trace_record rec;
+    int          c;
+    int          w;
+    int          lane;
+    bit          match;
+    grant_t      grant;
+    realtime     latency;
+
+    handshakes++;
+    last_progress = $realtime;
+    if ($realtime >= measure_from && $realtime < measure_to) begin
+      measured_words++;
+    end
+    if ($isunknown({cap_chan, cap_freq, cap_first, cap_last}) || $isunknown(cap_data)) begin
+      fail("stream word with unknown bits");
+      return;
+    end
+    c = int'(cap_chan);
+    forever begin
+      if (expected[c].size() == 0) begin
+        fail($sformatf("unexpected word on channel %0d (freq %0d first %0b last %0b)", c, cap_freq,
+                       cap_first, cap_last));
+        return;
+      end
+      rec = expected[c][0];
+      w   = rec.delivered;
+      if (rec.may_cut && w > 0 && cap_first) begin
+        finalize_cut(c);
+        continue;
+      end
+      match = cap_freq == 2'(rec.freq) && cap_first == (w == 0) && cap_last == (w == WORDS - 1)
+              && cap_data == rec.words[w];
+      if (!match && rec.may_cut && w == 0 && expected[c].size() > 1) begin
+        traces_cut[c]++;
+        void'(expected[c].pop_front());
+        continue;
+      end
+      break;
+    end
+
+    if (!match) begin
+      if (cap_freq != 2'(rec.freq) || cap_first != (w == 0) || cap_last != (w == WORDS - 1)) begin
+        fail($sformatf("channel %0d trace %0d word %0d: freq/first/last %0d/%0b/%0b, expected %0d/%0b/%0b",
+                       c, rec.number, w, cap_freq, cap_first, cap_last, rec.freq, w == 0, w == WORDS - 1));
+      end
+      for (lane = 0; lane < 8; lane++) begin
+        if (cap_data[16*lane +: 16] != rec.words[w][16*lane +: 16]) begin
+          fail($sformatf("channel %0d trace %0d (freq %0d) bin %0d: ph_data %0d, expected %0d",
+                         c, rec.number, rec.freq, 8*w + lane, $signed(cap_data[16*lane +: 16]),
+                         $signed(rec.words[w][16*lane +: 16])));
+          break;
+        end
+      end
+    end
+
+    latency = $realtime - rec.last_sample[w];
+    if (rec.last_sample[w] > 0.0) begin
+      if (!rec.disturbed && latency > max_latency[c]) begin
+        max_latency[c] = latency;
+      end
+      if (!rec.disturbed && latency > WORD_LATENCY_MAX) begin
+        fail($sformatf("channel %0d trace %0d word %0d delivered %0.1f ns after its last bin",
+                       c, rec.number, w, latency));
+      end
+      if (!min_latency.exists(rec.uid) || appear - rec.last_sample[w] < min_latency[rec.uid]) begin
+        min_latency[rec.uid] = appear - rec.last_sample[w];
+      end
+    end
+    grant.chan    = c;
+    grant.uid     = rec.uid;
+    grant.appear  = appear;
+    grant.sampled = rec.last_sample[w];
+    grant.usable  = !rec.disturbed && rec.last_sample[w] > 0.0;
+    grants.push_back(grant);
+
+    rec.delivered++;
+    words_checked[c]++;
+    if (rec.delivered == WORDS) begin
+      traces_checked[c]++;
+      void'(expected[c].pop_front());
+    end
+  endfunction
+
+  initial begin
+    forever begin
+      @(posedge fab_clk);
+      #1;
+      if (judge) begin
+        if (!rst_fell && cap_valid === 1'b1 && cap_ready) begin
+          take_word(word_appear);
+          word_shown = 1'b0;
+        end
+        if (!rst_fell && rst_n && cap_valid === 1'b1 && !cap_ready) begin
+          if (st_valid !== 1'b1 || st_data !== cap_data || st_chan !== cap_chan || st_freq !== cap_freq
+              || st_first !== cap_first || st_last !== cap_last) begin
+            fail("stream output changed while stalled");
+          end
+        end
+        if ($isunknown(st_valid)) begin
+          fail("st_valid unknown");
+        end
+        if (!rst_n && st_valid !== 1'b0) begin
+          fail("st_valid during chip reset");
+        end
+      end
+      if (rst_fell) begin
+        word_shown = 1'b0;
+      end
+      rst_fell  = 1'b0;
+      cap_valid = st_valid;
+      cap_data  = st_data;
+      cap_chan  = st_chan;
+      cap_freq  = st_freq;
+      cap_first = st_first;
+      cap_last  = st_last;
+      if (judge && st_valid === 1'b1 && !word_shown) begin
+        word_shown  = 1'b1;
+        word_appear = $realtime;
+      end
+      cap_ready = ready_next();
+      st_ready  = cap_ready;
+    end
+  end
+
+  // ==========================================================================
+  // Arbitration check
+  // ==========================================================================
+  // A channel skipped by the round-robin must have had no word waiting. A
+  // word surely waits once its last bin is older than the trace's smallest
+  // observed latency plus a margin for the crossing.
+  function automatic void check_round_robin();
+    int      next_grant [CHANNELS];
+    int      next_of [];
+    int      previous;
+    int      current_chan;
+    int      h;
+    int      violations;
+    grant_t  g;
+    next_of = new[grants.size() * CHANNELS];
+    for (int k = 0; k < CHANNELS; k++) begin
+      next_grant[k] = -1;
+    end
+    for (int i = grants.size() - 1; i >= 0; i--) begin
+      for (int k = 0; k < CHANNELS; k++) begin
+        next_of[i * CHANNELS + k] = next_grant[k];
+      end
+      next_grant[grants[i].chan] = i;
+    end
+    violations = 0;
+    for (int i = 1; i < grants.size(); i++) begin
+      previous     = grants[i-1].chan;
+      current_chan = grants[i].chan;
+      for (int step = 1; step < CHANNELS; step++) begin
+        int j;
+        j = (previous + step) % CHANNELS;
+        if (j == current_chan) begin
+          break;
+        end
+        h = next_of[i * CHANNELS + j];
+        if (h < 0) begin
+          continue;
+        end
+        g = grants[h];
+        if (!g.usable || !min_latency.exists(g.uid)) begin
+          continue;
+        end
+        if (g.sampled + min_latency[g.uid] + ARBITER_SLACK <= grants[i].appear - FAB_PERIOD) begin
+          violations++;
+          if (violations <= 5) begin
+            fail($sformatf("round-robin: word of channel %0d at %0.1f ns follows channel %0d while channel %0d waited since %0.1f ns",
+                           current_chan, grants[i].appear, previous, j, g.sampled + min_latency[g.uid]));
+          end
+        end
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Resets and clock control
+  // ==========================================================================
+  task automatic chip_reset_assert();
+    @(posedge fab_clk);
+    #5;
+    rst_n         = 1'b0;
+    rst_fell      = 1'b1;
+    chip_in_reset = 1'b1;
+    ctrl          = 4'h0;
+    for (int k = 0; k < CHANNELS; k++) begin
+      cfg_avg[k]  = 3;
+      cfg_loop[k] = 2;
+      model[k].configure(3, 2);
+      present[k]  = 1'b0;
+      update_held(k);
+      status_change[k] = $realtime;
+    end
+  endtask
+
+  task automatic chip_reset_release();
+    @(posedge fab_clk);
+    #5;
+    rst_n         = 1'b1;
+    chip_in_reset = 1'b0;
+    for (int k = 0; k < CHANNELS; k++) begin
+      present[k] = ch_run[k];
+      update_held(k);
+      status_change[k] = $realtime;
+    end
+  endtask
+
+  task automatic bring_up(bit [3:0] mask);
+    chip_reset_assert();
+    repeat (30) @(posedge fab_clk);
+    chip_reset_release();
+    repeat (8) @(posedge fab_clk);
+    for (int k = 0; k < CHANNELS; k++) begin
+      if (setup_avg[k] != 3 || setup_loop[k] != 2) begin
+        ahb_write(8'h10 + 8'(16 * k), {25'h0, 3'(setup_loop[k]), 1'b0, 3'(setup_avg[k])});
+      end
+    end
+    ahb_write(8'h04, {28'h0, mask});
+  endtask
+
+  // restart after the stop; the next marker lands 64 cycles after the first edge back
+  task automatic stop_channel_clock(int k, realtime duration, bit long_stop, int follow_traces, int freq_base);
+    realtime restart;
+    ch_run[k] = 1'b0;
+    while (!ch_stopped[k]) begin
+      @(posedge fab_clk);
+    end
+    if (long_stop) begin
+      present[k] = 1'b0;
+      update_held(k);
+    end else begin
+      disturb[k] = 1'b1;
+      if (active_record[k] != null) begin
+        active_record[k].disturbed = 1'b1;
+      end
+    end
+    #(duration);
+    restart = $realtime;
+    if (long_stop) begin
+      announce[k] = 1'b1;
+      queue_sync(k, restart, 65);
+      for (int n = 0; n < follow_traces; n++) begin
+        queue_trace(k, (freq_base + n) % FREQS, PAT_TONE);
+      end
+      present[k] = 1'b1;
+      update_held(k);
+    end
+    ch_run[k] = 1'b1;
+    $display("channel %0d clock stopped for %0.0f ns at %0.1f ns, restarted at %0.1f ns%s", k, duration,
+             restart - duration, restart, long_stop ? ", marker due 64 cycles after the first edge" : " (pause)");
+    if (!long_stop) begin
+      wait_position(k, position_trace[k] + 1, 0);
+      disturb[k] = 1'b0;
+    end
+  endtask
+
+  // ==========================================================================
+  // Run end
+  // ==========================================================================
+  task automatic finish_run();
+    realtime start;
+    bit      outstanding;
+    wait_channels_idle();
+    start = $realtime;
+    forever begin
+      outstanding = 1'b0;
+      for (int k = 0; k < CHANNELS; k++) begin
+        for (int i = 0; i < expected[k].size(); i++) begin
+          if (!expected[k][i].may_cut) begin
+            outstanding = 1'b1;
+          end
+        end
+      end
+      if (!outstanding || $realtime - start > 20000.0) begin
+        break;
+      end
+      @(posedge fab_clk);
+    end
+    repeat (50) @(posedge fab_clk);
+    for (int k = 0; k < CHANNELS; k++) begin
+      for (int i = 0; i < expected[k].size(); i++) begin
+        if (!expected[k][i].may_cut) begin
+          fail($sformatf("channel %0d trace %0d lost: %0d of 256 words delivered", k,
+                         expected[k][i].number, expected[k][i].delivered));
+        end else begin
+          traces_cut[k]++;
+          cut_words[k] += expected[k][i].delivered;
+        end
+      end
+    end
+    check_round_robin();
+    $display("run %s summary:", test_name);
+    for (int k = 0; k < CHANNELS; k++) begin
+      $display("  channel %0d: %0d traces checked, %0d cut (%0d words), %0d words, max latency %0.1f ns, %0d clock cycles",
+               k, traces_checked[k], traces_cut[k], cut_words[k], words_checked[k], max_latency[k],
+               channel_edges[k]);
+    end
+    $display("  stream words %0d, AHB transfers %0d, ERROR responses %0d, errors %0d",
+             handshakes, ahb_transfers, ahb_error_responses, errors);
+    finished = 1'b1;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    wait (clocks_started);
+    #(watchdog_ns);
+    fail($sformatf("watchdog after %0.0f ns", watchdog_ns));
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  initial begin
+    wait (clocks_started);
+    forever begin
+      #(5000.0);
+      if (!finished && handshakes > 0 && $realtime - last_progress > 20000.0) begin
+        for (int k = 0; k < CHANNELS; k++) begin
+          if (expected[k].size() > 0 && !expected[k][0].may_cut) begin
+            fail($sformatf("stream stalled with words of channel %0d due", k));
+            last_progress = $realtime;
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+  function automatic int hop_freq(int k, int n);
+    int order [8] = '{0, 1, 0, 2, 1, 3, 2, 3};
+    return order[(n + 2 * k) % 8];
+  endfunction
+
+  task automatic test_workload();
+    realtime base;
+    ch_offset = '{1.3, 3.7, 6.1, 8.9};
+    clocks_started = 1'b1;
+    bring_up(4'hF);
+    base = $realtime;
+    for (int k = 0; k < CHANNELS; k++) begin
+      queue_sync(k, base, 64 + 16 * k);
+      for (int n = 0; n < 8; n++) begin
+        queue_trace(k, hop_freq(k, n), (k == 1 && n % 2 == 1) ? PAT_RANDOM : PAT_TONE);
+      end
+    end
+
+    // four trace periods in steady state
+    wait_position(3, 2, 0);
+    measure_from   = $realtime;
+    measure_to     = measure_from + 4.0 * BINS * FAB_PERIOD;
+    measured_words = 0;
+    #(measure_to - $realtime);
+    $display("FIGURE phase_gbps %0.3f", real'(measured_words) * 128.0 / (measure_to - measure_from));
+    if (measured_words != 4 * 4 * WORDS) begin
+      fail($sformatf("%0d words in four trace periods, expected %0d", measured_words, 4 * 4 * WORDS));
+    end
+    finish_run();
+  endtask
+
+  task automatic test_hop();
+    realtime base;
+    ch_offset = '{2.0, 4.5, 7.0, 9.5};
+    setup_avg  = '{0, 7, 1, 5};
+    setup_loop = '{0, 7, 4, 1};
+    ready_mode = READY_RANDOM;
+    clocks_started = 1'b1;
+    bring_up(4'hF);
+    base = $realtime;
+    // Each channel runs back to back on one slot parity, then on the other
+    // after an odd gap; the first markers differ in parity across channels.
+    queue_sync(0, base, 64);
+    queue_sync(1, base, 65);
+    queue_sync(2, base, 100);
+    queue_sync(3, base, 131);
+    for (int k = 0; k < CHANNELS; k++) begin
+      for (int n = 0; n < 8; n++) begin
+        if (n == 4) begin
+          queue_idle(k, 9);
+        end
+        queue_trace(k, hop_freq(k, n), PAT_TONE);
+      end
+    end
+    finish_run();
+  endtask
+
+  task automatic test_unwrap();
+    realtime base;
+    ch_offset = '{0.5, 5.5, 3.0, 8.0};
+    setup_avg  = '{7, 7, 7, 7};
+    setup_loop = '{2, 7, 0, 4};
+    clocks_started = 1'b1;
+    bring_up(4'hF);
+    base = $realtime;
+    for (int k = 0; k < CHANNELS; k++) begin
+      queue_sync(k, base, 64 + 3 * k);
+      for (int n = 0; n < 21; n++) begin
+        queue_trace(k, k, PAT_UNWRAP);
+      end
+    end
+    wait_channels_idle();
+    for (int k = 0; k < CHANNELS; k++) begin
+      $display("channel %0d: model outputs clipped at +8 turns %0d times, at -8 turns %0d times",
+               k, model[k].output_high, model[k].output_low);
+      if (model[k].output_high == 0 || model[k].output_low == 0) begin
+        plan_error($sformatf("channel %0d never reached the output limits", k));
+      end
+    end
+    finish_run();
+  endtask
+
+  task automatic test_backpressure();
+    realtime base;
+    ch_period  = '{9.9, 9.9, 9.9, 9.9};
+    ch_offset  = '{0.7, 2.9, 5.3, 7.9};
+    ready_mode = READY_WORST;
+    clocks_started = 1'b1;
+    bring_up(4'hF);
+    base = $realtime;
+    for (int k = 0; k < CHANNELS; k++) begin
+      queue_sync(k, base, 64 + k);
+      for (int n = 0; n < 6; n++) begin
+        queue_trace(k, hop_freq(k, n), (k % 2 == 0) ? PAT_RANDOM : PAT_TONE);
+      end
+    end
+    finish_run();
+  endtask
+
+  task automatic test_stops();
+    realtime base;
+    ch_offset  = '{1.0, 3.5, 6.0, 8.5};
+    ready_mode = READY_RANDOM;
+    clocks_started = 1'b1;
+    bring_up(4'hF);
+    base = $realtime;
+    for (int k = 0; k < CHANNELS; k++) begin
+      queue_sync(k, base, 64 + 2 * k);
+      for (int n = 0; n < 4; n++) begin
+        queue_trace(k, hop_freq(k, n), PAT_TONE);
+      end
+    end
+    fork
+      begin
+        wait_position(0, 1, 700);
+        stop_channel_clock(0, 400.0, 1'b1, 3, 1);
+      end
+      begin
+        wait_position(1, 1, 1200);
+        stop_channel_clock(1, 30.0, 1'b0, 0, 0);
+        wait_position(1, 3, 600);
+        stop_channel_clock(1, 300.0, 1'b1, 1, 0);
+      end
+      begin
+        wait_position(2, 1, 1900);
+        stop_channel_clock(2, 600.0, 1'b1, 2, 2);
+        ahb_read(8'h08);
+      end
+      begin
+        wait_position(3, 2, 300);
+        stop_channel_clock(3, 250.0, 1'b1, 2, 3);
+      end
+    join
+    // status while channel 0 stops again
+    wait_position(0, 4, 100);
+    ch_run[0] = 1'b0;
+    while (!ch_stopped[0]) begin
+      @(posedge fab_clk);
+    end
+    present[0] = 1'b0;
+    update_held(0);
+    #(STATUS_WINDOW + 20.0);
+    ahb_read(8'h08);
+    ahb_read(8'h14);
+    queue_sync(0, $realtime, 65);
+    queue_trace(0, 2, PAT_TONE);
+    present[0] = 1'b1;
+    update_held(0);
+    ch_run[0] = 1'b1;
+    $display("channel 0 clock stopped for status check, restarted at %0.1f ns", $realtime);
+    finish_run();
+  endtask
+
+  task automatic test_chip_reset();
+    realtime base;
+    ahb_op_t op;
+    ch_offset = '{2.5, 2.5, 7.5, 0.0};
+    setup_avg  = '{4, 3, 3, 6};
+    setup_loop = '{3, 2, 5, 2};
+    ready_mode = READY_RANDOM;
+    clocks_started = 1'b1;
+    bring_up(4'hF);
+    base = $realtime;
+    for (int k = 0; k < CHANNELS; k++) begin
+      queue_sync(k, base, 64 + 5 * k);
+      for (int n = 0; n < 4; n++) begin
+        queue_trace(k, hop_freq(k, n), PAT_TONE);
+      end
+    end
+    wait_position(0, 1, 1000);
+    chip_reset_assert();
+    $display("chip reset asserted at %0.1f ns", $realtime);
+    repeat (25) @(posedge fab_clk);
+    // release, then transfers in the first four cycles
+    @(posedge fab_clk);
+    #1;
+    rst_n         = 1'b1;
+    chip_in_reset = 1'b0;
+    for (int k = 0; k < CHANNELS; k++) begin
+      present[k] = 1'b1;
+      update_held(k);
+      status_change[k] = $realtime;
+    end
+    $display("chip reset released at %0.1f ns", $realtime);
+    for (int n = 0; n < 3; n++) begin
+      op       = make_op(1'b0, 8'h00, 32'h0);
+      op.early = 1'b1;
+      ahb_ops.push_back(op);
+    end
+    ahb_ops.push_back(make_op(1'b1, 8'h04, 32'hF));
+    ahb_ops.push_back(make_op(1'b0, 8'h04, 32'h0));
+    ahb_ops.push_back(make_op(1'b0, 8'h10, 32'h0));
+    ahb_ops.push_back(make_op(1'b0, 8'h40, 32'h0));
+    // the master's first address phase is sampled on the first edge after release
+    ahb_execute(1'b1);
+    for (int k = 0; k < CHANNELS; k++) begin
+      queue_sync(k, release_time[k] + 0.001, 64);
+      for (int n = 0; n < 2; n++) begin
+        queue_trace(k, hop_freq(k, n + 1), PAT_TONE);
+      end
+    end
+    finish_run();
+  endtask
+
+  // The channel is disabled while one of its words waits in the stream's
+  // output register, which must still deliver it.
+  task automatic enable_cut(int k, int number, int bin, int follow);
+    bit [31:0] value;
+    int        saved_mode;
+    wait_position(k, number, bin);
+    saved_mode    = ready_mode;
+    ready_mode    = READY_STALL;
+    stall_channel = k;
+    @(stall_started);
+    ahb_write(8'h04, {28'h0, ctrl & ~(4'b1 << k)});
+    $display("channel %0d disabled at %0.1f ns (trace %0d bin %0d) with its word stalled in the output register",
+             k, $realtime, number, bin);
+    while (stall_left > 0) begin
+      @(posedge fab_clk);
+    end
+    ready_mode = saved_mode;
+    repeat (40) @(posedge fab_clk);
+    queue_held_marker(k);
+    queue_idle(k, 20);
+    repeat (40) @(posedge fab_clk);
+    ahb_read(8'h08);
+    ahb_read(8'h14 + 8'(16 * k));
+    // enable, then two configuration writes: one pipelined, one after the data phase
+    value = {25'h0, 3'((k + 3) % 8), 1'b0, 3'((k + 5) % 8)};
+    ahb_ops.push_back(make_op(1'b1, 8'h04, {28'h0, ctrl | (4'b1 << k)}));
+    ahb_ops.push_back(make_op(1'b1, 8'h10 + 8'(16 * k), 32'h0000_0011));
+    ahb_ops.push_back(make_op(1'b1, 8'h10 + 8'(16 * k), value));
+    ahb_execute();
+    $display("channel %0d enabled at %0.1f ns, CFG%0d 0x%02h", k, release_time[k], k, value);
+    queue_sync(k, release_time[k] + 0.001, 64);
+    for (int n = 0; n < follow; n++) begin
+      queue_trace(k, hop_freq(k, n + 3), PAT_TONE);
+    end
+    repeat (150) @(posedge fab_clk);
+    ahb_read(8'h10 + 8'(16 * k));
+    // a running channel refuses configuration
+    ahb_write(8'h10 + 8'(16 * k), 32'h0000_0077);
+    ahb_read(8'h10 + 8'(16 * k));
+  endtask
+
+  task automatic test_enable_reset();
+    realtime base;
+    ch_offset = '{4.0, 1.5, 9.0, 6.5};
+    ready_mode = READY_RANDOM;
+    clocks_started = 1'b1;
+    bring_up(4'hF);
+    base = $realtime;
+    for (int k = 0; k < CHANNELS; k++) begin
+      queue_sync(k, base, 64 + 7 * k);
+      for (int n = 0; n < 3; n++) begin
+        queue_trace(k, hop_freq(k, n), PAT_TONE);
+      end
+    end
+    enable_cut(1, 1, 900, 2);
+    enable_cut(3, 2, 1500, 1);
+    finish_run();
+  endtask
+
+  task automatic test_ahb();
+    ahb_op_t  op;
+    realtime  base;
+    bit [7:0] unmapped [8] = '{8'h0C, 8'h18, 8'h1C, 8'h28, 8'h4C, 8'h50, 8'h80, 8'hFC};
+    ch_offset = '{3.0, 6.0, 9.0, 1.0};
+    clocks_started = 1'b1;
+    bring_up(4'h0);
+    repeat (40) @(posedge fab_clk);
+
+    // reset values
+    for (int a = 0; a < 256; a += 4) begin
+      ahb_ops.push_back(make_op(1'b0, 8'(a), 32'h0));
+    end
+    ahb_execute();
+
+    // read and write, unused bits, write-then-read back to back
+    ahb_ops.push_back(make_op(1'b1, 8'h10, 32'hFFFF_FFFF));
+    ahb_ops.push_back(make_op(1'b0, 8'h10, 32'h0));
+    ahb_ops.push_back(make_op(1'b1, 8'h20, 32'h0000_0015));
+    ahb_ops.push_back(make_op(1'b1, 8'h30, 32'h0000_0064));
+    ahb_ops.push_back(make_op(1'b0, 8'h20, 32'h0));
+    ahb_ops.push_back(make_op(1'b0, 8'h30, 32'h0));
+    ahb_ops.push_back(make_op(1'b1, 8'h04, 32'hFFFF_FFF0));
+    ahb_ops.push_back(make_op(1'b0, 8'h04, 32'h0));
+    ahb_execute();
+
+    // unmapped addresses ignore writes
+    foreach (unmapped[i]) begin
+      ahb_ops.push_back(make_op(1'b1, unmapped[i], 32'hFFFF_FFFF));
+      ahb_ops.push_back(make_op(1'b0, unmapped[i], 32'h0));
+    end
+    ahb_ops.push_back(make_op(1'b1, 8'h00, 32'h1234_5678));
+    ahb_ops.push_back(make_op(1'b1, 8'h08, 32'hFFFF_FFFF));
+    ahb_ops.push_back(make_op(1'b1, 8'h14, 32'hFFFF_FFFF));
+    ahb_ops.push_back(make_op(1'b0, 8'h00, 32'h0));
+    ahb_ops.push_back(make_op(1'b0, 8'h14, 32'h0));
+    ahb_execute();
+
+    // bad sizes and misaligned addresses, each followed at once by a transfer
+    for (int s = 0; s < 8; s++) begin
+      if (s == 2) begin
+        continue;
+      end
+      op      = make_op(1'b1, 8'h04, 32'h0000_000F);
+      op.size = 3'(s);
+      ahb_ops.push_back(op);
+      ahb_ops.push_back(make_op(1'b0, 8'h04, 32'h0));
+    end
+    for (int a = 1; a < 4; a++) begin
+      ahb_ops.push_back(make_op(1'b1, 8'h04 + 8'(a), 32'h0000_000F));
+      ahb_ops.push_back(make_op(1'b0, 8'h04, 32'h0));
+      ahb_ops.push_back(make_op(1'b0, 8'h20 + 8'(a), 32'h0));
+    end
+    op      = make_op(1'b0, 8'h00, 32'h0);
+    op.size = 3'd1;
+    ahb_ops.push_back(op);
+    op      = make_op(1'b1, 8'h11, 32'h0);
+    op.size = 3'd0;
+    ahb_ops.push_back(op);
+    ahb_ops.push_back(make_op(1'b0, 8'h10, 32'h0));
+    ahb_execute();
+
+    // IDLE and BUSY change nothing
+    op       = make_op(1'b1, 8'h04, 32'h0000_000F);
+    op.trans = 2'b00;
+    ahb_ops.push_back(op);
+    op.trans = 2'b01;
+    ahb_ops.push_back(op);
+    op       = make_op(1'b1, 8'h20, 32'h0000_0033);
+    op.trans = 2'b01;
+    ahb_ops.push_back(op);
+    ahb_ops.push_back(make_op(1'b0, 8'h04, 32'h0));
+    ahb_ops.push_back(make_op(1'b0, 8'h20, 32'h0));
+    // a burst taken as single transfers
+    op       = make_op(1'b1, 8'h40, 32'h0000_0052);
+    op.burst = 3'd1;
+    ahb_ops.push_back(op);
+    op       = make_op(1'b0, 8'h40, 32'h0);
+    op.burst = 3'd1;
+    op.trans = 2'b11;
+    ahb_ops.push_back(op);
+    op.addr  = 8'h44;
+    ahb_ops.push_back(op);
+    ahb_execute();
+
+    // another slave holds hready low before our address phase is taken
+    op            = make_op(1'b1, 8'h00, 32'h0);
+    op.sel        = 1'b0;
+    op.other_wait = 3;
+    ahb_ops.push_back(op);
+    ahb_ops.push_back(make_op(1'b1, 8'h30, 32'h0000_0027));
+    ahb_ops.push_back(op);
+    ahb_ops.push_back(make_op(1'b0, 8'h30, 32'h0));
+    op.other_wait = 1;
+    ahb_ops.push_back(op);
+    ahb_ops.push_back(make_op(1'b1, 8'h04, 32'h0000_0005));
+    ahb_ops.push_back(make_op(1'b0, 8'h04, 32'h0));
+    ahb_execute();
+    ahb_write(8'h04, 32'h0000_0000);
+
+    // traffic with ignored markers
+    repeat (40) @(posedge fab_clk);
+    ahb_write(8'h04, 32'h0000_000F);
+    base = release_time[0];
+    repeat (60) @(posedge fab_clk);
+    ahb_read(8'h08);
+    queue_sync(0, base + 0.001, 64);
+    queue_trace_ignoring(0, 1, 100, 100, 2047, 2047);
+    queue_trace_ignoring(0, 2, 1, 1, 0, 0);
+    queue_sync(1, base + 0.001, 70);
+    queue_trace_ignoring(1, 0, 200, 459, 0, 0);
+    queue_trace(1, 0, PAT_TONE);
+    queue_sync(2, base + 0.001, 90);
+    queue_trace(2, 3, PAT_TONE);
+    queue_trace(2, 3, PAT_TONE);
+    queue_sync(3, base + 0.001, 80);
+    queue_trace(3, 0, PAT_TONE);
+    queue_idle(3, 8);
+    queue_trace_ignoring(3, 0, 2040, 2047, 0, 0);
+    wait_position(1, 0, 600);
+    ahb_read(8'h08);
+    ahb_read(8'h14);
+    ahb_read(8'h24);
+    ahb_read(8'h34);
+    ahb_read(8'h44);
+    ahb_write(8'h20, 32'h0000_0000);
+    ahb_read(8'h20);
+    wait_position(0, 1, 500);
+    for (int k = 0; k < CHANNELS; k++) begin
+      ahb_read(8'h14 + 8'(16 * k));
+    end
+    wait_channels_idle();
+    repeat (100) @(posedge fab_clk);
+    ahb_read(8'h08);
+    for (int k = 0; k < CHANNELS; k++) begin
+      ahb_read(8'h14 + 8'(16 * k));
+    end
+    finish_run();
+  endtask
+
+  task automatic test_inphase();
+    realtime base;
+    ch_offset = '{0.0, 0.0, 0.0, 0.0};
+    clocks_started = 1'b1;
+    bring_up(4'hF);
+    base = $realtime;
+    repeat (60) @(posedge fab_clk);
+    ahb_read(8'h08);
+    for (int k = 0; k < CHANNELS; k++) begin
+      queue_sync(k, base, 64 + k);
+      for (int n = 0; n < 4; n++) begin
+        queue_trace(k, hop_freq(k, n), (k == 2) ? PAT_RANDOM : PAT_TONE);
+      end
+    end
+    wait_position(2, 1, 1000);
+    ahb_read(8'h08);
+    finish_run();
+  endtask
+
+  task automatic long_stop_sequence(int k);
+    int target;
+    for (int s = 0; s < 4; s++) begin
+      target = trace_count[k] + 1;
+      wait_position(k, target, 300 + 400 * ((s + k) % 4));
+      stop_channel_clock(k, 200.0 + 150.0 * ((s * 3 + k) % 5), 1'b1, (s == 3) ? 14 : 4, s + k);
+      long_stops_done++;
+    end
+  endtask
+
+  task automatic test_long_stops();
+    realtime base;
+    ch_offset  = '{1.0, 3.5, 6.0, 8.5};
+    ready_mode = READY_RANDOM;
+    clocks_started = 1'b1;
+    bring_up(4'hF);
+    base = $realtime;
+    for (int k = 0; k < CHANNELS; k++) begin
+      queue_sync(k, base, 64 + 9 * k);
+      for (int n = 0; n < 3; n++) begin
+        queue_trace(k, hop_freq(k, n), PAT_TONE);
+      end
+    end
+    long_stops_done = 0;
+    fork
+      long_stop_sequence(0);
+      long_stop_sequence(1);
+      long_stop_sequence(2);
+      long_stop_sequence(3);
+    join
+    $display("%0d stops and restarts", long_stops_done);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+  initial begin
+    errors         = 0;
+    finished       = 1'b0;
+    clocks_started = 1'b0;
+    fab_cycle      = 0;
+    next_uid       = 0;
+    bench_state    = 32'h2545_F491;
+    ready_mode     = READY_ALWAYS;
+    ready_phase    = 0;
+    ready_history  = '0;
+    ready_filled   = 0;
+    ready_low_run  = 0;
+    stall_channel  = -1;
+    stall_left     = 0;
+    judge          = 1'b0;
+    cap_valid      = 1'b0;
+    cap_ready      = 1'b0;
+    cap_data       = '0;
+    cap_chan       = '0;
+    cap_freq       = '0;
+    cap_first      = 1'b0;
+    cap_last       = 1'b0;
+    word_shown     = 1'b0;
+    word_appear    = 0.0;
+    last_progress  = 0.0;
+    handshakes     = 0;
+    measure_from   = 1.0e12;
+    measure_to     = 0.0;
+    measured_words = 0;
+    ahb_active     = 1'b0;
+    event_time     = -1.0;
+    ahb_transfers  = 0;
+    ahb_error_responses = 0;
+    chip_in_reset  = 1'b0;
+    rst_fell       = 1'b0;
+    ctrl           = 4'h0;
+    watchdog_ns    = 2.0e6;
+    for (int k = 0; k < CHANNELS; k++) begin
+      model[k]          = new();
+      ch_period[k]      = 10.0;
+      ch_offset[k]      = 0.0;
+      ch_run[k]         = 1'b1;
+      ch_stopped[k]     = 1'b0;
+      traces_checked[k] = 0;
+      traces_cut[k]     = 0;
+      words_checked[k]  = 0;
+      cut_words[k]      = 0;
+      max_latency[k]    = 0.0;
+      current_valid[k]  = 1'b0;
+      drive_bin[k]      = -1;
+      sample_bin[k]     = -1;
+      sample_marker[k]  = 1'b0;
+      sample_freq[k]    = 0;
+      since_end[k]      = NO_GAP;
+      sync_seen[k]      = 0;
+      idle_left[k]      = 0;
+      abort[k]          = 1'b0;
+      trace_count[k]    = 0;
+      channel_edges[k]  = 0;
+      position_trace[k] = -1;
+      position_bin[k]   = 0;
+      disturb[k]        = 1'b0;
+      announce[k]       = 1'b0;
+      active_record[k]  = null;
+      noise_state[k]    = 32'h9E37_79B9 ^ (32'(k + 1) * 32'h85EB_CA6B);
+      cfg_avg[k]        = 3;
+      cfg_loop[k]       = 2;
+      setup_avg[k]      = 3;
+      setup_loop[k]     = 2;
+      ctrl_set_cycle[k] = -100;
+      present[k]        = 1'b1;
+      held[k]           = 1'b1;
+      running[k]        = 1'b0;
+      status_change[k]  = 0.0;
+      release_time[k]   = 0.0;
+      accepted_count[k] = 0;
+      accepted_prev[k]  = 0;
+      ignored_count[k]  = 0;
+      ignored_prev[k]   = 0;
+      count_change[k]   = 0.0;
+      adc_i[k]          = '0;
+      adc_q[k]          = '0;
+      fe_marker[k]      = 1'b0;
+      fe_freq[k]        = '0;
+    end
+    st_ready      = 1'b0;
+    ahb_hsel      = 1'b0;
+    ahb_haddr     = '0;
+    ahb_htrans    = 2'b00;
+    ahb_hwrite    = 1'b0;
+    ahb_hsize     = 3'd2;
+    ahb_hburst    = '0;
+    ahb_hprot     = '0;
+    ahb_hmastlock = 1'b0;
+    ahb_hwdata    = '0;
+    ahb_hready    = 1'b1;
+    test_mode     = 1'b0;
+    scan_en       = 1'b0;
+    scan_in       = '0;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (test_name == "long_stops") begin
+      watchdog_ns = 8.0e6;
+    end
+    $display("run %s", test_name);
+
+    // A falling edge before the first clock edge resets the registers,
+    // whatever state they start in.
+    #(0.5);
+    rst_n = 1'b0;
+
+    // judge outputs once the chip reset has been low for a few cycles
+    fork
+      begin
+        wait (clocks_started);
+        wait (rst_n === 1'b0);
+        repeat (3) @(posedge fab_clk);
+        judge = 1'b1;
+      end
+    join_none
+
+    case (test_name)
+      "workload":     test_workload();
+      "hop":          test_hop();
+      "unwrap":       test_unwrap();
+      "backpressure": test_backpressure();
+      "stops":        test_stops();
+      "chip_reset":   test_chip_reset();
+      "enable_reset": test_enable_reset();
+      "ahb":          test_ahb();
+      "inphase":      test_inphase();
+      "long_stops":   test_long_stops();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        $display("BENCH FAIL unknown test");
+        $finish;
+      end
+    endcase
+  end
+
+endmodule
