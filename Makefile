@@ -193,12 +193,23 @@ early-channel: $(CB)/place.odb
 	signoff run signoff/$(CHANNEL).toml --early $(CB)/place.def --out build/signoff_early_channel
 
 ci-channel: $(CB)/place.odb
+	$(call layout_env,$(CHANNEL),$(CB)) $(PNR_RUN) $(SCRIPTS)/ci_checks.tcl 2>&1 | tee $(CB)/logs/ci_checks.log
+	@! grep -E 'STA-[0-9]+.*not found' $(CB)/logs/floorplan.log $(CB)/logs/place.log $(CB)/logs/ci_checks.log
+
+# The placed-design checks must fail on constraints that leave ports untimed.
+ci-channel-selftest: $(CB)/place.odb
+	@if $(call layout_env,$(CHANNEL),$(CB)) SDC_FILE=tests/cases/demod_channel_clock_only.sdc \
+	    $(PNR_RUN) $(SCRIPTS)/ci_checks.tcl > $(CB)/logs/ci_selftest.log 2>&1; then \
+	    echo "ci_checks passed a bad input"; exit 1; \
+	else grep -q 'CI-CHECK FAIL: check_setup' $(CB)/logs/ci_selftest.log && echo "ci_checks fails on a bad input, as it must"; fi
 
 clean-channel:
 	rm -rf $(CB)
 
 versions:
 	@$(SYNTH_VERSION); $(PNR_VERSION); $(SIM_VERSION); $(EQUIV_VERSION)
+
+-include tools/equiv.mk
 
 # ----------------------------------------------------------------------------
 # Top level
@@ -207,3 +218,59 @@ versions:
 # it as they serve the partition, and the channel's views are its inputs.
 TOP_FLOW_MK ?= flow/pendant_demod/flow.mk
 -include $(TOP_FLOW_MK)
+
+# ----------------------------------------------------------------------------
+# Project checks beside the sign-off command
+# ----------------------------------------------------------------------------
+PLATFORM_LEFS  = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+
+# $(call floorplan_check,DEF,SETTINGS,CHAIN_REPORTS,EXTRA_LEFS)
+floorplan_check = DEF=$(1) SETTINGS=$(2) CHAIN_REPORTS="$(3)" LEFS="$(PLATFORM_LEFS) $(4)" \
+                  $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+check-floorplan-channel: $(CB)/final.odb
+	$(call floorplan_check,$(CB)/final.def,flow/$(CHANNEL)/settings.tcl,$(CB)/reports/scan_chains.txt)
+
+check-floorplan-top: $(TB)/final.odb
+	$(call floorplan_check,$(TB)/final.def,flow/$(TOP)/settings.tcl,$(CB)/reports/scan_chains.txt $(TB)/reports/scan_chains.txt,$(CHANNEL_VIEW_DIR)/$(CHANNEL).lef)
+
+check-scan: $(CB)/final.odb $(TB)/final.odb
+	scripts/check_scan_shift.sh channel $(CB)/final.v $(CB)/reports/scan_chains.txt
+	scripts/check_scan_shift.sh top $(TB)/final.v $(CB)/final.v $(TB)/reports/scan_chains.txt $(CB)/reports/scan_chains.txt
+
+check-reset-x: $(CB)/synth.v $(TB)/synth.v
+	scripts/check_reset_x.sh rtl
+	scripts/check_reset_x.sh netlist $(TB)/synth.v $(CB)/synth.v
+
+check-flat-timing:
+	$(OPENROAD_RUN) scripts/flat_timing.tcl
+
+long-stops: $(CB)/final.odb $(TB)/final.odb
+	scripts/run_long_stops.sh $(TB)/final.v $(CB)/final.v
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level, then the project's own checks
+# ----------------------------------------------------------------------------
+# Every level is rebuilt from the committed files; the partition is judged
+# whole before the top, whose levels check needs its verdict.
+signoff: channel top
+	-signoff run signoff/$(CHANNEL).toml
+	-signoff run signoff/$(TOP).toml
+	$(MAKE) check-floorplan-channel check-floorplan-top check-scan check-reset-x check-flat-timing long-stops
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# The function checks, the partition through placement with its own checks,
+# equivalence of that netlist, and the constraints of both levels.
+ci: ci-function ci-channel ci-channel-selftest equiv-channel equiv-channel-selftest ci-early ci-floorplan
+
+ci-function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/ci/function
+
+ci-early: $(CB)/place.odb $(TB)/synth.v
+	signoff run signoff/$(CHANNEL).toml --early $(CB)/place.def --out build/ci/early_channel
+	signoff run signoff/$(TOP).toml --early $(TB)/synth.v --out build/ci/early_top
+
+ci-floorplan: $(CB)/place.odb
+	$(call floorplan_check,$(CB)/place.def,flow/$(CHANNEL)/settings.tcl,$(CB)/reports/scan_chains.txt)

@@ -49,7 +49,7 @@ set core_w [snap_up [expr {3 * $macro_w + 2 * $floorplan_macro_gap}] $kit_site_w
 #   + pocket_w * macro_h                       pocket east of the south row
 set pocket_w [expr {$core_w - 2 * $macro_w - $floorplan_macro_gap - $floorplan_side_halo}]
 set pocket   [expr {$pocket_w * $macro_h}]
-set needed   [expr {$cell_area / $floorplan_utilization}]
+set needed   [expr {$cell_area * $floorplan_growth / $floorplan_utilization}]
 set band     [expr {($needed - $pocket) / $core_w + 2 * $floorplan_pin_halo}]
 set band     [expr {max($band, $floorplan_min_band)}]
 set core_h   [snap_up [expr {2 * $macro_h + $band}] $kit_row_height]

@@ -27,6 +27,11 @@ set kit_scan_free         1
 # Floorplan
 # ----------------------------------------------------------------------------
 set floorplan_utilization 0.53
+# Scan flops, port buffers, the clock tree and repair grow the synthesized
+# cell area (run 002: 223,413 to 291,975 um2). The factor is calibrated on
+# the routed partition's rows, which the free-area estimate below slightly
+# undercounts (run 003: 50.2% of the rows at 1.31).
+set floorplan_growth      1.25
 set floorplan_min_band    150.0
 set floorplan_macro_gap   15.36
 set floorplan_pin_halo    40.0

@@ -1,0 +1,271 @@
+# ============================================================================
+# flat_timing.tcl : timing, insertion and skew across the hierarchy
+# ============================================================================
+
+namespace eval ::flat_timing {
+  variable insertion_limit 5.1
+  variable skew_limit      0.7
+  variable partitions      {u_channel0 u_channel1 u_channel2 u_channel3}
+  variable corners {
+    slow {spef slow_1p08V_125C cells sg13g2_stdcell_slow_1p08V_125C macro RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C}
+    fast {spef fast_1p32V_m40C cells sg13g2_stdcell_fast_1p32V_m40C macro RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C}
+  }
+  # Each session holds one corner, so generated latencies never mix corners
+  variable sessions {
+    func  slow
+    func  fast
+    shift slow
+    shift fast
+  }
+  variable domains {
+    func  {ch_clk0 ch_clk1 ch_clk2 ch_clk3 fab_clk}
+    shift {scan_clk}
+  }
+}
+
+proc ::flat_timing::setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc ::flat_timing::need_file {path} {
+  if {![file readable $path] || [file size $path] == 0} {
+    error "flat_timing: missing input $path"
+  }
+  return $path
+}
+
+# ============================================================================
+# One session: a mode at a corner
+# ============================================================================
+
+proc ::flat_timing::session {mode corner out} {
+  variable corners
+  variable partitions
+  set root [file normalize [file join [file dirname [info script]] ..]]
+  set signoff [setting SIGNOFF_DIR $root/build/signoff]
+  set top_out [setting TOP_SIGNOFF_DIR $signoff/pendant_demod]
+  set channel_out [setting CHANNEL_SIGNOFF_DIR $signoff/demod_channel]
+  set libs [setting LIB_DIR [file join [setting FLOW_HOME /opt/orfs/flow] platforms ihp-sg13g2 lib]]
+  set views [dict get $corners $corner]
+  set spef [dict get $views spef].spef
+
+  # OpenROAD builds its database from the netlist and needs the LEFs; sta does not
+  if {[info commands ::ord::get_db] ne ""} {
+    set lefs [file join [setting FLOW_HOME /opt/orfs/flow] platforms ihp-sg13g2 lef]
+    read_lef [need_file [setting TECH_LEF $lefs/sg13g2_tech.lef]]
+    read_lef [need_file [setting CELL_LEF $lefs/sg13g2_stdcell.lef]]
+    foreach lef [setting MACRO_LEFS $lefs/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef] {
+      read_lef [need_file $lef]
+    }
+  }
+
+  # Libraries, netlists and parasitics of both levels
+  read_liberty [need_file $libs/[dict get $views cells].lib]
+  read_liberty [need_file $libs/[dict get $views macro].lib]
+  read_verilog [need_file $channel_out/layout/final.v]
+  read_verilog [need_file $top_out/layout/final.v]
+  # Keep the partitions as instances, so each copy takes its own SPEF
+  if {[info commands ::ord::get_db] ne ""} {
+    link_design -hier pendant_demod
+  } else {
+    link_design pendant_demod
+  }
+  read_spef [need_file $top_out/parasitics/$spef]
+  foreach partition $partitions {
+    read_spef -path $partition [need_file $channel_out/parasitics/$spef]
+  }
+
+  # Constraints of the mode, with the tree built
+  set ::clock_tree_built 1
+  read_sdc [need_file $root/constraints/pendant_demod_$mode.sdc]
+  set_propagated_clock [all_clocks]
+
+  set results [open $out/$mode.$corner.tsv w]
+
+  # Slack
+  puts $results "hold\t[format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+  report_checks -path_delay min -group_path_count 5 -digits 3 > $out/$mode.$corner.hold.rpt
+  if {$corner eq "slow"} {
+    puts $results "setup\t[format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+    report_checks -path_delay max -group_path_count 5 -digits 3 > $out/$mode.$corner.setup.rpt
+  }
+
+  # Clock arrival at every flip-flop and macro clock pin
+  set pins [concat [all_registers -edge_triggered -clock_pins] [get_pins -hierarchical */A_CLK]]
+  set unclocked 0
+  array set latest {}
+  array set earliest {}
+  array set count {}
+  array set latest_pin {}
+  array set earliest_pin {}
+  foreach pin $pins {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 0} {
+      incr unclocked
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    foreach clock $clocks {
+      set name [get_property $clock name]
+      if {![info exists count($name)]} {
+        set count($name) 0
+        set latest($name) -1e30
+        set earliest($name) 1e30
+      }
+      incr count($name)
+      if {$arrival > $latest($name)} {
+        set latest($name) $arrival
+        set latest_pin($name) [get_full_name $pin]
+      }
+      if {$arrival < $earliest($name)} {
+        set earliest($name) $arrival
+        set earliest_pin($name) [get_full_name $pin]
+      }
+    }
+  }
+  puts $results "clock_pins\t[llength $pins]"
+  puts $results "unclocked\t$unclocked"
+  foreach name [lsort [array names count]] {
+    puts $results [format "domain\t%s\t%d\t%.3f\t%.3f\t%s\t%s" $name $count($name) \
+                     $earliest($name) $latest($name) $earliest_pin($name) $latest_pin($name)]
+  }
+  report_clock_latency -digits 3 > $out/$mode.$corner.latency.rpt
+  puts $results "end"
+  close $results
+}
+
+# ============================================================================
+# Driver: one child session per mode and corner, then the judgement
+# ============================================================================
+
+proc ::flat_timing::judge {out} {
+  variable sessions
+  variable domains
+  variable insertion_limit
+  variable skew_limit
+  set problems 0
+  puts [format "%-6s %-5s %-10s %9s %9s %9s %7s  %s" mode corner item slack insertion skew pins latest]
+  foreach {mode corner} $sessions {
+    set file $out/$mode.$corner.tsv
+    if {![file readable $file]} {
+      puts "FAIL $mode $corner: no results"
+      incr problems
+      continue
+    }
+    set channel [open $file]
+    set lines [split [string trim [read $channel]] "\n"]
+    close $channel
+    set values [dict create]
+    set found [dict create]
+    foreach line $lines {
+      set fields [split $line "\t"]
+      switch [lindex $fields 0] {
+        setup - hold - clock_pins - unclocked - end {
+          dict set values [lindex $fields 0] [lindex $fields 1]
+        }
+        domain {
+          dict set found [lindex $fields 1] [lrange $fields 2 end]
+        }
+        default {
+          puts "FAIL $mode $corner: unparsed line '$line'"
+          incr problems
+        }
+      }
+    }
+    if {![dict exists $values end]} {
+      puts "FAIL $mode $corner: results end early"
+      incr problems
+      continue
+    }
+
+    set checks {hold}
+    if {$corner eq "slow"} {
+      lappend checks setup
+    }
+    foreach check $checks {
+      if {![dict exists $values $check]} {
+        puts "FAIL $mode $corner: no $check section"
+        incr problems
+        continue
+      }
+      set slack [dict get $values $check]
+      set verdict [expr {$slack >= 0 ? "" : "  FAIL"}]
+      puts [format "%-6s %-5s %-10s %9.3f %9s %9s %7s%s" $mode $corner $check $slack "" "" "" $verdict]
+      if {$slack < 0} {
+        incr problems
+      }
+    }
+    if {[dict get $values unclocked] != 0} {
+      puts "FAIL $mode $corner: [dict get $values unclocked] register or macro clock pins without a clock"
+      incr problems
+    }
+
+    # Insertion and skew are held at the slow corner and shown at the fast one
+    foreach domain [dict get $domains $mode] {
+      if {![dict exists $found $domain]} {
+        puts "FAIL $mode $corner: no clock pins in domain $domain"
+        incr problems
+        continue
+      }
+      lassign [dict get $found $domain] pins earliest latest earliest_pin latest_pin
+      set skew [expr {$latest - $earliest}]
+      set verdict ""
+      if {$corner eq "slow" && ($latest > $insertion_limit || $skew > $skew_limit)} {
+        set verdict "  FAIL"
+        incr problems
+      }
+      puts [format "%-6s %-5s %-10s %9s %9.3f %9.3f %7d  %s%s" $mode $corner $domain "" \
+              $latest $skew $pins $latest_pin $verdict]
+    }
+    foreach domain [dict keys $found] {
+      if {$domain ni [dict get $domains $mode]} {
+        puts "FAIL $mode $corner: clock $domain reaches registers"
+        incr problems
+      }
+    }
+  }
+  return $problems
+}
+
+proc ::flat_timing::drive {} {
+  variable sessions
+  set root [file normalize [file join [file dirname [info script]] ..]]
+  set out [file normalize [setting FLAT_TIMING_DIR $root/build/scan_checks/flat_timing]]
+  file delete -force $out
+  file mkdir $out
+  set script [file normalize [info script]]
+  set interpreter [info nameofexecutable]
+  set threads [setting FLAT_TIMING_THREADS 2]
+
+  foreach {mode corner} $sessions {
+    set ::env(FLAT_TIMING_SESSION) "$mode $corner $out"
+    puts "flat_timing: $mode at $corner"
+    if {[catch {exec $interpreter -no_init -no_splash -threads $threads -exit $script \
+                  > $out/$mode.$corner.log 2>@1} message]} {
+      puts "flat_timing: the $mode $corner session failed, see $out/$mode.$corner.log"
+    }
+  }
+  unset ::env(FLAT_TIMING_SESSION)
+
+  set problems [judge $out]
+  puts "limits: insertion $::flat_timing::insertion_limit ns, skew $::flat_timing::skew_limit ns per domain, at slow"
+  if {$problems > 0} {
+    puts "flat_timing: FAIL $problems problems"
+    exit 1
+  }
+  puts "flat_timing: PASS"
+  exit 0
+}
+
+if {[info exists ::env(FLAT_TIMING_SESSION)]} {
+  lassign $::env(FLAT_TIMING_SESSION) mode corner out
+  if {[catch {::flat_timing::session $mode $corner $out} message]} {
+    puts "flat_timing: $message"
+    exit 1
+  }
+  exit 0
+}
+::flat_timing::drive
