@@ -274,3 +274,17 @@ ci-early: $(CB)/place.odb $(TB)/synth.v
 
 ci-floorplan: $(CB)/place.odb
 	$(call floorplan_check,$(CB)/place.def,flow/$(CHANNEL)/settings.tcl,$(CB)/reports/scan_chains.txt)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+HANDOFF = build/handoff
+
+handoff: channel top long-stops
+	mkdir -p $(HANDOFF)/$(CHANNEL) $(HANDOFF)/$(TOP)
+	cp $(CB)/final.gds $(CB)/final.v $(CB)/final.spef $(HANDOFF)/$(CHANNEL)/
+	cp $(CB)/views/*.lef $(CB)/views/*.lib $(HANDOFF)/$(CHANNEL)/
+	cp constraints/$(CHANNEL)_*.sdc $(HANDOFF)/$(CHANNEL)/
+	cp $(TB)/final.gds $(TB)/final.v $(TB)/final.spef $(HANDOFF)/$(TOP)/
+	cp constraints/$(TOP)_*.sdc $(HANDOFF)/$(TOP)/
+	test -s $(HANDOFF)/long_stops.log

@@ -3,3 +3,6 @@ run,commit,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 001,27bb83f,2026-12-22,demod_channel,gds,1.047,0.000,0.085,0,0,285947,first channel RTL on the kit's views; sign-off could not read the DEF (platform tech LEF differs)
 002,51e1a66,2026-12-22,demod_channel,gds,1.182,0.000,0.096,0,0,291975,platform views; sign-off 27 checks PASS (setup 1.118 hold 0.081 IR 0.19%); mutants and record fail
 003,51e1a66,2026-12-22,pendant_demod,route,1.008,0.000,-0.001,223,12,464675,first top layout on run 002 views; overflow fixed by regrouping top-logic buffers; 12 shorts at front-end pins touching the notch; area is std cells without partitions
+004,51e1a66,2026-12-22,pendant_demod,gds,1.172,0.000,0.100,0,0,473515,layouts B-D to GDS (area of C); sign-off slack/electrical: func PASS, shift hold -1.31 ns from scan_clk trunk nets named like their buffers (SPEF lost them); port buffers kept
+005,51e1a66,2026-12-22,pendant_demod,gds,1.398,0.000,0.121,0,0,473515,layouts E-H: shift hold repaired on extracted wires in an ECO stage; sign-off shift hold -0.507 (F) to -0.241 (H); area of C
+006,51e1a66,2026-12-22,pendant_demod,gds,1.653,0.000,0.101,0,0,473591,layout K2: tree/leg offsets from extraction; ECO without data ports; sign-off slack and electrical PASS (setup 1.591 hold 0.013)

@@ -1,0 +1,234 @@
+# ============================================================================
+# clock_balance.tcl : one insertion target and matched scan clock legs
+# ============================================================================
+# In scan shift scan_clk drives all five trees through their muxes, so the
+# block is one domain only if every tree has the same insertion delay and
+# scan_clk reaches every mux at the same time. Each tree is delayed at its
+# root to the latest mean arrival, and scan_clk runs on one buffered trunk
+# west along the south edge and north up the strip, with each mux's tap
+# padded to the latest one.
+
+set balance_tolerance 0.08
+set balance_clocks    [concat ch_clk0 ch_clk1 ch_clk2 ch_clk3 fab_clk]
+set balance_muxes     [concat $floorplan_clock_muxes $floorplan_fab_mux]
+
+proc mux_cell {name} { get_full_name [get_cells $name*] }
+
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Mean late arrival at the clock's register clock pins, in ns, with the
+# clock's offset from extraction (cts_latency_offsets) added
+proc tree_latency {clock} {
+    expr {[tree_latency_estimated $clock] + [dict get $::cts_latency_offsets $clock]}
+}
+
+proc tree_latency_estimated {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        if {[get_property [$pin instance] is_macro]} continue
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    if {$count == 0} { error "clock_balance: $clock reaches no register" }
+    expr {$sum / $count}
+}
+
+proc pin_latency {pin} { get_property [get_pins $pin] arrival_max_rise }
+
+# Late arrival of scan_clk at a mux input, with the leg's offset
+proc leg_latency {mux} {
+    expr {[pin_latency [mux_cell $mux]/A1] + [dict get $::cts_leg_offsets $mux]}
+}
+
+# Wire estimates after each pad
+proc refresh_parasitics {} { estimate_parasitics -placement }
+
+# Long delay cells, then short ones, then buffers, until the gap closes
+proc pad_cell {gap} {
+    if {$gap > 1.0} { return $::kit_delay_cell }
+    if {$gap > 0.3} { return $::kit_short_delay_cell }
+    return $::kit_pad_buffer
+}
+
+# ----------------------------------------------------------------------------
+# Tree roots
+# ----------------------------------------------------------------------------
+# Pads only add delay, so each call raises every tree to the latest one.
+# Each pad is legalized before the tree is timed again, since the free
+# sites near a mux at the south edge can lie far from it.
+proc balance_trees {} {
+    set block [ord::get_db_block]
+    set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+    refresh_parasitics
+    foreach clock $::balance_clocks {
+        set latency($clock) [tree_latency $clock]
+    }
+    set target [tcl::mathfunc::max {*}[lmap clock $::balance_clocks { set latency($clock) }]]
+    puts [format "clock_balance: insertion target %.3f ns" $target]
+
+    foreach clock $::balance_clocks mux $::balance_muxes {
+        set cell [mux_cell $mux]
+        set location [lmap v [inst_centre [$block findInst $cell]] { expr {$v / double($dbu)} }]
+        set pads 0
+        while {$target - $latency($clock) > $::balance_tolerance} {
+            set root [get_full_name [get_nets -of_objects [get_pins $cell/X]]]
+            insert_buffer -net $root -buffer_cell [pad_cell [expr {$target - $latency($clock)}]] \
+                -location $location -buffer_name root_pad_${clock} -net_name root_pad_${clock}
+            detailed_placement
+            refresh_parasitics
+            set latency($clock) [tree_latency $clock]
+            incr pads
+        }
+        puts [format "clock_balance: %-8s %2d root pads, mean arrival %.3f ns" $clock $pads $latency($clock)]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Scan clock trunk
+# ----------------------------------------------------------------------------
+# The trunk leaves the scan_clk pin, turns west at the height of the
+# southern strip mux, and turns north at the strip. A buffer stands every
+# cts_leg_spacing along it; each mux hangs on the trunk where it passes.
+# Nets and buffers take different names: a SPEF node named net:index that
+# is also an instance's pin is read as that pin, and the net loses its
+# parasitics.
+
+# Arc length along the path of a point on it
+proc path_position {path x y} {
+    set walked 0.0
+    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+        lassign $from x0 y0
+        lassign $to x1 y1
+        if {($x >= min($x0,$x1) && $x <= max($x0,$x1)) && ($y >= min($y0,$y1) && $y <= max($y0,$y1))} {
+            return [expr {$walked + abs($x - $x0) + abs($y - $y0)}]
+        }
+        set walked [expr {$walked + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    return $walked
+}
+
+proc path_point {path position} {
+    set walked 0.0
+    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+        lassign $from x0 y0
+        lassign $to x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$walked + $length >= $position} {
+            set share [expr {$length > 0 ? ($position - $walked) / $length : 0}]
+            return [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
+        }
+        set walked [expr {$walked + $length}]
+    }
+    return [lindex $path end]
+}
+
+proc build_scan_trunk {} {
+    set block     [ord::get_db_block]
+    set dbu       [[ord::get_db_tech] getDbUnitsPerMicron]
+    set scan_term [$block findBTerm scan_clk]
+    set scan_net  [$scan_term getNet]
+    set pin_box   [[lindex [$scan_term getBPins] 0] getBBox]
+    set start     [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$pin_box yMax]]
+
+    set strip_muxes {}
+    foreach mux $::floorplan_clock_muxes {
+        lappend strip_muxes [list $mux {*}[inst_centre [$block findInst [mux_cell $mux]]]]
+    }
+    set strip_muxes [lsort -real -index 2 $strip_muxes]
+    lassign [lindex $strip_muxes 0] -> corner_x corner_y
+    set top_y [lindex [lindex $strip_muxes end] 2]
+    set path [list $start [list [lindex $start 0] $corner_y] [list $corner_x $corner_y] [list $corner_x $top_y]]
+
+    # Loads of the scan clock: the five mux inputs and nothing else. The
+    # fabric mux stands by the scan_clk pin and hangs on the pin's own net; the
+    # strip muxes hang where the trunk passes them.
+    set taps {}
+    foreach iterm [$scan_net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getName] ni [lmap mux $::balance_muxes { mux_cell $mux }]} {
+            error "clock_balance: scan_clk drives [$inst getName], not only the clock muxes"
+        }
+        if {[$inst getName] eq [mux_cell $::floorplan_fab_mux]} {
+            lappend taps [list $iterm 0]
+            continue
+        }
+        lassign [inst_centre $inst] x y
+        lappend taps [list $iterm [path_position $path $corner_x $y]]
+    }
+
+    # Buffers along the trunk
+    set spacing  [expr {round($::cts_leg_spacing * $dbu)}]
+    set length   [path_position $path {*}[lindex $path end]]
+    set buffer_master [[ord::get_db] findMaster $::kit_clock_buffer]
+    set trunk_nets [list [list 0 $scan_net]]
+    set previous $scan_net
+    set count 0
+    for {set at $spacing} {$at < $length} {incr at $spacing} {
+        incr count
+        set buffer [odb::dbInst_create $block $buffer_master scan_clk_trunk_$count]
+        set net    [odb::dbNet_create $block scan_clk_trunk_net_$count]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm X] connect $net
+        lassign [path_point $path $at] x y
+        $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+        $buffer setPlacementStatus PLACED
+        lappend trunk_nets [list $at $net]
+        set previous $net
+    }
+
+    # Each mux to the last trunk net before it
+    foreach tap $taps {
+        lassign $tap iterm position
+        set chosen $scan_net
+        foreach entry $trunk_nets {
+            if {[lindex $entry 0] <= $position} { set chosen [lindex $entry 1] }
+        }
+        $iterm disconnect
+        $iterm connect $chosen
+    }
+    puts [format "clock_balance: scan_clk trunk %.0f um, %d buffers" [expr {$length / double($dbu)}] $count]
+}
+
+# Leg pads, raising every mux input to the latest one
+proc balance_legs {} {
+    set block [ord::get_db_block]
+    set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+    refresh_parasitics
+    foreach mux $::balance_muxes {
+        set leg($mux) [leg_latency $mux]
+    }
+    set target [tcl::mathfunc::max {*}[lmap mux $::balance_muxes { set leg($mux) }]]
+    foreach mux $::balance_muxes {
+        set cell [mux_cell $mux]
+        set location [lmap v [inst_centre [$block findInst $cell]] { expr {$v / double($dbu)} }]
+        set pads 0
+        while {$target - $leg($mux) > $::balance_tolerance} {
+            insert_buffer -load_pins [get_pins $cell/A1] -buffer_cell [pad_cell [expr {$target - $leg($mux)}]] \
+                -location $location -buffer_name leg_pad_${mux} -net_name leg_pad_${mux}
+            detailed_placement
+            refresh_parasitics
+            set leg($mux) [leg_latency $mux]
+            incr pads
+        }
+        puts [format "clock_balance: %-16s %2d leg pads, scan_clk at %.3f ns" $mux $pads $leg($mux)]
+    }
+}
+
+# Report of the balance, written again after the repairs
+proc report_clock_balance {file} {
+    set out [open $file w]
+    foreach clock $::balance_clocks mux $::balance_muxes {
+        puts $out [format "%-8s mean register arrival %.3f ns (estimate %.3f)   scan_clk at %-16s %.3f ns (estimate %.3f)" \
+            $clock [tree_latency $clock] [tree_latency_estimated $clock] \
+            $mux [leg_latency $mux] [pin_latency [mux_cell $mux]/A1]]
+    }
+    foreach pin [get_pins -quiet u_channel*/ch_clk] {
+        puts $out [format "%-20s clock pin arrival %.3f ns" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+    }
+    close $out
+}

@@ -1,0 +1,75 @@
+# ============================================================================
+# eco.tcl : scan-shift hold repair on extracted wires
+# ============================================================================
+# In scan shift the five trees, balanced on estimated wires, read up to
+# 0.8 ns apart once extracted: the estimate prices the millimetres of clock
+# between the strip and the top logic above their routed delay. The
+# crossings between the trees are timed paths in shift alone, so their hold
+# is repaired here on the routed stage's extracted wires, as an ECO.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set clock_tree_built 1
+load_stage route
+
+set_routing_layers -signal $kit_signal_layers -clock $kit_clock_layers
+
+# Shift mode on the routed stage's parasitics
+set_mode shift
+read_sdc [file join [file dirname $::env(SDC_FILE)] ${design}_shift.sdc]
+set_propagated_clock [all_clocks]
+read_spef $build_dir/route.spef
+report_worst_slack -min -digits 3 > $reports/eco.shift_before.rpt
+
+# Hold repair
+# The data ports keep the functional timing that the earlier stages
+# repaired: a hold buffer behind an input would cost its functional setup,
+# which this session cannot see, so their paths are left out. The scan
+# ports are repaired, as they time nothing in function.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+}
+
+global_route -start_incremental
+set data_inputs  [lmap port [all_inputs]  { expr {[string match scan_in* [get_name $port]] ? [continue] : $port} }]
+set data_outputs [lmap port [all_outputs] { expr {[string match scan_out* [get_name $port]] ? [continue] : $port} }]
+set_false_path -hold -from $data_inputs
+set_false_path -hold -to $data_outputs
+repair_timing -hold -hold_margin $eco_shift_hold_margin -setup_margin 0.0
+repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
+detailed_placement
+
+# Nets of new and moved cells lose their wires and are routed again
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation]} {
+        lappend changed $inst
+    }
+}
+set rerouted 0
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+}
+puts "eco: [llength $changed] new or moved cells, $rerouted nets routed again"
+global_route -end_incremental
+global_connect
+
+detailed_route -output_drc $reports/eco.drc.rpt \
+    -droute_end_iter $route_end_iteration -or_seed $route_seed -verbose 1
+check_antennas -report_file $reports/eco.antenna.rpt
+
+# Saved ahead of extraction, which drops the router's patches
+save_stage eco
+
+load_extracted eco
+report_worst_slack -min -digits 3 > $reports/eco.shift_after.rpt

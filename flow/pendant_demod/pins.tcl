@@ -1,0 +1,146 @@
+# ============================================================================
+# pins.tcl : top-level pins and clock muxes at their ports
+# ============================================================================
+
+proc port_names {patterns} {
+    set names {}
+    foreach term [[ord::get_db_block] getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$term getName]]} { lappend names [$term getName]; break }
+        }
+    }
+    return $names
+}
+
+# Span in y (um) of the partition's pins that match the patterns
+proc partition_pin_span {patterns} {
+    set low 1e30
+    set high -1e30
+    foreach mterm [$::partition_master getMTerms] {
+        set match 0
+        foreach pattern $patterns { if {[string match $pattern [$mterm getName]]} { set match 1 } }
+        if {!$match} continue
+        set box [$mterm getBBox]
+        set low  [expr {min($low,  [um [$box yMin]])}]
+        set high [expr {max($high, [um [$box yMax]])}]
+    }
+    if {$low > $high} { error "pins: the partition has no pin like $patterns" }
+    return [list $low $high]
+}
+
+proc pin_centre {name} {
+    set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+    list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ----------------------------------------------------------------------------
+# ADC samples and channel clocks
+# ----------------------------------------------------------------------------
+# Each channel's pins enter the west edge beside its partition's own west
+# pins. Channel 3's enter at the south end, level with the south channel
+# that carries them east.
+lassign [partition_pin_span {ch_clk adc_i* adc_q*}] west_low west_high
+set west_mid [expr {($west_low + $west_high) / 2}]
+
+set placed {}
+for {set k 0} {$k < 4} {incr k} {
+    set pins [port_names [list ch_clk$k adc${k}_i* adc${k}_q*]]
+    set reach [expr {([llength $pins] + 6) * $floorplan_pin_spacing}]
+    if {$k < 3} {
+        set y0 [expr {$arm_y($k) + $west_mid - $reach / 2}]
+        set y1 [expr {$arm_y($k) + $west_mid + $reach / 2}]
+    } else {
+        set y0 1.0
+        set y1 [expr {$y0 + $reach}]
+    }
+    set_io_pin_constraint -pin_names $pins -region [format "left:%.2f-%.2f" $y0 $y1]
+    lappend placed {*}$pins
+}
+
+# ----------------------------------------------------------------------------
+# Front-end pins on the notch
+# ----------------------------------------------------------------------------
+# The front-end controller in the notch drives fe0 to fe2 across its west
+# edge and fe3 across its south edge. The pin placer keeps pins on the die's
+# outline, so these pins are placed on the notch edges one by one: fe0 and
+# fe1 level with their partitions' east pins, fe2 at the foot of the west
+# edge (the vertical channel takes it south), fe3 over the gap east of
+# u_channel3.
+lassign [partition_pin_span {fe_marker fe_freq*}] east_low east_high
+set pin_depth 1.0
+
+# Each pin keeps its layer's least spacing from the notch's blockage, which
+# the router's checker takes for a shape of another net.
+set gap_h [um [[$tech findLayer $floorplan_pin_layer_h] getSpacing]]
+set gap_v [um [[$tech findLayer $floorplan_pin_layer_v] getSpacing]]
+
+# West edge of the notch, from south to north: each group at its partition's
+# east pins where the notch reaches them, else just above the group below.
+set next_y [expr {$notch_y0 + $floorplan_channel / 2}]
+foreach k {2 1 0} {
+    set y [expr {$k < 2 ? max($arm_y($k) + $east_low, $next_y) : $next_y}]
+    foreach pin [port_names [list fe${k}_marker fe${k}_freq*]] {
+        place_pin -pin_name $pin -layer $floorplan_pin_layer_h -pin_size [list $pin_depth 0.3] \
+            -location [list [expr {$notch_x0 - $gap_h - $pin_depth / 2}] [snap $y $kit_track_y_pitch]]
+        set y [expr {$y + $floorplan_pin_pitch}]
+    }
+    set next_y [expr {$y + $floorplan_channel / 2}]
+}
+
+# South edge of the notch, over the gap east of u_channel3
+set x [expr {$corner_x + $part_w + $floorplan_channel}]
+foreach pin [port_names {fe3_marker fe3_freq*}] {
+    place_pin -pin_name $pin -layer $floorplan_pin_layer_v -pin_size [list 0.3 $pin_depth] \
+        -location [list [snap $x $kit_track_x_pitch] [expr {$notch_y0 - $gap_v - $pin_depth / 2}]]
+    set x [expr {$x + $floorplan_pin_pitch}]
+}
+
+# ----------------------------------------------------------------------------
+# Stream, AHB-Lite, fabric clock, reset and test
+# ----------------------------------------------------------------------------
+# The front-end ports stand on the notch's edges, so every other port
+# leaves on the south edge under the top logic.
+set fe_pins [port_names {fe*_marker fe*_freq*}]
+set south_pins {}
+foreach term [$block getBTerms] {
+    set name [$term getName]
+    if {[$term getSigType] in {POWER GROUND}} continue
+    if {$name in $placed || $name in $fe_pins} continue
+    lappend south_pins $name
+}
+set_io_pin_constraint -pin_names $south_pins \
+    -region [format "bottom:%.2f-%.2f" [expr {$corner_x + $floorplan_channel}] [expr {$die_w - $floorplan_channel}]]
+
+# The pins keep floorplan_pin_spacing apart, which spreads the 257 pins of
+# the south edge over its length instead of a dense cluster at its west end.
+place_pins -hor_layers $floorplan_pin_layer_h -ver_layers $floorplan_pin_layer_v \
+    -min_distance $floorplan_pin_spacing
+
+# ----------------------------------------------------------------------------
+# Clock muxes
+# ----------------------------------------------------------------------------
+# Each channel's test-clock mux stands in the strip level with its clock pin,
+# so that the partition's branch and the top logic's branch leave from one
+# mux. The fabric mux stands over the fab_clk pin.
+proc place_mux {mux x y} {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells $mux*]]]
+    set master [$inst getMaster]
+    set x [snap_down [expr {$x - [um [$master getWidth]] / 2}] $::kit_site_width]
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {[um [$box xMin]] <= $x && [um [$box xMax]] >= $x + [um [$master getWidth]] &&
+            [um [$box yMin]] <= $y && [um [$box yMax]] > $y} {
+            place_inst -name [$inst getName] -location [list $x [um [$box yMin]]] -status LOCKED \
+                -orientation [$row getOrient]
+            return
+        }
+    }
+    error "pins: no row for $mux at ($x, $y)"
+}
+
+for {set k 0} {$k < 4} {incr k} {
+    lassign [pin_centre ch_clk$k] x y
+    place_mux [lindex $floorplan_clock_muxes $k] [expr {$arm_x / 2}] $y
+}
+lassign [pin_centre fab_clk] x y
+place_mux $floorplan_fab_mux $x $kit_row_height

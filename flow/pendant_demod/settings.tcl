@@ -1,0 +1,109 @@
+# ============================================================================
+# settings.tcl : layout settings of the top level, by stage
+# ============================================================================
+# One setting a line: the Makefile hashes each stage's lines (kit_, then the
+# stage's own prefix) to decide which stages to redo.
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+set kit_site              CoreSite
+set kit_site_width        0.48
+set kit_row_height        3.78
+set kit_track_x_pitch     0.48
+set kit_track_y_pitch     0.42
+set kit_track_layers      {Metal1 Metal2 Metal3 Metal4 Metal5}
+set kit_signal_layers     Metal2-Metal5
+set kit_clock_layers      Metal2-Metal5
+set kit_dont_use          {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2}
+set kit_fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set kit_diode_cell        sg13g2_antennanp
+set kit_delay_cell        sg13g2_dlygate4sd3_1
+set kit_short_delay_cell  sg13g2_dlygate4sd1_1
+set kit_pad_buffer        sg13g2_buf_1
+set kit_clock_buffer      sg13g2_buf_8
+set kit_port_buffer       sg13g2_buf_2
+set kit_tie_low           {sg13g2_tielo L_LO}
+set kit_tie_high          {sg13g2_tiehi L_HI}
+set kit_macro_master      demod_channel
+set kit_scan_free         1
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set floorplan_channel     40.0
+set floorplan_strip       40.0
+set floorplan_north_edge  20.0
+set floorplan_logic_h     530.0
+set floorplan_arm         {u_channel0 u_channel1 u_channel2}
+set floorplan_corner      u_channel3
+set floorplan_clock_muxes {u_clock_mux_ch0 u_clock_mux_ch1 u_clock_mux_ch2 u_clock_mux_ch3}
+set floorplan_fab_mux     u_clock_mux_fab
+set floorplan_pin_layer_h Metal3
+set floorplan_pin_layer_v Metal4
+set floorplan_pin_pitch   2.52
+set floorplan_pin_spacing 8.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set pdn_rail_width        0.44
+set pdn_m5_width          1.6
+set pdn_m5_pitch          75.6
+set pdn_m5_offset         20.79
+set pdn_tm1_width         2.2
+set pdn_tm1_pitch         37.5
+set pdn_tm1_offset        5.0
+set pdn_tm2_width         4.0
+set pdn_tm2_pitch         40.0
+set pdn_tm2_offset        10.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density         0.45
+set place_pad_sites       1
+set place_setup_margin    0.0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set cts_cluster_size      8
+set cts_cluster_diameter  150
+set cts_max_skew          0.3
+set cts_buffer_distance   500
+set cts_setup_margin      0.05
+set cts_hold_margin       0.1
+set cts_shift_hold_margin 0.0
+set cts_leg_spacing       400.0
+
+# Extracted less estimated arrival (ns) of each tree and scan_clk leg, as
+# measured on a routed layout of this floorplan (run 005)
+set cts_latency_offsets   {ch_clk0 -0.78 ch_clk1 -0.34 ch_clk2 -0.14 ch_clk3 -0.19 fab_clk 0.18}
+set cts_leg_offsets       {u_clock_mux_ch0 -0.23 u_clock_mux_ch1 -0.18 u_clock_mux_ch2 -0.11 u_clock_mux_ch3 -0.08 u_clock_mux_fab -0.19}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+set groute_adjustments    {Metal2 0.1 Metal3 0.1 Metal4 0.0 Metal5 0.0}
+set groute_setup_margin   0.0
+set groute_hold_margin    0.1
+set groute_antenna_rounds 5
+set groute_antenna_margin 30
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+set route_end_iteration   64
+set route_seed            17
+
+# ----------------------------------------------------------------------------
+# Shift-mode ECO
+# ----------------------------------------------------------------------------
+set eco_shift_hold_margin 0.1
+set eco_design_margin     10
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+set finish_netlist_skip   {sg13g2_fill_* sg13g2_decap_*}

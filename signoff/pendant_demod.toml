@@ -1,0 +1,152 @@
+# ============================================================================
+# pendant_demod.toml : sign-off configuration of the top level
+# ============================================================================
+include = "signoff/pendant_demod.limits.toml"
+design  = "designs/pendant_demod.json"
+
+[vars]
+views       = "build/demod_channel/views"
+channel_gds = "build/demod_channel/final.gds"
+top         = "build/pendant_demod"
+
+[files]
+synth = "$top/synth.v"
+def   = "$top/final.def"
+gds   = "$top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Ports outside the locked budgets
+# ----------------------------------------------------------------------------
+# Functional mode: clocks and static or asynchronous inputs get the same
+# driver as the data ports, and each scan port is timed against the clock of
+# its chain.
+[[timing.port]]
+name   = "*clk*"
+modes  = ["func"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "rst_n"
+modes  = ["func"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "test_mode"
+modes  = ["func"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "scan_en"
+modes  = ["func"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 4.0]
+driver   = "sg13g2_buf_4"
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 4.0]
+load_ff   = 10
+
+# Shift mode: every port against scan_clk, a quarter of its period outside
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "demod_channel"
+lef  = "$views/demod_channel.lef"
+gds  = "$channel_gds"
+lib  = { slow = "$views/demod_channel_slow.lib", typical = "$views/demod_channel_typ.lib", fast = "$views/demod_channel_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/pendant_demod_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pendant_demod_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Each partition draws the power of its own sign-off run (run 002), so that
+# the drop on the top's grid counts the current into the partitions.
+[power]
+macro_mw.demod_channel = 37.99
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "bursts are taken as single transfers and protection is not used, htrans[1] alone tells an active transfer from IDLE and BUSY, and only the CTRL and CFG fields take write data (interface specification, sections 7.1 and 7.2)"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo*.wr_gray", "u_fifo*.rd_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per word, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_channel*.sts_traces", "u_channel*.sts_ignored", "u_channel*.sts_running"]
+reason = "Gray-coded counts and the running flag, driven from registers in each partition (interface specification, section 4), into a two-stage synchronizer in fab_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clock_reset.g_detector[*].u_detector.divider"]
+reason = "divided copy of each channel clock for the clock-activity detector (interface specification, section 6.3)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fifo*.g_entry[*].value"]
+to     = ["u_packer.st_data", "u_packer.st_first", "u_packer.st_freq", "u_packer.st_last"]
+reason = "FIFO words are read in fab_clk only after the synchronized write pointer shows them, two fab_clk edges after they last changed"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_registers.cfg"]
+to     = ["u_channel*.cfg_avg_shift", "u_channel*.cfg_loop_shift"]
+reason = "CFGk is written only while channel k is held in reset (interface specification, section 7.3)"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n"]
+reason = "chip reset pin, asserted asynchronously and released through each domain's reset synchronizer (interface specification, section 6.1)"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_clock_reset.channel_held"]
+reason = "the fab_clk hold request clears each channel's reset synchronizer asynchronously, and the channel clock releases it (interface specification, section 6.2)"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top logic's scan flops and chains 8 to 12 are added by the layout flow"
