@@ -268,12 +268,14 @@ ci: ci-function ci-channel ci-channel-selftest equiv-channel equiv-channel-selft
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
-ci-early: $(CB)/place.odb $(TB)/synth.v
+ci-early: $(CB)/place.odb
+	$(MAKE) views
+	$(MAKE) $(TB)/synth.v
 	signoff run signoff/$(CHANNEL).toml --early $(CB)/place.def --out build/ci/early_channel
 	signoff run signoff/$(TOP).toml --early $(TB)/synth.v --out build/ci/early_top
 
 ci-floorplan: $(CB)/place.odb
-	$(call floorplan_check,$(CB)/place.def,flow/$(CHANNEL)/settings.tcl,$(CB)/reports/scan_chains.txt)
+	BEFORE_TREE=1 $(call floorplan_check,$(CB)/place.def,flow/$(CHANNEL)/settings.tcl,$(CB)/reports/scan_chains.txt)
 
 # ----------------------------------------------------------------------------
 # Hand-off views

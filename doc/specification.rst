@@ -391,9 +391,12 @@ The planning figures N = 18,000 and a = 30 um² (scan flops included) give
 P = 784 x 336 = 264,000 um², a band of 397 um and a core height of 1,070 um.
 The first estimate of 1,040 um left out the pin halos. Each 1,000 cells more
 add a / (u W) x 1,000 = 24 um of height. The floorplan computes the outline
-from the cell area of the synthesized netlist, and the band is never made
-narrower than 150 um. The outline used and its utilization are recorded in the
-run records (``runs/``).
+from the cell area of the synthesized netlist, scaled by 1.25 for the scan
+flops, port buffers, clock tree and repair that layout adds (calibrated on the
+routed partition), and the band is never made narrower than 150 um. The first
+synthesis gave 14,953 cells of 223,413 um², 15 um² each on average and half the
+planning figure, so the band is 193 um and the partition is 2,403.36 by
+880.74 um. The routed partition fills 52.9% of its rows.
 
 Data flows from west to east, and the logic is placed in that order: input and
 framer at the west end of the band, the reference logic and the multiplier in

@@ -391,7 +391,13 @@ proc ::floorplan_check::check_partition {block def} {
   }
   set utilization [expr {$row_area > 0 ? $design_area / $row_area : 0}]
   set with_added [expr {$row_area > 0 ? ($design_area + $added_area) / $row_area : 0}]
-  result [expr {abs($with_added - $utilization_target) <= $utilization_tolerance}] "utilization" \
+  # Before the clock tree, placement holds up to 5 points less, which the
+  # tree and timing repair add (runs 003 and 004: 49.8% placed, 52.9% routed).
+  set low [expr {$utilization_target - $utilization_tolerance}]
+  if {[info exists ::env(BEFORE_TREE)] && $::env(BEFORE_TREE) eq "1"} {
+    set low [expr {$low - 0.05}]
+  }
+  result [expr {$with_added >= $low && $with_added <= $utilization_target + $utilization_tolerance}] "utilization" \
     [format "%.1f%% of %.0f um2 of rows, target %.0f%% +- %.0f; %.1f%% without buffers and ties (%d cells)" \
        [expr {100 * $with_added}] $row_area [expr {100 * $utilization_target}] \
        [expr {100 * $utilization_tolerance}] [expr {100 * $utilization}] $cells]
