@@ -253,9 +253,11 @@ long-stops: $(CB)/final.odb $(TB)/final.odb
 # ----------------------------------------------------------------------------
 # Every level is rebuilt from the committed files; the partition is judged
 # whole before the top, whose levels check needs its verdict.
+SIGNOFF_FLAGS ?=
+
 signoff: channel top
-	-signoff run signoff/$(CHANNEL).toml
-	-signoff run signoff/$(TOP).toml
+	-signoff run signoff/$(CHANNEL).toml $(SIGNOFF_FLAGS)
+	-signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
 	$(MAKE) check-floorplan-channel check-floorplan-top check-scan check-reset-x check-flat-timing long-stops
 
 # ----------------------------------------------------------------------------

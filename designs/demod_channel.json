@@ -58,7 +58,10 @@
       "+test=chip_reset",
       "+test=enable_reset",
       "+test=ahb",
-      "+test=inphase"
+      "+test=inphase",
+      "+test=rotate",
+      "+test=gaps",
+      "+test=capture"
     ],
     "instance": "dut.u_channel0"
   },

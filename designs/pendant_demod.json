@@ -83,7 +83,10 @@
       "+test=chip_reset",
       "+test=enable_reset",
       "+test=ahb",
-      "+test=inphase"
+      "+test=inphase",
+      "+test=rotate",
+      "+test=gaps",
+      "+test=capture"
     ]
   },
   "spec": "doc/interface.rst",

@@ -65,6 +65,7 @@ package demod_model_pkg;
     int output_low;
     int product_clips;
     int rotation_clips;
+    int quadrant_bins [4];
 
     function new();
       real angle;
@@ -91,6 +92,9 @@ package demod_model_pkg;
       output_low     = 0;
       product_clips  = 0;
       rotation_clips = 0;
+      for (int q = 0; q < 4; q++) begin
+        quadrant_bins[q] = 0;
+      end
       reset();
     endfunction
 
@@ -119,6 +123,16 @@ package demod_model_pkg;
       end
       loop_pipe[LOOP_DELAY-1] = 0;
       return theta;
+    endfunction
+
+    // no loop term pending, so a trace may follow after any gap
+    function bit loop_quiet();
+      for (int i = 0; i < LOOP_DELAY; i++) begin
+        if (loop_pipe[i] != 0) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
     endfunction
 
     // cycles without a bin
@@ -202,6 +216,7 @@ package demod_model_pkg;
       // offset rotation
       theta_bin = (theta + loop_pipe[0]) & 16'hFFFF;
       theta     = theta_bin;
+      quadrant_bins[theta_bin >> 14]++;
       c         = cos_table[theta_bin >> 8];
       sn        = sin_table[theta_bin >> 8];
       zi_raw    = (pi * c + pq * sn) >>> 11;
@@ -241,8 +256,9 @@ package demod_model_pkg;
     endfunction
 
     // A trace that follows the previous one with no gap keeps the loop
-    // pipeline running; any other trace is modelled after a gap of at least
-    // seven cycles, by which every pending loop term has reached theta.
+    // pipeline running. Any other trace is modelled after a gap of at least
+    // seven cycles, by which every pending loop term has reached theta. A
+    // shorter gap gives the same result only when no term is pending.
     function void run_trace(int freq, bit back_to_back,
                             input int sample_i [BINS], input int sample_q [BINS],
                             output int ph_data [BINS]);

@@ -15,6 +15,7 @@ module pendant_demod_tb;
   localparam int PAT_TONE   = 0;
   localparam int PAT_RANDOM = 1;
   localparam int PAT_UNWRAP = 2;
+  localparam int PAT_STEP   = 3;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_WORST  = 1;
@@ -26,11 +27,7 @@ module pendant_demod_tb;
   localparam int CMD_SYNC   = 2;
   localparam int CMD_MARKER = 3;
 
-  localparam int      NO_GAP          = 1000;
-  localparam realtime STATUS_WINDOW   = 300.0;
-  localparam realtime COUNT_WINDOW    = 150.0;
-  localparam realtime ARBITER_SLACK   = 40.0;
-  localparam realtime WORD_LATENCY_MAX = 3000.0;
+  localparam int NO_GAP = 1000;
 
   // ==========================================================================
   // Records
@@ -51,6 +48,7 @@ module pendant_demod_tb;
     int  kind;
     int  freq;
     int  pattern;
+    real turns;
     int  count;
     realtime after;
     int  ignore_from [2];
@@ -109,7 +107,7 @@ module pendant_demod_tb;
   logic [31:0]   ahb_hrdata;
   logic          ahb_hreadyout;
   logic          ahb_hresp;
-  logic          test_mode;
+  logic          test_mode = 1'b0;
   logic          scan_en;
   logic [12:0]   scan_in;
   logic [12:0]   scan_out;
@@ -172,11 +170,23 @@ module pendant_demod_tb;
   bit      finished = 1'b0;
   realtime watchdog_ns = 2.0e6;
 
+  // Bench timing follows scan_clk in test mode, where every domain of the
+  // block runs on it, and the fixed windows below stretch with the period.
+  logic    fab_tick;
+  logic    ch_tick [CHANNELS];
+  realtime tick_period      = FAB_PERIOD;
+  realtime status_window    = 300.0;
+  realtime count_window     = 150.0;
+  realtime arbiter_slack    = 40.0;
+  realtime word_latency_max = 3000.0;
+  realtime progress_window  = 20000.0;
+
   // clocks
   realtime ch_period [CHANNELS] = '{default: 10.0};
   realtime ch_offset [CHANNELS] = '{default: 0.0};
   bit      ch_run [CHANNELS] = '{default: 1'b1};
   bit      ch_stopped [CHANNELS] = '{default: 1'b0};
+  int      ch_pulses [CHANNELS] = '{default: 0};
   bit      clocks_started = 1'b0;
   longint  fab_cycle;
 
@@ -323,7 +333,7 @@ module pendant_demod_tb;
   // ==========================================================================
   // Stimulus
   // ==========================================================================
-  function automatic void make_trace(int k, int pattern, int number, int freq);
+  function automatic void make_trace(int k, int pattern, int number, int freq, real offset);
     int unsigned h;
     int          amplitude;
     real         turns;
@@ -349,6 +359,13 @@ module pendant_demod_tb;
           end
           trace_i[k][b] = clip12(round_nearest(1500.0 * $cos(2.0 * PI * turns)) + noise_i / 2);
           trace_q[k][b] = clip12(round_nearest(1500.0 * $sin(2.0 * PI * turns)) + noise_q / 2);
+        end
+        PAT_STEP: begin
+          // same phase per bin in every trace, turned as a whole by the offset
+          amplitude     = 1700 + int'(h % 300);
+          turns         = real'(mix32(h) % 65536) / 65536.0 + offset;
+          trace_i[k][b] = clip12(round_nearest(amplitude * $cos(2.0 * PI * turns)) + noise_i);
+          trace_q[k][b] = clip12(round_nearest(amplitude * $sin(2.0 * PI * turns)) + noise_q);
         end
         default: begin
           amplitude = 500 + int'(h % 1400);
@@ -378,30 +395,43 @@ module pendant_demod_tb;
   // ==========================================================================
   // Clocks
   // ==========================================================================
+  // A stopped clock can give single pulses. In test mode the functional
+  // clocks stay low.
   for (genvar k = 0; k < CHANNELS; k++) begin : g_channel_clock
     initial begin
       ch_clk[k] = 1'b0;
       wait (clocks_started);
       #(1.0 + ch_offset[k]);
-      forever begin
-        if (!ch_run[k]) begin
+      while (!test_mode) begin
+        while (!ch_run[k]) begin
           ch_stopped[k] = 1'b1;
-          wait (ch_run[k]);
-          ch_stopped[k] = 1'b0;
+          wait (ch_run[k] || ch_pulses[k] > 0);
+          if (!ch_run[k]) begin
+            ch_pulses[k]--;
+            ch_clk[k] = 1'b1;
+            #(ch_period[k] / 2.0);
+            ch_clk[k] = 1'b0;
+            #(ch_period[k] / 2.0);
+          end
         end
-        ch_clk[k] = 1'b1;
+        ch_stopped[k] = 1'b0;
+        ch_clk[k]     = 1'b1;
         #(ch_period[k] / 2.0);
-        ch_clk[k] = 1'b0;
+        ch_clk[k]     = 1'b0;
         #(ch_period[k] / 2.0);
       end
     end
+
+    assign ch_tick[k] = test_mode ? scan_clk : ch_clk[k];
   end
+
+  assign fab_tick = test_mode ? scan_clk : fab_clk;
 
   initial begin
     fab_clk = 1'b0;
     wait (clocks_started);
     #(1.0);
-    forever begin
+    while (!test_mode) begin
       fab_clk = 1'b1;
       #(FAB_PERIOD / 2.0);
       fab_clk = 1'b0;
@@ -421,7 +451,7 @@ module pendant_demod_tb;
     end
   end
 
-  always @(posedge fab_clk) begin
+  always @(posedge fab_tick) begin
     fab_cycle = fab_cycle + 1;
   end
 
@@ -491,7 +521,7 @@ module pendant_demod_tb;
       plan_error($sformatf("CFG%0d write too close to its enable", k));
       return 1'b1;
     end
-    if ($realtime - status_change[k] < STATUS_WINDOW) begin
+    if ($realtime - status_change[k] < status_window) begin
       plan_error($sformatf("CFG%0d write while channel %0d changes state", k, k));
     end
     return !present[k];
@@ -531,7 +561,7 @@ module pendant_demod_tb;
 
   function automatic void check_count(int k, logic [31:0] data);
     bit recent;
-    recent = ($realtime - count_change[k]) < COUNT_WINDOW;
+    recent = ($realtime - count_change[k]) < count_window;
     if (data[31:16] !== 16'h0) begin
       fail($sformatf("COUNT%0d unused bits 0x%08h", k, data));
     end
@@ -550,7 +580,7 @@ module pendant_demod_tb;
       fail($sformatf("STATUS unused bits 0x%08h", data));
     end
     for (int k = 0; k < CHANNELS; k++) begin
-      if ($realtime - status_change[k] >= STATUS_WINDOW) begin
+      if ($realtime - status_change[k] >= status_window) begin
         if (data[k] !== present[k] || data[4+k] !== held[k] || data[8+k] !== running[k]) begin
           fail($sformatf("STATUS 0x%08h channel %0d: present %0b held %0b running %0b expected",
                          data, k, present[k], held[k], running[k]));
@@ -624,7 +654,7 @@ module pendant_demod_tb;
     a_op        = make_op(1'b0, 8'h00, 32'h0);
     d_op        = a_op;
     if (!immediate) begin
-      @(posedge fab_clk);
+      @(posedge fab_tick);
       #1;
     end
     forever begin
@@ -719,7 +749,7 @@ module pendant_demod_tb;
       if (!a_valid && !d_valid) begin
         break;
       end
-      @(posedge fab_clk);
+      @(posedge fab_tick);
       #1;
     end
     ahb_hsel   = 1'b0;
@@ -755,7 +785,7 @@ module pendant_demod_tb;
   // idle response outside the master's sequences
   initial begin
     forever begin
-      @(posedge fab_clk);
+      @(posedge fab_tick);
       #2;
       if (judge && !ahb_active && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
         fail($sformatf("AHB idle response: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
@@ -809,7 +839,7 @@ module pendant_demod_tb;
     if (held[k]) begin
       plan_error($sformatf("marker on held channel %0d", k));
     end
-    if (since_end[k] > 0 && since_end[k] < 8) begin
+    if (since_end[k] > 0 && since_end[k] < 8 && !model[k].loop_quiet()) begin
       plan_error($sformatf("gap of %0d cycles on channel %0d", since_end[k], k));
     end
     finalize_cut(k);
@@ -908,7 +938,7 @@ module pendant_demod_tb;
       end
       case (current[k].kind)
         CMD_TRACE: begin
-          make_trace(k, current[k].pattern, trace_count[k], current[k].freq);
+          make_trace(k, current[k].pattern, trace_count[k], current[k].freq, current[k].turns);
           drive_bin[k]     = 0;
           drive_bin_values(k, 0);
           current_valid[k] = 1'b0;
@@ -945,7 +975,7 @@ module pendant_demod_tb;
       wait (clocks_started);
       drive_idle(k, 1'b0);
       forever begin
-        @(posedge ch_clk[k]);
+        @(posedge ch_tick[k]);
         channel_sampled(k);
         #1;
         channel_drive(k);
@@ -958,6 +988,7 @@ module pendant_demod_tb;
     cmd.kind           = kind;
     cmd.freq           = 0;
     cmd.pattern        = PAT_TONE;
+    cmd.turns          = 0.0;
     cmd.count          = 0;
     cmd.after          = 0.0;
     cmd.ignore_from[0] = 0;
@@ -972,6 +1003,15 @@ module pendant_demod_tb;
     cmd         = make_command(CMD_TRACE);
     cmd.freq    = freq;
     cmd.pattern = pattern;
+    commands[k].push_back(cmd);
+  endfunction
+
+  function automatic void queue_step(int k, int freq, real turns);
+    command_t cmd;
+    cmd         = make_command(CMD_TRACE);
+    cmd.freq    = freq;
+    cmd.pattern = PAT_STEP;
+    cmd.turns   = turns;
     commands[k].push_back(cmd);
   endfunction
 
@@ -1012,14 +1052,14 @@ module pendant_demod_tb;
 
   task automatic wait_position(int k, int number, int bin);
     while (!(position_trace[k] > number || (position_trace[k] == number && position_bin[k] >= bin))) begin
-      @(posedge fab_clk);
+      @(posedge fab_tick);
     end
   endtask
 
   task automatic wait_channels_idle();
     for (int k = 0; k < CHANNELS; k++) begin
       while (channel_busy(k)) begin
-        @(posedge fab_clk);
+        @(posedge fab_tick);
       end
     end
   endtask
@@ -1134,7 +1174,7 @@ module pendant_demod_tb;
       if (!rec.disturbed && latency > max_latency[c]) begin
         max_latency[c] = latency;
       end
-      if (!rec.disturbed && latency > WORD_LATENCY_MAX) begin
+      if (!rec.disturbed && latency > word_latency_max) begin
         fail($sformatf("channel %0d trace %0d word %0d delivered %0.1f ns after its last bin",
                        c, rec.number, w, latency));
       end
@@ -1159,7 +1199,7 @@ module pendant_demod_tb;
 
   initial begin
     forever begin
-      @(posedge fab_clk);
+      @(posedge fab_tick);
       #1;
       if (judge) begin
         if (!rst_fell && cap_valid === 1'b1 && cap_ready) begin
@@ -1240,7 +1280,7 @@ module pendant_demod_tb;
         if (!g.usable || !min_latency.exists(g.uid)) begin
           continue;
         end
-        if (g.sampled + min_latency[g.uid] + ARBITER_SLACK <= grants[i].appear - FAB_PERIOD) begin
+        if (g.sampled + min_latency[g.uid] + arbiter_slack <= grants[i].appear - tick_period) begin
           violations++;
           if (violations <= 5) begin
             fail($sformatf("round-robin: word of channel %0d at %0.1f ns follows channel %0d while channel %0d waited since %0.1f ns",
@@ -1255,7 +1295,7 @@ module pendant_demod_tb;
   // Resets and clock control
   // ==========================================================================
   task automatic chip_reset_assert();
-    @(posedge fab_clk);
+    @(posedge fab_tick);
     #5;
     rst_n         = 1'b0;
     rst_fell      = 1'b1;
@@ -1272,7 +1312,7 @@ module pendant_demod_tb;
   endtask
 
   task automatic chip_reset_release();
-    @(posedge fab_clk);
+    @(posedge fab_tick);
     #5;
     rst_n         = 1'b1;
     chip_in_reset = 1'b0;
@@ -1285,9 +1325,9 @@ module pendant_demod_tb;
 
   task automatic bring_up(bit [3:0] mask);
     chip_reset_assert();
-    repeat (30) @(posedge fab_clk);
+    repeat (30) @(posedge fab_tick);
     chip_reset_release();
-    repeat (8) @(posedge fab_clk);
+    repeat (8) @(posedge fab_tick);
     for (int k = 0; k < CHANNELS; k++) begin
       if (setup_avg[k] != 3 || setup_loop[k] != 2) begin
         ahb_write(8'h10 + 8'(16 * k), {25'h0, 3'(setup_loop[k]), 1'b0, 3'(setup_avg[k])});
@@ -1301,7 +1341,7 @@ module pendant_demod_tb;
     realtime restart;
     ch_run[k] = 1'b0;
     while (!ch_stopped[k]) begin
-      @(posedge fab_clk);
+      @(posedge fab_tick);
     end
     if (long_stop) begin
       present[k] = 1'b0;
@@ -1349,12 +1389,12 @@ module pendant_demod_tb;
           end
         end
       end
-      if (!outstanding || $realtime - start > 20000.0) begin
+      if (!outstanding || $realtime - start > progress_window) begin
         break;
       end
-      @(posedge fab_clk);
+      @(posedge fab_tick);
     end
-    repeat (50) @(posedge fab_clk);
+    repeat (50) @(posedge fab_tick);
     for (int k = 0; k < CHANNELS; k++) begin
       for (int i = 0; i < expected[k].size(); i++) begin
         if (!expected[k][i].may_cut) begin
@@ -1395,8 +1435,8 @@ module pendant_demod_tb;
   initial begin
     wait (clocks_started);
     forever begin
-      #(5000.0);
-      if (!finished && handshakes > 0 && $realtime - last_progress > 20000.0) begin
+      #(progress_window / 4.0);
+      if (!finished && handshakes > 0 && $realtime - last_progress > progress_window) begin
         for (int k = 0; k < CHANNELS; k++) begin
           if (expected[k].size() > 0 && !expected[k][0].may_cut) begin
             fail($sformatf("stream stalled with words of channel %0d due", k));
@@ -1481,6 +1521,10 @@ module pendant_demod_tb;
         queue_trace(k, k, PAT_UNWRAP);
       end
     end
+    for (int n = 0; n < 21; n++) begin
+      wait_position(0, n, 1024);
+      read_counts();
+    end
     wait_channels_idle();
     for (int k = 0; k < CHANNELS; k++) begin
       $display("channel %0d: model outputs clipped at +8 turns %0d times, at -8 turns %0d times",
@@ -1509,12 +1553,49 @@ module pendant_demod_tb;
     finish_run();
   endtask
 
+  // Single edges far apart change the divided copy at most once each, so a
+  // stopped clock must stay reported absent in every read.
+  task automatic single_edges();
+    for (int k = 0; k < CHANNELS; k++) begin
+      ch_run[k] = 1'b0;
+    end
+    for (int k = 0; k < CHANNELS; k++) begin
+      while (!ch_stopped[k]) begin
+        @(posedge fab_tick);
+      end
+      present[k] = 1'b0;
+      update_held(k);
+    end
+    #(status_window + 20.0);
+    fork
+      begin
+        for (int p = 0; p < 4 * CHANNELS; p++) begin
+          #(50.0);
+          ch_pulses[p % CHANNELS]++;
+        end
+      end
+      begin
+        for (int r = 0; r < 100; r++) begin
+          ahb_ops.push_back(make_op(1'b0, 8'h08, 32'h0));
+        end
+        ahb_execute();
+      end
+    join
+    for (int k = 0; k < CHANNELS; k++) begin
+      present[k] = 1'b1;
+      update_held(k);
+      ch_run[k] = 1'b1;
+    end
+    $display("single edges on stopped clocks, restarted at %0.1f ns", $realtime);
+  endtask
+
   task automatic test_stops();
     realtime base;
     ch_offset  = '{1.0, 3.5, 6.0, 8.5};
     ready_mode = READY_RANDOM;
     clocks_started = 1'b1;
     bring_up(4'hF);
+    single_edges();
     base = $realtime;
     for (int k = 0; k < CHANNELS; k++) begin
       queue_sync(k, base, 64 + 2 * k);
@@ -1547,11 +1628,11 @@ module pendant_demod_tb;
     wait_position(0, 4, 100);
     ch_run[0] = 1'b0;
     while (!ch_stopped[0]) begin
-      @(posedge fab_clk);
+      @(posedge fab_tick);
     end
     present[0] = 1'b0;
     update_held(0);
-    #(STATUS_WINDOW + 20.0);
+    #(status_window + 20.0);
     ahb_read(8'h08);
     ahb_read(8'h14);
     queue_sync(0, $realtime, 65);
@@ -1582,9 +1663,9 @@ module pendant_demod_tb;
     wait_position(0, 1, 1000);
     chip_reset_assert();
     $display("chip reset asserted at %0.1f ns", $realtime);
-    repeat (25) @(posedge fab_clk);
+    repeat (25) @(posedge fab_tick);
     // release, then transfers in the first four cycles
-    @(posedge fab_clk);
+    @(posedge fab_tick);
     #1;
     rst_n         = 1'b1;
     chip_in_reset = 1'b0;
@@ -1628,13 +1709,13 @@ module pendant_demod_tb;
     $display("channel %0d disabled at %0.1f ns (trace %0d bin %0d) with its word stalled in the output register",
              k, $realtime, number, bin);
     while (stall_left > 0) begin
-      @(posedge fab_clk);
+      @(posedge fab_tick);
     end
     ready_mode = saved_mode;
-    repeat (40) @(posedge fab_clk);
+    repeat (40) @(posedge fab_tick);
     queue_held_marker(k);
     queue_idle(k, 20);
-    repeat (40) @(posedge fab_clk);
+    repeat (40) @(posedge fab_tick);
     ahb_read(8'h08);
     ahb_read(8'h14 + 8'(16 * k));
     // enable, then two configuration writes: one pipelined, one after the data phase
@@ -1648,7 +1729,7 @@ module pendant_demod_tb;
     for (int n = 0; n < follow; n++) begin
       queue_trace(k, hop_freq(k, n + 3), PAT_TONE);
     end
-    repeat (150) @(posedge fab_clk);
+    repeat (150) @(posedge fab_tick);
     ahb_read(8'h10 + 8'(16 * k));
     // a running channel refuses configuration
     ahb_write(8'h10 + 8'(16 * k), 32'h0000_0077);
@@ -1680,7 +1761,7 @@ module pendant_demod_tb;
     ch_offset = '{3.0, 6.0, 9.0, 1.0};
     clocks_started = 1'b1;
     bring_up(4'h0);
-    repeat (40) @(posedge fab_clk);
+    repeat (40) @(posedge fab_tick);
 
     // reset values
     for (int a = 0; a < 256; a += 4) begin
@@ -1774,10 +1855,10 @@ module pendant_demod_tb;
     ahb_write(8'h04, 32'h0000_0000);
 
     // traffic with ignored markers
-    repeat (40) @(posedge fab_clk);
+    repeat (40) @(posedge fab_tick);
     ahb_write(8'h04, 32'h0000_000F);
     base = release_time[0];
-    repeat (60) @(posedge fab_clk);
+    repeat (60) @(posedge fab_tick);
     ahb_read(8'h08);
     queue_sync(0, base + 0.001, 64);
     queue_trace_ignoring(0, 1, 100, 100, 2047, 2047);
@@ -1805,7 +1886,7 @@ module pendant_demod_tb;
       ahb_read(8'h14 + 8'(16 * k));
     end
     wait_channels_idle();
-    repeat (100) @(posedge fab_clk);
+    repeat (100) @(posedge fab_tick);
     ahb_read(8'h08);
     for (int k = 0; k < CHANNELS; k++) begin
       ahb_read(8'h14 + 8'(16 * k));
@@ -1819,7 +1900,7 @@ module pendant_demod_tb;
     clocks_started = 1'b1;
     bring_up(4'hF);
     base = $realtime;
-    repeat (60) @(posedge fab_clk);
+    repeat (60) @(posedge fab_tick);
     ahb_read(8'h08);
     for (int k = 0; k < CHANNELS; k++) begin
       queue_sync(k, base, 64 + k);
@@ -1863,6 +1944,170 @@ module pendant_demod_tb;
       long_stop_sequence(3);
     join
     $display("%0d stops and restarts", long_stops_done);
+    finish_run();
+  endtask
+
+  task automatic read_counts();
+    for (int k = 0; k < CHANNELS; k++) begin
+      ahb_ops.push_back(make_op(1'b0, 8'h14 + 8'(16 * k), 32'h0));
+    end
+    ahb_execute();
+  endtask
+
+  task automatic wait_delivered();
+    for (int k = 0; k < CHANNELS; k++) begin
+      while (channel_busy(k) || expected[k].size() > 0) begin
+        @(posedge fab_tick);
+      end
+    end
+  endtask
+
+  // Every channel restarts as after power-up, with new settings
+  task automatic restart_channels(int avg [CHANNELS], int loop [CHANNELS]);
+    wait_delivered();
+    repeat (20) @(posedge fab_tick);
+    ahb_write(8'h04, 32'h0);
+    repeat (20) @(posedge fab_tick);
+    for (int k = 0; k < CHANNELS; k++) begin
+      ahb_ops.push_back(make_op(1'b1, 8'h10 + 8'(16 * k), {25'h0, 3'(loop[k]), 1'b0, 3'(avg[k])}));
+    end
+    ahb_ops.push_back(make_op(1'b1, 8'h04, 32'hF));
+    ahb_execute();
+    $display("channels restarted at %0.1f ns, avg_shift %0d %0d %0d %0d, loop_shift %0d %0d %0d %0d", $realtime,
+             avg[0], avg[1], avg[2], avg[3], loop[0], loop[1], loop[2], loop[3]);
+  endtask
+
+  // Each frequency is primed at offset 0, so the next trace of that
+  // frequency is turned by exactly its step against the reference and pulls
+  // theta into the step's quadrant. The last four traces meet the averaged
+  // references.
+  task automatic rotate_round(realtime base, int edge_base);
+    real step [FREQS] = '{0.3333, 0.5556, 0.8333, 0.0833};
+    int  first;
+    for (int k = 0; k < CHANNELS; k++) begin
+      queue_sync(k, base, edge_base + 5 * k);
+      for (int f = 0; f < FREQS; f++) begin
+        queue_step(k, f, 0.0);
+      end
+      for (int f = 0; f < FREQS; f++) begin
+        queue_step(k, f, step[f]);
+      end
+      for (int f = 0; f < FREQS; f++) begin
+        queue_step(k, (f + k) % FREQS, step[(f + k) % FREQS] + 0.1 * (f + 1));
+      end
+    end
+    first = trace_count[0];
+    for (int n = first; n < first + 3 * FREQS; n++) begin
+      wait_position(0, n, 1024);
+      read_counts();
+    end
+  endtask
+
+  task automatic test_rotate();
+    int avg [CHANNELS]  = '{5, 6, 7, 4};
+    int loop [CHANNELS] = '{3, 1, 0, 2};
+    ch_offset  = '{1.7, 4.1, 6.3, 8.7};
+    setup_avg  = '{0, 1, 2, 3};
+    setup_loop = '{0, 1, 2, 3};
+    ready_mode = READY_RANDOM;
+    clocks_started = 1'b1;
+    bring_up(4'hF);
+    rotate_round($realtime, 64);
+    restart_channels(avg, loop);
+    rotate_round(release_time[0] + 0.001, 66);
+    wait_channels_idle();
+    for (int k = 0; k < CHANNELS; k++) begin
+      $display("channel %0d: bins per theta quadrant %0d %0d %0d %0d", k, model[k].quadrant_bins[0],
+               model[k].quadrant_bins[1], model[k].quadrant_bins[2], model[k].quadrant_bins[3]);
+      for (int q = 0; q < 4; q++) begin
+        if (model[k].quadrant_bins[q] < 256) begin
+          plan_error($sformatf("channel %0d: theta seldom in quadrant %0d", k, q));
+        end
+      end
+    end
+    finish_run();
+  endtask
+
+  // Short gaps follow traces of unprimed references, whose loop terms are
+  // all zero, and lead into a trace of the same frequency that reads back
+  // what the first one wrote. Markers also fall on the first and last bins.
+  function automatic int short_gap(int k, int round, int f);
+    int gaps [2][FREQS] = '{'{1, 3, 5, 2}, '{3, 1, 6, 4}};
+    return gaps[round][(f + k) % FREQS];
+  endfunction
+
+  task automatic gaps_round(int round, realtime base);
+    int first;
+    for (int k = 0; k < CHANNELS; k++) begin
+      queue_sync(k, base, 64 + k + 3 * round);
+      queue_trace_ignoring(k, 0, 1, 1, 2047, 2047);
+      queue_idle(k, short_gap(k, round, 0));
+      queue_trace_ignoring(k, 0, 500, 539 + k, 2046, 2046);
+      queue_trace_ignoring(k, 1, 2, 2, 2046, 2046);
+      queue_idle(k, short_gap(k, round, 1));
+      queue_trace_ignoring(k, 1, 1, 3, 2046, 2047);
+      queue_trace_ignoring(k, 2, 2045, 2047, 0, 0);
+      queue_idle(k, short_gap(k, round, 2));
+      queue_trace_ignoring(k, 2, 1, 2, 2047, 2047);
+      queue_trace(k, 3, PAT_TONE);
+      queue_idle(k, short_gap(k, round, 3));
+      queue_trace(k, 3, PAT_TONE);
+    end
+    first = trace_count[0];
+    for (int n = first; n < first + 2 * FREQS; n++) begin
+      wait_position(0, n, 1100);
+      read_counts();
+    end
+    wait_channels_idle();
+    repeat (40) @(posedge fab_tick);
+    ahb_read(8'h08);
+    read_counts();
+  endtask
+
+  task automatic test_gaps();
+    int avg [CHANNELS]  = '{2, 0, 6, 1};
+    int loop [CHANNELS] = '{1, 3, 0, 2};
+    ch_offset  = '{2.2, 4.4, 6.6, 8.8};
+    setup_avg  = '{1, 2, 5, 3};
+    setup_loop = '{2, 0, 1, 3};
+    ready_mode = READY_RANDOM;
+    clocks_started = 1'b1;
+    bring_up(4'hF);
+    gaps_round(0, $realtime);
+    restart_channels(avg, loop);
+    gaps_round(1, release_time[0] + 0.001);
+    finish_run();
+  endtask
+
+  // Test mode with scan_en low: every domain runs on scan_clk, and the
+  // channels must compute and deliver exactly as in functional operation.
+  task automatic test_capture();
+    realtime base;
+    test_mode        = 1'b1;
+    tick_period      = SCAN_PERIOD;
+    status_window    = status_window * SCAN_PERIOD / FAB_PERIOD;
+    count_window     = count_window * SCAN_PERIOD / FAB_PERIOD;
+    arbiter_slack    = arbiter_slack * SCAN_PERIOD / FAB_PERIOD;
+    word_latency_max = word_latency_max * SCAN_PERIOD / FAB_PERIOD;
+    progress_window  = progress_window * SCAN_PERIOD / FAB_PERIOD;
+    watchdog_ns      = watchdog_ns * SCAN_PERIOD / FAB_PERIOD;
+    setup_avg  = '{2, 3, 4, 6};
+    setup_loop = '{1, 2, 3, 0};
+    ready_mode = READY_RANDOM;
+    clocks_started = 1'b1;
+    bring_up(4'hF);
+    base = $realtime;
+    repeat (60) @(posedge fab_tick);
+    ahb_read(8'h08);
+    for (int k = 0; k < CHANNELS; k++) begin
+      queue_sync(k, base, 64 + 3 * k);
+      for (int n = 0; n < 3; n++) begin
+        queue_trace(k, hop_freq(k, n), PAT_TONE);
+      end
+    end
+    wait_position(0, 1, 1000);
+    ahb_read(8'h08);
+    read_counts();
     finish_run();
   endtask
 
@@ -1987,7 +2232,7 @@ module pendant_demod_tb;
       begin
         wait (clocks_started);
         wait (rst_n === 1'b0);
-        repeat (3) @(posedge fab_clk);
+        repeat (3) @(posedge fab_tick);
         judge = 1'b1;
       end
     join_none
@@ -2003,6 +2248,9 @@ module pendant_demod_tb;
       "ahb":          test_ahb();
       "inphase":      test_inphase();
       "long_stops":   test_long_stops();
+      "rotate":       test_rotate();
+      "gaps":         test_gaps();
+      "capture":      test_capture();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL unknown test");
