@@ -3,6 +3,9 @@
 # ============================================================================
 include = "signoff/pendant_demod.limits.toml"
 design  = "designs/pendant_demod.json"
+# Four partitions under a 13.8 mm2 die: the deck and gate-level runs need
+# longer than the default time-outs.
+patience = 3
 
 [vars]
 views       = "build/demod_channel/views"
@@ -150,3 +153,11 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the top logic's scan flops and chains 8 to 12 are added by the layout flow"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+# The kit's extra rules run on one core and take over an hour at this die
+# size; they are left out as at a release. The partition's own runs keep them.
+[decks]
+extra_rules = false

@@ -13,26 +13,45 @@ load_stage route
 
 set_routing_layers -signal $kit_signal_layers -clock $kit_clock_layers
 
-# Shift mode on the routed stage's parasitics
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+}
+global_route -start_incremental
+
+# Functional hold on the routed stage's parasitics
+read_spef $build_dir/route.spef
+report_worst_slack -min -digits 3 > $reports/eco.func_before.rpt
+repair_timing -hold -hold_margin $eco_func_hold_margin -setup_margin $cts_setup_margin
+
+# Shift mode on the same parasitics
 set_mode shift
 read_sdc [file join [file dirname $::env(SDC_FILE)] ${design}_shift.sdc]
 set_propagated_clock [all_clocks]
 read_spef $build_dir/route.spef
 report_worst_slack -min -digits 3 > $reports/eco.shift_before.rpt
 
+# Data ports in shift
+# A data input whose register misses hold in shift gets one short delay
+# cell in front of that register, which its functional setup can afford;
+# a repair would go on adding delay on nets that it has already changed,
+# whose parasitics it no longer has.
+set data_inputs  [lmap port [all_inputs]  { expr {[string match scan_in* [get_name $port]] ? [continue] : $port} }]
+set padded 0
+foreach path [find_timing_paths -from $data_inputs -path_delay min -slack_max $eco_shift_hold_margin \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    insert_buffer -load_pins $end -buffer_cell $kit_short_delay_cell \
+        -buffer_name shift_hold_pad -net_name shift_hold_pad
+    incr padded
+}
+puts "eco: $padded data-input registers padded for shift hold"
+
 # Hold repair
 # The data ports keep the functional timing that the earlier stages
-# repaired: a hold buffer behind an input would cost its functional setup,
-# which this session cannot see, so their paths are left out. The scan
-# ports are repaired, as they time nothing in function.
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getLocation]
-}
-
-global_route -start_incremental
-set data_inputs  [lmap port [all_inputs]  { expr {[string match scan_in* [get_name $port]] ? [continue] : $port} }]
+# repaired, so their paths are left out of the repair. The scan ports are
+# repaired, as they time nothing in function.
 set data_outputs [lmap port [all_outputs] { expr {[string match scan_out* [get_name $port]] ? [continue] : $port} }]
 set_false_path -hold -from $data_inputs
 set_false_path -hold -to $data_outputs

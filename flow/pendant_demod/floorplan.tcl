@@ -109,10 +109,12 @@ foreach layer [$tech getLayers] {
 create_blockage -region [list [expr {$corner_x + $part_w}] [expr {$notch_y0 - $kit_row_height}] $die_w $notch_y0]
 
 # Channel beside the top logic
-# Every net between the partitions and the top logic turns into the region
-# at the foot of the vertical channel. Cells kept out of that stretch
-# are legalized inside the region instead, where they cost no channel track.
-create_blockage -region [list [expr {$arm_x + $part_w}] 0 $corner_x $corner_y]
+# Every net between the arm and the top logic passes the vertical channel
+# between u_channel2 and u_channel3, or its foot. That stretch takes no
+# cells, so it has no rails and no supply vias in its way, and the cells
+# that would stand there are legalized in the region or further up.
+set foot_top [expr {min($arm_y(2) + $part_h, $notch_y0)}]
+create_blockage -region [list [expr {$arm_x + $part_w}] 0 $corner_x $foot_top]
 
 # Rows stop at the partitions and the notch
 cut_rows

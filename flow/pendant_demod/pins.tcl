@@ -50,7 +50,7 @@ for {set k 0} {$k < 4} {incr k} {
         set y0 [expr {$arm_y($k) + $west_mid - $reach / 2}]
         set y1 [expr {$arm_y($k) + $west_mid + $reach / 2}]
     } else {
-        set y0 1.0
+        set y0 $kit_row_height
         set y1 [expr {$y0 + $reach}]
     }
     set_io_pin_constraint -pin_names $pins -region [format "left:%.2f-%.2f" $y0 $y1]
@@ -119,23 +119,27 @@ place_pins -hor_layers $floorplan_pin_layer_h -ver_layers $floorplan_pin_layer_v
 # ----------------------------------------------------------------------------
 # Clock muxes
 # ----------------------------------------------------------------------------
-# Each channel's test-clock mux stands in the strip level with its clock pin,
-# so that the partition's branch and the top logic's branch leave from one
-# mux. The fabric mux stands over the fab_clk pin.
+# Each channel's test-clock mux stands in the strip in the row nearest its
+# clock pin, so that the partition's branch and the top logic's branch leave
+# from one mux. The fabric mux stands over the fab_clk pin.
 proc place_mux {mux x y} {
     set inst [[ord::get_db_block] findInst [get_full_name [get_cells $mux*]]]
     set master [$inst getMaster]
     set x [snap_down [expr {$x - [um [$master getWidth]] / 2}] $::kit_site_width]
+    set best ""
+    set best_distance 1e30
     foreach row [[ord::get_db_block] getRows] {
         set box [$row getBBox]
-        if {[um [$box xMin]] <= $x && [um [$box xMax]] >= $x + [um [$master getWidth]] &&
-            [um [$box yMin]] <= $y && [um [$box yMax]] > $y} {
-            place_inst -name [$inst getName] -location [list $x [um [$box yMin]]] -status LOCKED \
-                -orientation [$row getOrient]
-            return
+        if {[um [$box xMin]] > $x || [um [$box xMax]] < $x + [um [$master getWidth]]} continue
+        set distance [expr {abs(([um [$box yMin]] + [um [$box yMax]]) / 2 - $y)}]
+        if {$distance < $best_distance} {
+            set best $row
+            set best_distance $distance
         }
     }
-    error "pins: no row for $mux at ($x, $y)"
+    if {$best eq ""} { error "pins: no row for $mux at ($x, $y)" }
+    place_inst -name [$inst getName] -location [list $x [um [[$best getBBox] yMin]]] -status LOCKED \
+        -orientation [$best getOrient]
 }
 
 for {set k 0} {$k < 4} {incr k} {

@@ -85,7 +85,7 @@ set cts_leg_offsets       {u_clock_mux_ch0 -0.23 u_clock_mux_ch1 -0.18 u_clock_m
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-set groute_adjustments    {Metal2 0.1 Metal3 0.1 Metal4 0.0 Metal5 0.0}
+set groute_adjustments    {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
 set groute_setup_margin   0.0
 set groute_hold_margin    0.1
 set groute_antenna_rounds 5
@@ -100,6 +100,9 @@ set route_seed            17
 # ----------------------------------------------------------------------------
 # Shift-mode ECO
 # ----------------------------------------------------------------------------
+# The routed SPEF is one extraction for both corners, and the fast corner's
+# minimum RC reads hold up to 0.13 ns worse at sign-off
+set eco_func_hold_margin  0.2
 set eco_shift_hold_margin 0.1
 set eco_design_margin     10
 
