@@ -236,7 +236,7 @@ check-floorplan-top: $(TB)/final.odb
 
 check-scan: $(CB)/final.odb $(TB)/final.odb
 	scripts/check_scan_shift.sh channel $(CB)/final.v $(CB)/reports/scan_chains.txt
-	scripts/check_scan_shift.sh top $(TB)/final.v $(CB)/final.v $(TB)/reports/scan_chains.txt $(CB)/reports/scan_chains.txt
+	scripts/check_scan_shift.sh top $(TB)/final.v $(TB)/reports/scan_chains.txt $(CB)/final.v $(CB)/reports/scan_chains.txt
 
 check-reset-x: $(CB)/synth.v $(TB)/synth.v
 	scripts/check_reset_x.sh rtl

@@ -7,3 +7,4 @@ run,commit,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 005,51e1a66,2026-12-22,pendant_demod,gds,1.398,0.000,0.121,0,0,473515,layouts E-H: shift hold repaired on extracted wires in an ECO stage; sign-off shift hold -0.507 (F) to -0.241 (H); area of C
 006,51e1a66,2026-12-22,pendant_demod,gds,1.653,0.000,0.101,0,0,473591,layout K2: tree/leg offsets from extraction; ECO without data ports; sign-off slack and electrical PASS (setup 1.591 hold 0.013)
 007,51e1a66,2026-12-22,pendant_demod,gds,1.703,0.000,0.157,0,0,523050,partition views rebuilt (880.74 um high); channel foot without rows; ECO repairs func hold (margin 0.2) and pads shift data inputs; sign-off timing+layout+logic groups PASS, 20 checks (setup 1.590 hold 0.005 IR 0.196%); DRC and LVS not run
+008,e29f69a,2026-12-22,pendant_demod,signoff,1.590,0.000,0.005,0,0,,release run; partition SIGNOFF PASS (setup 0.266 hold 0.072); top FAIL gatesim and lvs gds/macros

@@ -76,7 +76,7 @@ $(TB)/final.gds: $(TB)/final.odb $(SCRIPTS)/gds_merge.py
 $(TB)/pictures/%.png: $(TB)/%.odb $(SCRIPTS)/picture.tcl
 	@mkdir -p $(TB)/pictures
 	QT_QPA_PLATFORM=offscreen STAGE=$* PICTURE=$@ DEF=$(TB)/$*.def \
-	    $(OPENROAD) -no_init -no_splash -gui -exit $(SCRIPTS)/picture.tcl \
+	    $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/picture.tcl \
 	    > $(TB)/logs/picture_$*.log 2>&1 || { tail -20 $(TB)/logs/picture_$*.log; exit 1; }
 	@test -s $@
 
