@@ -61,9 +61,22 @@ Scan shift, top         PASS, 13 chains, 4,872 cycles
 Four-state reset        PASS on the RTL and on both synthesized netlists
 Floorplan, partition    PASS (utilization 52.9% of rows)
 Floorplan, top          PASS
+Flat timing             FAIL, 3 problems (below)
+40,000-cycle run        BENCH PASS on the routed netlists, sixteen stops
 ======================= =========================================================
 
 The first run of ``check-scan`` stopped on a wrong argument order of the top
 call in the Makefile, which was corrected and the check repeated on the same
 build. Flat timing and the 40,000-cycle netlist run were started on this
-build; their results are added below when they end.
+build. Flat timing, which links both levels' routed netlists and
+parasitics, found three misses that the top's sign-off, timed on the
+partition's Liberty views, does not see::
+
+    func   slow  ch_clk0     insertion 3.174  skew 0.957  FAIL
+    shift  slow  hold        -0.339                      FAIL
+    shift  slow  scan_clk    insertion 5.283  skew 0.957  FAIL
+    limits: insertion 5.1 ns, skew 0.7 ns per domain, at slow
+
+The latest pin is a FIFO storage flop of channel 0 behind its clock gate,
+so the gated FIFO branches are the next thing to balance against the
+partition's tree.

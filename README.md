@@ -35,7 +35,8 @@ another source.
 | Setup slack, all modes and corners | >= 0 ns | +0.266 ns | +1.590 ns |
 | Hold slack, slow and fast corners | >= 0 ns | +0.072 ns | +0.005 ns |
 | Clock skew (sign-off figure) | 0.7 ns per domain | 0.215 ns | 0.723 ns (open) |
-| Clock insertion, port to register | 5.1 ns | 1.16 ns (partition tree) | 4.68 ns (top registers) |
+| Clock insertion, port to register | 5.1 ns | 1.16 ns (partition tree) | 4.68 ns top registers; flat 3.17 ns func, 5.28 ns shift (open) |
+| Flat skew per domain (own check) | 0.7 ns | | 0.957 ns (open) |
 | Static IR drop | 2.0% / 1.0% | 0.14% | 0.20% |
 | Standard-cell utilization | 53% | 52.9% of rows (own check) | n/a |
 | Plain channels between partitions | <= 40 um | n/a | 39.84 um (own check, run 007) |
@@ -48,10 +49,11 @@ another source.
 | Die | | 2,403.36 x 880.74 um | 4,966.56 x 2,778.30 um |
 
 The power and IR figures of the top rest on the partition's Liberty power
-and are estimates. The project's own checks (scan shift through all 13
-chains, four-state reset, flat timing, the 40,000-cycle netlist run with
-sixteen stops) are run by `make signoff`; their results on run 008 are in
-its record, `runs/008_release.rst`.
+and are estimates. The project's own checks run by `make signoff` gave, on run 008: scan shift
+PASS through all 13 chains, four-state reset PASS, floorplan PASS at both
+levels, the 40,000-cycle netlist run with sixteen stops BENCH PASS, and flat
+timing FAIL (skew, shift hold and shift insertion, listed in
+`signoff/pending`). Details are in `runs/008_release.rst`.
 
 Open items are in `signoff/pending`, each with its figure and cause.
 
