@@ -271,7 +271,7 @@ ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
 ci-early: $(CB)/place.odb
-	$(MAKE) views
+	$(MAKE) finish views
 	$(MAKE) $(TB)/synth.v
 	signoff run signoff/$(CHANNEL).toml --early $(CB)/place.def --out build/ci/early_channel
 	signoff run signoff/$(TOP).toml --early $(TB)/synth.v --out build/ci/early_top
