@@ -17,6 +17,7 @@
 #   ph_*, sts_*    gather register about 5 mm away           2.4       4.0 / 0.0
 #   scan_in/out    a quarter of the 40 ns shift period       -         10.0 (shift)
 #   scan_en        static, timed only by the layout flow     -         2.5 / 0.0
+#   test_mode      static, timed only by the layout flow     -         2.5 / 0.0
 #
 #   Inputs: the top takes an input buffer and up to 0.5 mm of wire from its
 #   pins to the partition's west edge, 0.6 ns at the slow corner. The hold
@@ -42,13 +43,15 @@ set_timing_derate -late  -net_delay  1.05
 set_timing_derate -early -cell_delay 0.95 [get_lib_cells */RM_IHPSG13_1P_1024x64_c2_bm_bist]
 set_timing_derate -late  -cell_delay 1.05 [get_lib_cells */RM_IHPSG13_1P_1024x64_c2_bm_bist]
 
-# Scan enable by mode
-# scan_en is 0 in functional operation and 1 while the chains shift
-# (interface specification, sections 2.1 and 8), so each mode times only its
-# own arm of the scan muxes and of the reset bypass. The layout flow sets
-# flow_scan_free to time both arms in one session and repair both.
+# Scan enable and test mode by mode
+# scan_en and test_mode are 0 in functional operation and 1 while the chains
+# shift (interface specification, sections 2.1, 4 and 8), so each mode times
+# only its own arm of the scan muxes and of the regional reset bypass. The
+# layout flow sets flow_scan_free to time both arms in one session and
+# repair both.
 if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
     set_case_analysis $scan_en_value [get_ports scan_en]
+    set_case_analysis $scan_en_value [get_ports test_mode]
 }
 
 # Drivers
@@ -80,6 +83,8 @@ set_input_delay  {*}$ch_clk_mean -max $scan_in_max  $scan_ins
 set_input_delay  {*}$ch_clk_mean -min 0.0           $scan_ins
 set_input_delay  {*}$ch_clk_mean -max 2.5           [get_ports scan_en]
 set_input_delay  {*}$ch_clk_mean -min 0.0           [get_ports scan_en]
+set_input_delay  {*}$ch_clk_mean -max 2.5           [get_ports test_mode]
+set_input_delay  {*}$ch_clk_mean -min 0.0           [get_ports test_mode]
 
 set_output_delay {*}$ch_clk_mean -max 4.0           $ph_ports
 set_output_delay {*}$ch_clk_mean -min 0.0           $ph_ports

@@ -35,42 +35,42 @@ least significant bit.
 The top's ports are listed in the following table. Directions are from the
 block's point of view.
 
-===================== ===== ====== ============ ==========================================
-Port                  Dir   Width  Clock        Function
-===================== ===== ====== ============ ==========================================
-``ch_clk0..3``        in    1                   channel clocks, forwarded by each ADC
-``adc{k}_i``          in    12     ``ch_clk{k}`` channel k in-phase sample
-``adc{k}_q``          in    12     ``ch_clk{k}`` channel k quadrature sample
-``fe{k}_marker``      in    1      ``ch_clk{k}`` channel k pulse marker (bin 0)
-``fe{k}_freq``        in    2      ``ch_clk{k}`` channel k probe-frequency index
-``fab_clk``           in    1                   fabric clock
-``rst_n``             in    1      async        chip reset, active low
-``st_data``           out   128    ``fab_clk``  eight phases of one channel
-``st_valid``          out   1      ``fab_clk``  stream word valid
-``st_ready``          in    1      ``fab_clk``  sink ready
-``st_chan``           out   2      ``fab_clk``  channel of the word
-``st_freq``           out   2      ``fab_clk``  frequency index of the word's trace
-``st_first``          out   1      ``fab_clk``  word holds bin 0
-``st_last``           out   1      ``fab_clk``  word holds bin 2047
-``ahb_hsel``          in    1      ``fab_clk``  AHB-Lite slave select
-``ahb_haddr``         in    8      ``fab_clk``  byte address
-``ahb_htrans``        in    2      ``fab_clk``  transfer type
-``ahb_hwrite``        in    1      ``fab_clk``  write
-``ahb_hsize``         in    3      ``fab_clk``  transfer size
-``ahb_hburst``        in    3      ``fab_clk``  burst type (not used)
-``ahb_hprot``         in    4      ``fab_clk``  protection (not used)
-``ahb_hmastlock``     in    1      ``fab_clk``  locked transfer (not used)
-``ahb_hwdata``        in    32     ``fab_clk``  write data
-``ahb_hready``        in    1      ``fab_clk``  bus ready
-``ahb_hrdata``        out   32     ``fab_clk``  read data
-``ahb_hreadyout``     out   1      ``fab_clk``  slave ready
-``ahb_hresp``         out   1      ``fab_clk``  0 OKAY, 1 ERROR
-``scan_clk``          in    1                   scan shift clock, 25 MHz
-``test_mode``         in    1      static       1 selects ``scan_clk`` and the test resets
-``scan_en``           in    1      static       1 shifts the scan chains
-``scan_in``           in    13     ``scan_clk`` scan chain inputs
-``scan_out``          out   13     ``scan_clk`` scan chain outputs
-===================== ===== ====== ============ ==========================================
+===================== ===== ====== ============== ==========================================
+Port                  Dir   Width  Clock          Function
+===================== ===== ====== ============== ==========================================
+``ch_clk0..3``        in    1                     channel clocks, forwarded by each ADC
+``adc{k}_i``          in    12     ``ch_clk{k}``   channel k in-phase sample
+``adc{k}_q``          in    12     ``ch_clk{k}``   channel k quadrature sample
+``fe{k}_marker``      in    1      ``ch_clk{k}``   channel k pulse marker (bin 0)
+``fe{k}_freq``        in    2      ``ch_clk{k}``   channel k probe-frequency index
+``fab_clk``           in    1                     fabric clock
+``rst_n``             in    1      async          chip reset, active low
+``st_data``           out   128    ``fab_clk``    eight phases of one channel
+``st_valid``          out   1      ``fab_clk``    stream word valid
+``st_ready``          in    1      ``fab_clk``    sink ready
+``st_chan``           out   2      ``fab_clk``    channel of the word
+``st_freq``           out   2      ``fab_clk``    frequency index of the word's trace
+``st_first``          out   1      ``fab_clk``    word holds bin 0
+``st_last``           out   1      ``fab_clk``    word holds bin 2047
+``ahb_hsel``          in    1      ``fab_clk``    AHB-Lite slave select
+``ahb_haddr``         in    8      ``fab_clk``    byte address
+``ahb_htrans``        in    2      ``fab_clk``    transfer type
+``ahb_hwrite``        in    1      ``fab_clk``    write
+``ahb_hsize``         in    3      ``fab_clk``    transfer size
+``ahb_hburst``        in    3      ``fab_clk``    burst type (not used)
+``ahb_hprot``         in    4      ``fab_clk``    protection (not used)
+``ahb_hmastlock``     in    1      ``fab_clk``    locked transfer (not used)
+``ahb_hwdata``        in    32     ``fab_clk``    write data
+``ahb_hready``        in    1      ``fab_clk``    bus ready
+``ahb_hrdata``        out   32     ``fab_clk``    read data
+``ahb_hreadyout``     out   1      ``fab_clk``    slave ready
+``ahb_hresp``         out   1      ``fab_clk``    0 OKAY, 1 ERROR
+``scan_clk``          in    1                     scan shift clock, 25 MHz
+``test_mode``         in    1      static         1 selects ``scan_clk`` and the test resets
+``scan_en``           in    1      static         1 shifts the scan chains
+``scan_in``           in    13     ``scan_clk``   scan chain inputs
+``scan_out``          out   13     ``scan_clk``   scan chain outputs
+===================== ===== ====== ============== ==========================================
 
 ``test_mode`` and ``scan_en`` are 0 in functional operation.
 
@@ -79,14 +79,14 @@ Port                  Dir   Width  Clock        Function
 
 Input timing is stated at the pins, against the clock named in the port list.
 
-========================= ============ ============ ==========================
-Ports                     Valid after  Held after   Reference
-========================= ============ ============ ==========================
-``adc{k}_i``, ``adc{k}_q`` 5.0 ns       0.4 ns       ``ch_clk{k}`` at its pin
-``fe{k}_*``               4.0 ns       0.0 ns       ``ch_clk{k}``
-``st_ready``              4.5 ns       0.0 ns       ``fab_clk``
-``ahb_*`` inputs          5.5 ns       0.0 ns       ``fab_clk``
-========================= ============ ============ ==========================
+=========================== ============ ============ ==========================
+Ports                       Valid after  Held after   Reference
+=========================== ============ ============ ==========================
+``adc{k}_i``, ``adc{k}_q``  5.0 ns       0.4 ns       ``ch_clk{k}`` at its pin
+``fe{k}_*``                 4.0 ns       0.0 ns       ``ch_clk{k}``
+``st_ready``                4.5 ns       0.0 ns       ``fab_clk``
+``ahb_*`` inputs            5.5 ns       0.0 ns       ``fab_clk``
+=========================== ============ ============ ==========================
 
 Outputs ``st_*`` must be valid 4.5 ns before the next ``fab_clk`` edge at the
 sink, and ``ahb_*`` outputs 5.0 ns before it. Both hold for at least 0 ns.
@@ -126,6 +126,8 @@ U[b]              unwrapped phase of bin b (32 bits)       unknown (memory)
 primed_ref[f]     R[f] holds data of this channel          0
 primed_phase      U holds data of this channel             0
 θ                 offset loop phase accumulator (16 bits)  0
+G                 dither register of the reference         0xACE1
+                  average (16 bits)
 ================= ======================================== ==================
 
 When a marker with frequency index f is accepted, the trace takes the tags
@@ -144,13 +146,27 @@ the reference scale. The reference used is::
 
     (Ri, Rq) = ref_ok ? R[f][b] : (S, T)
 
-and the stored reference becomes, with k = ``cfg_avg_shift``::
+and the stored reference becomes, with k = ``cfg_avg_shift`` and the dither
+d = G[k-1:0] (d = 0 for k = 0)::
 
-    R[f][b].i = Ri + ((S - Ri) >>> k)
-    R[f][b].q = Rq + ((T - Rq) >>> k)
+    R[f][b].i = Ri + ((S - Ri + d) >>> k)
+    R[f][b].q = Rq + ((T - Rq + d) >>> k)
 
-The result always fits in 16 bits. With ``ref_ok`` = 0 the stored value is the
-scaled sample itself.
+The sums are formed in full width before the shift. The result always fits in
+16 bits. With ``ref_ok`` = 0 the stored value is the scaled sample itself,
+since 0 <= d < 2^k.
+
+After every bin of a trace, whatever ``ref_ok``, G steps once::
+
+    G = {G[14:0], G[15] ^ G[13] ^ G[12] ^ G[10]}
+
+so the first bin after a channel reset uses G = 0xACE1. The dither makes the
+shift's rounding unbiased: without it, the shift rounds towards minus
+infinity, and a reference that must rise by less than 2^k (in reference
+units) never moves, up to 2^k / 16 ADC counts short of its target, while one
+that must fall converges fully. A weak bin could then keep a reference of the
+wrong sign. With the dither the step is 1 with probability (S - Ri) / 2^k in
+that range, and the reference reaches its target from either side.
 
 Conjugate product::
 
@@ -273,13 +289,15 @@ Port                 Dir   Width  Function
 ``sts_traces``       out   8      accepted markers, Gray-coded count
 ``sts_ignored``      out   8      ignored markers, Gray-coded count
 ``sts_running``      out   1      a trace is running
-``scan_en``          in    1      scan shift; also selects ``rst_n`` as the
+``test_mode``        in    1      test mode (static); selects ``rst_n`` as the
                                   regional reset
+``scan_en``          in    1      scan shift
 ``scan_in``          in    2      scan chain inputs
 ``scan_out``         out   2      scan chain outputs
 ==================== ===== ====== ================================================
 
-The ``cfg_*`` inputs change only while ``rst_n`` is low. The Gray counts
+The ``cfg_*`` inputs change only while ``rst_n`` is low. ``test_mode`` is 0
+in functional operation and 1 in every test mode, shift and capture alike. The Gray counts
 advance by one code per event and wrap at 256.
 
 5 Output stream
@@ -362,16 +380,30 @@ channel restarts as after power-up.
 6.3 Clock-activity detector
 ---------------------------
 
-A divided copy of each channel clock, cleared only by ``rst_n``, is sampled in
-``fab_clk``. The clock is reported present after two changes of that copy, and
-lost after 8 ``fab_clk`` cycles without a change. A stop shorter than that
-pauses the channel without a reset.
+A divided copy of each channel clock (one change every two channel cycles),
+cleared only by ``rst_n``, is sampled in ``fab_clk``. The clock is reported
+present after two changes of that copy, and lost after 8 ``fab_clk`` cycles
+without a change. The last change before a stop comes up to two channel
+cycles before it, and the copy passes two synchronizer flops, so with every
+clock at 10 ns a stop of 40 ns or less is never reported, and a stop of
+120 ns or more always is. Between the two, either can happen.
+
+A stop that is not reported pauses the channel without a reset: the running
+trace goes on after the restart with the samples that follow, so one trace
+holds samples from before and after the stop, and markers stay ignored and
+counted until its 2,048 bins have passed. A channel clock that may stop for
+less than 120 ns is therefore stopped under software control: clear bit k of
+``CTRL`` before the stop, and set it again after the restart. The channel is
+then reset by its enable, and section 6.4 holds.
 
 6.4 Restart
 -----------
 
-After a channel clock returns, or after its enable bit is set with the clock
-running, the channel accepts a marker within 64 of its own clock cycles.
+After a channel clock returns from a stop that the detector reported, or after
+its enable bit is set with the clock running, the channel accepts a marker
+within 64 of its own clock cycles. After a stop that was not reported, it
+accepts the first marker that comes once the paused trace has ended (section
+6.3).
 
 7 Registers
 ===========
@@ -432,7 +464,11 @@ returns either the old or the new value.
 ======
 
 With ``test_mode`` and ``scan_en`` at 1, every register shifts on
-``scan_clk``, and no asynchronous clear acts unless ``rst_n`` is low. Chains
+``scan_clk``, and no asynchronous clear acts unless ``rst_n`` is low. The
+same holds in a capture cycle (``test_mode`` 1, ``scan_en`` 0): the regional
+reset flops of the partitions, which are on the chains, are bypassed by
+``test_mode`` and clear nothing whatever they hold, so a capture result does
+not depend on their contents. Chains
 0 to 7 run through the channel partitions (chains 2k and 2k+1 through channel
 k), chains 8 to 11 through the top logic of channels 0 to 3, and chain 12
 through the top's ``fab_clk`` logic. Each chain is within one clock domain.

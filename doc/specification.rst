@@ -203,9 +203,12 @@ partition registers it once more in three regions, each with one
 ``u_reset_east`` (CORDIC, unwrap, output). The synchronizer at the top then has
 a full cycle to reach three flops, and each region's tree has a full cycle to
 reach its part of about 5,000 flops, around macro rows that block Metal1 to
-Metal4. Assertion stays asynchronous through both. While ``scan_en`` is 1, the
-regional reset is ``rst_n`` itself, through a multiplexer after the flop of the
-region. Control registers (valid bits, tags, counters, state, slot toggle, θ,
+Metal4. Assertion stays asynchronous through both. While ``test_mode`` is 1,
+the regional reset is ``rst_n`` itself, through a multiplexer after the flop of
+the region. The partition has a ``test_mode`` port for this: selected by
+``scan_en``, the multiplexer would pass the region flop's scanned-in value in
+the capture cycle, and a 0 there would clear the region before the capture
+edge. Control registers (valid bits, tags, counters, state, slot toggle, θ,
 primed flags) have an asynchronous clear. Datapath registers that a valid bit
 qualifies have none.
 
@@ -353,8 +356,9 @@ With ``test_mode`` at 1, each asynchronous clear of the top comes from
 ``rst_n`` through the multiplexer after the last stage of its ``reset_sync``:
 the channel resets, the FIFO read-side clears, the ``fab_clk`` reset and the
 divider resets. The enable and detector terms are masked, and in the partitions
-the regional reset follows ``rst_n`` while ``scan_en`` is 1. Scan shift
-therefore clears no register while ``rst_n`` is high. Clock gates are open
+the regional reset follows ``rst_n`` while ``test_mode`` is 1. Neither scan
+shift nor a capture cycle therefore clears a register while ``rst_n`` is
+high. Clock gates are open
 while ``scan_en`` is 1, and ``A_MEN`` of all macros is low.
 
 5 Floorplan
@@ -555,6 +559,7 @@ Partition ports           Delay (min, max)      Basis
 ``ph_*``, ``sts_*``       output 0.0, 4.0 ns    2.4 ns for up to 5 mm of top route, repeaters, gather
                                                 setup and skew, and 1.6 ns to spare
 ``scan_en``               input 0.0, 2.5 ns     static in each mode
+``test_mode``             input 0.0, 2.5 ns     static in each mode
 ``rst_n``, ``cfg_*``      10 ns maximum delay   asynchronous clear and static configuration
                                                 (section 9)
 ``scan_in``, ``scan_out`` 10 ns each, ``shift`` a quarter of the 40 ns scan period

@@ -20,6 +20,7 @@ module demod_channel #(
   output logic [7:0]  sts_traces,
   output logic [7:0]  sts_ignored,
   output logic        sts_running,
+  input  logic        test_mode,
   input  logic        scan_en,
   input  logic [1:0]  scan_in,
   output logic [1:0]  scan_out
@@ -120,24 +121,24 @@ module demod_channel #(
   // Regional resets
   // ==========================================================================
   reset_region u_reset_west (
-    .clk     (ch_clk),
-    .rst_n   (rst_n),
-    .scan_en (scan_en),
-    .reset_n (west_rst_n)
+    .clk       (ch_clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .reset_n   (west_rst_n)
   );
 
   reset_region u_reset_middle (
-    .clk     (ch_clk),
-    .rst_n   (rst_n),
-    .scan_en (scan_en),
-    .reset_n (middle_rst_n)
+    .clk       (ch_clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .reset_n   (middle_rst_n)
   );
 
   reset_region u_reset_east (
-    .clk     (ch_clk),
-    .rst_n   (rst_n),
-    .scan_en (scan_en),
-    .reset_n (east_rst_n)
+    .clk       (ch_clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .reset_n   (east_rst_n)
   );
 
   // ==========================================================================

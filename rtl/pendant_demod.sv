@@ -166,6 +166,7 @@ module pendant_demod (
     .sts_traces     (sts_traces[0]),
     .sts_ignored    (sts_ignored[0]),
     .sts_running    (sts_running[0]),
+    .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[1:0]),
     .scan_out       (scan_out[1:0])
@@ -188,6 +189,7 @@ module pendant_demod (
     .sts_traces     (sts_traces[1]),
     .sts_ignored    (sts_ignored[1]),
     .sts_running    (sts_running[1]),
+    .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[3:2]),
     .scan_out       (scan_out[3:2])
@@ -210,6 +212,7 @@ module pendant_demod (
     .sts_traces     (sts_traces[2]),
     .sts_ignored    (sts_ignored[2]),
     .sts_running    (sts_running[2]),
+    .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[5:4]),
     .scan_out       (scan_out[5:4])
@@ -232,6 +235,7 @@ module pendant_demod (
     .sts_traces     (sts_traces[3]),
     .sts_ignored    (sts_ignored[3]),
     .sts_running    (sts_running[3]),
+    .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[7:6]),
     .scan_out       (scan_out[7:6])

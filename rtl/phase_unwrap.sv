@@ -69,6 +69,7 @@ module phase_unwrap #(
 
   sram_1024x64 u_phase (
     .clk       (clk),
+    .rst_n     (rst_n),
     .scan_en   (scan_en),
     .read_slot (read_slot),
     .enable    (read_request | write_request),

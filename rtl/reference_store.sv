@@ -72,6 +72,7 @@ module reference_store (
   // Reference macros, one per frequency
   sram_1024x64 u_ref0 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .scan_en   (scan_en),
     .read_slot (read_slot),
     .enable    (enable[0]),
@@ -83,6 +84,7 @@ module reference_store (
 
   sram_1024x64 u_ref1 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .scan_en   (scan_en),
     .read_slot (read_slot),
     .enable    (enable[1]),
@@ -94,6 +96,7 @@ module reference_store (
 
   sram_1024x64 u_ref2 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .scan_en   (scan_en),
     .read_slot (read_slot),
     .enable    (enable[2]),
@@ -105,6 +108,7 @@ module reference_store (
 
   sram_1024x64 u_ref3 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .scan_en   (scan_en),
     .read_slot (read_slot),
     .enable    (enable[3]),

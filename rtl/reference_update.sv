@@ -32,6 +32,10 @@ module reference_update (
 
   logic signed [16:0] difference_i;
   logic signed [16:0] difference_q;
+  logic        [15:0] dither;
+  logic        [6:0]  dither_mask;
+  logic signed [17:0] dithered_i;
+  logic signed [17:0] dithered_q;
   logic        [15:0] step_i;
   logic        [15:0] step_q;
   logic        [10:0] step_bin;
@@ -43,6 +47,23 @@ module reference_update (
   // Step towards the scaled sample
   assign difference_i = $signed({in_sample_i[11], in_sample_i, 4'b0000}) - $signed({in_ref_i[15], in_ref_i});
   assign difference_q = $signed({in_sample_q[11], in_sample_q, 4'b0000}) - $signed({in_ref_q[15], in_ref_q});
+
+  // Dither
+  // A 16-bit maximal-length register (x^16 + x^14 + x^13 + x^11 + 1) steps
+  // once per bin. Its low k bits, added ahead of the shift, make the shift's
+  // rounding unbiased, so that a reference reaches its target from either
+  // side instead of stalling up to 2^k / 16 ADC counts short of it.
+  assign dither_mask = 7'((8'd1 << avg_shift) - 8'd1);
+  assign dithered_i  = 18'(difference_i) + $signed({11'b0, dither[6:0] & dither_mask});
+  assign dithered_q  = 18'(difference_q) + $signed({11'b0, dither[6:0] & dither_mask});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dither <= 16'hACE1;
+    end else if (in_valid) begin
+      dither <= {dither[14:0], dither[15] ^ dither[13] ^ dither[12] ^ dither[10]};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -63,8 +84,8 @@ module reference_update (
   end
 
   always_ff @(posedge clk) begin
-    step_i       <= 16'(difference_i >>> avg_shift);
-    step_q       <= 16'(difference_q >>> avg_shift);
+    step_i       <= 16'(dithered_i >>> avg_shift);
+    step_q       <= 16'(dithered_q >>> avg_shift);
     out_ref_i    <= in_ref_i;
     out_ref_q    <= in_ref_q;
     out_sample_i <= in_sample_i;

@@ -1,10 +1,10 @@
 // ============================================================================
-// reset_region.sv : regional reset retiming flop with scan bypass
+// reset_region.sv : regional reset retiming flop with test-mode bypass
 // ============================================================================
 module reset_region (
   input  logic clk,
   input  logic rst_n,
-  input  logic scan_en,
+  input  logic test_mode,
   output logic reset_n
 );
 
@@ -18,8 +18,9 @@ module reset_region (
     end
   end
 
-  // The partition has no test_mode port, so scan_en selects the raw reset
-  // and scan shift can never clear a register through this flop.
-  assign reset_n = scan_en ? rst_n : retimed;
+  // In test mode the region's clears follow rst_n alone, in shift and in
+  // capture alike: a pattern that loads 0 into the retiming flop, which is
+  // itself on a chain, then clears nothing when scan_en falls.
+  assign reset_n = test_mode ? rst_n : retimed;
 
 endmodule

@@ -3,6 +3,7 @@
 // ============================================================================
 module sram_1024x64 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        scan_en,
   input  logic        read_slot,
   input  logic        enable,
@@ -39,11 +40,28 @@ module sram_1024x64 (
   );
 
   // Slot discipline
+  // Checked only in simulation, and only once the region's reset has acted:
+  // before that the request registers hold their power-up values, which a
+  // gate-level run from a random start state shows at the first edges.
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   read_in_read_slot : assert property (
-    @(posedge clk) disable iff (scan_en) (enable && !write) |-> read_slot
+    @(posedge clk) disable iff (scan_en || !rst_n || !reset_seen)
+      (enable && !write) |-> read_slot
   );
   write_in_write_slot : assert property (
-    @(posedge clk) disable iff (scan_en) (enable && write) |-> !read_slot
+    @(posedge clk) disable iff (scan_en || !rst_n || !reset_seen)
+      (enable && write) |-> !read_slot
   );
+`endif
 
 endmodule

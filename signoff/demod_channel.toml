@@ -81,12 +81,17 @@ sdc  = ["constraints/demod_channel_shift.sdc"]
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
-reason = "the top's reset synchronizer releases rst_n in step with ch_clk (interface specification, section 4); each region retimes it in one flop, and while the chains shift scan_en selects rst_n itself"
+reason = "the top's reset synchronizer releases rst_n in step with ch_clk (interface specification, section 4); each region retimes it in one flop, and while test_mode is 1 the region passes rst_n itself"
 
 [[crossing]]
 scheme = "static"
 from   = ["cfg_avg_shift", "cfg_loop_shift"]
 reason = "written by the top only while rst_n holds the channel in reset"
+
+[[crossing]]
+scheme = "static"
+from   = ["test_mode"]
+reason = "held at 0 in functional operation and at 1 through every test mode (interface specification, sections 2.1 and 4); it only selects the regional reset source"
 
 # ----------------------------------------------------------------------------
 # Scan

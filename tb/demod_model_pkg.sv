@@ -52,6 +52,9 @@ package demod_model_pkg;
     bit primed_ref [FREQS];
     bit primed_phase;
 
+    // reference average dither
+    int dither;
+
     // offset loop
     int theta;
     int loop_pipe [LOOP_DELAY];
@@ -105,6 +108,7 @@ package demod_model_pkg;
       end
       primed_phase = 1'b0;
       theta        = 0;
+      dither       = 16'hACE1;
       for (int i = 0; i < LOOP_DELAY; i++) begin
         loop_pipe[i] = 0;
       end
@@ -194,6 +198,7 @@ package demod_model_pkg;
       int u;
       int w;
       int d;
+      int dither_bits;
       int out;
 
       // reference and its update
@@ -201,8 +206,10 @@ package demod_model_pkg;
       t  = sample_q * 16;
       ri = ref_ok ? ref_i[freq][bin] : s;
       rq = ref_ok ? ref_q[freq][bin] : t;
-      ref_i[freq][bin] = ri + ((s - ri) >>> avg_shift);
-      ref_q[freq][bin] = rq + ((t - rq) >>> avg_shift);
+      dither_bits = dither & ((1 << avg_shift) - 1);
+      ref_i[freq][bin] = ri + ((s - ri + dither_bits) >>> avg_shift);
+      ref_q[freq][bin] = rq + ((t - rq + dither_bits) >>> avg_shift);
+      dither = ((dither << 1) | (((dither >> 15) ^ (dither >> 13) ^ (dither >> 12) ^ (dither >> 10)) & 1)) & 16'hFFFF;
 
       // conjugate product
       pi_raw = (sample_i * ri + sample_q * rq) >>> 12;

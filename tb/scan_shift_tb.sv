@@ -78,7 +78,7 @@ module scan_shift_tb;
     .scan_out      (scan_out)
   );
 `else
-  // The partition has no test_mode; its clock pin carries scan_clk in shift
+  // The partition's clock pin carries scan_clk in shift
   demod_channel dut (
     .ch_clk         (shift_clk),
     .rst_n          (rst_n),
@@ -96,6 +96,7 @@ module scan_shift_tb;
     .sts_traces     (),
     .sts_ignored    (),
     .sts_running    (),
+    .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in),
     .scan_out       (scan_out)
