@@ -4,8 +4,8 @@
 # In scan shift scan_clk drives all five trees through their muxes, so the
 # block is one domain only if every tree has the same insertion delay and
 # scan_clk reaches every mux at the same time. Each tree is delayed at its
-# root to the latest mean arrival, and scan_clk runs on one buffered trunk
-# west along the south edge and north up the strip, with each mux's tap
+# root to the latest mean arrival, and scan_clk runs on two buffered trunks,
+# north up the strip and east along the south channel, with each mux's tap
 # padded to the latest one.
 
 set balance_tolerance 0.08
@@ -88,14 +88,14 @@ proc balance_trees {} {
 }
 
 # ----------------------------------------------------------------------------
-# Scan clock trunk
+# Scan clock trunks
 # ----------------------------------------------------------------------------
-# The trunk leaves the scan_clk pin, turns west at the height of the
-# southern strip mux, and turns north at the strip. A buffer stands every
-# cts_leg_spacing along it; each mux hangs on the trunk where it passes.
-# Nets and buffers take different names: a SPEF node named net:index that
-# is also an instance's pin is read as that pin, and the net loses its
-# parasitics.
+# The scan_clk pin stands at the foot of the strip. One trunk runs north up
+# the strip past the four channel muxes, the other east along the south
+# channel to the fabric mux. A buffer stands every cts_leg_spacing along
+# each; each mux hangs on its trunk where the trunk passes it. Nets and
+# buffers take different names: a SPEF node named net:index that is also an
+# instance's pin is read as that pin, and the net loses its parasitics.
 
 # Arc length along the path of a point on it
 proc path_position {path x y} {
@@ -126,51 +126,20 @@ proc path_point {path position} {
     return [lindex $path end]
 }
 
-proc build_scan_trunk {} {
-    set block     [ord::get_db_block]
-    set dbu       [[ord::get_db_tech] getDbUnitsPerMicron]
-    set scan_term [$block findBTerm scan_clk]
-    set scan_net  [$scan_term getNet]
-    set pin_box   [[lindex [$scan_term getBPins] 0] getBBox]
-    set start     [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$pin_box yMax]]
-
-    set strip_muxes {}
-    foreach mux $::floorplan_clock_muxes {
-        lappend strip_muxes [list $mux {*}[inst_centre [$block findInst [mux_cell $mux]]]]
-    }
-    set strip_muxes [lsort -real -index 2 $strip_muxes]
-    lassign [lindex $strip_muxes 0] -> corner_x corner_y
-    set top_y [lindex [lindex $strip_muxes end] 2]
-    set path [list $start [list [lindex $start 0] $corner_y] [list $corner_x $corner_y] [list $corner_x $top_y]]
-
-    # Loads of the scan clock: the five mux inputs and nothing else. The
-    # fabric mux stands by the scan_clk pin and hangs on the pin's own net; the
-    # strip muxes hang where the trunk passes them.
-    set taps {}
-    foreach iterm [$scan_net getITerms] {
-        set inst [$iterm getInst]
-        if {[$inst getName] ni [lmap mux $::balance_muxes { mux_cell $mux }]} {
-            error "clock_balance: scan_clk drives [$inst getName], not only the clock muxes"
-        }
-        if {[$inst getName] eq [mux_cell $::floorplan_fab_mux]} {
-            lappend taps [list $iterm 0]
-            continue
-        }
-        lassign [inst_centre $inst] x y
-        lappend taps [list $iterm [path_position $path $corner_x $y]]
-    }
-
-    # Buffers along the trunk
-    set spacing  [expr {round($::cts_leg_spacing * $dbu)}]
-    set length   [path_position $path {*}[lindex $path end]]
+# Buffers along one trunk from the scan_clk net; returns {position net} pairs
+proc build_trunk {name scan_net path} {
+    set block  [ord::get_db_block]
+    set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
+    set spacing [expr {round($::cts_leg_spacing * $dbu)}]
+    set length  [path_position $path {*}[lindex $path end]]
     set buffer_master [[ord::get_db] findMaster $::kit_clock_buffer]
     set trunk_nets [list [list 0 $scan_net]]
     set previous $scan_net
     set count 0
     for {set at $spacing} {$at < $length} {incr at $spacing} {
         incr count
-        set buffer [odb::dbInst_create $block $buffer_master scan_clk_trunk_$count]
-        set net    [odb::dbNet_create $block scan_clk_trunk_net_$count]
+        set buffer [odb::dbInst_create $block $buffer_master scan_clk_${name}_$count]
+        set net    [odb::dbNet_create $block scan_clk_${name}_net_$count]
         $net setSigType CLOCK
         [$buffer findITerm A] connect $previous
         [$buffer findITerm X] connect $net
@@ -180,18 +149,61 @@ proc build_scan_trunk {} {
         lappend trunk_nets [list $at $net]
         set previous $net
     }
+    puts [format "clock_balance: scan_clk %s trunk %.0f um, %d buffers" $name [expr {$length / double($dbu)}] $count]
+    return $trunk_nets
+}
 
-    # Each mux to the last trunk net before it
-    foreach tap $taps {
-        lassign $tap iterm position
-        set chosen $scan_net
-        foreach entry $trunk_nets {
-            if {[lindex $entry 0] <= $position} { set chosen [lindex $entry 1] }
-        }
-        $iterm disconnect
-        $iterm connect $chosen
+# Moves a mux input to the last trunk net before its position
+proc hang_on_trunk {iterm trunk_nets position} {
+    set chosen [lindex $trunk_nets 0 1]
+    foreach entry $trunk_nets {
+        if {[lindex $entry 0] <= $position} { set chosen [lindex $entry 1] }
     }
-    puts [format "clock_balance: scan_clk trunk %.0f um, %d buffers" [expr {$length / double($dbu)}] $count]
+    $iterm disconnect
+    $iterm connect $chosen
+}
+
+proc build_scan_trunk {} {
+    set block     [ord::get_db_block]
+    set scan_term [$block findBTerm scan_clk]
+    set scan_net  [$scan_term getNet]
+    set pin_box   [[lindex [$scan_term getBPins] 0] getBBox]
+    set start     [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$pin_box yMax]]
+    set fab_cell  [mux_cell $::floorplan_fab_mux]
+
+    # Loads of the scan clock: the five mux inputs and nothing else
+    set strip_muxes {}
+    foreach iterm [$scan_net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getName] ni [lmap mux $::balance_muxes { mux_cell $mux }]} {
+            error "clock_balance: scan_clk drives [$inst getName], not only the clock muxes"
+        }
+        if {[$inst getName] eq $fab_cell} {
+            set fab_iterm $iterm
+        } else {
+            lappend strip_muxes [list $iterm {*}[inst_centre $inst]]
+        }
+    }
+    if {![info exists fab_iterm] || [llength $strip_muxes] != 4} {
+        error "clock_balance: scan_clk does not reach the five clock muxes"
+    }
+
+    # North trunk up the strip
+    set strip_muxes [lsort -real -index 2 $strip_muxes]
+    set strip_x [lindex $strip_muxes 0 1]
+    set top_y   [lindex $strip_muxes end 2]
+    set north_path [list $start [list $strip_x [lindex $start 1]] [list $strip_x $top_y]]
+    set north_nets [build_trunk north $scan_net $north_path]
+    foreach mux $strip_muxes {
+        lassign $mux iterm x y
+        hang_on_trunk $iterm $north_nets [path_position $north_path $strip_x [expr {max($y, [lindex $start 1])}]]
+    }
+
+    # East trunk to the fabric mux
+    lassign [inst_centre [$fab_iterm getInst]] fab_x fab_y
+    set east_path [list $start [list [lindex $start 0] $fab_y] [list $fab_x $fab_y]]
+    set east_nets [build_trunk east $scan_net $east_path]
+    hang_on_trunk $fab_iterm $east_nets [path_position $east_path $fab_x $fab_y]
 }
 
 # Leg pads, raising every mux input to the latest one

@@ -96,7 +96,23 @@ foreach pin [port_names {fe3_marker fe3_freq*}] {
 }
 
 # ----------------------------------------------------------------------------
-# Stream, AHB-Lite, fabric clock, reset and test
+# Scan and fabric clocks
+# ----------------------------------------------------------------------------
+# scan_clk feeds the four muxes up the strip and the fabric mux, so its pin
+# stands at the foot of the strip, and fab_clk at the west end of the top
+# logic. The longest scan leg is then the strip's height, not the south
+# edge and the strip together, which would leave no room for it in the
+# insertion budget.
+set scan_clk_x [snap [expr {$arm_x / 2}] $kit_track_x_pitch]
+place_pin -pin_name scan_clk -layer $floorplan_pin_layer_v -pin_size [list 0.3 $pin_depth] \
+    -location [list $scan_clk_x [expr {$pin_depth / 2}]]
+set fab_clk_x [snap [expr {$corner_x + $floorplan_channel}] $kit_track_x_pitch]
+place_pin -pin_name fab_clk -layer $floorplan_pin_layer_v -pin_size [list 0.3 $pin_depth] \
+    -location [list $fab_clk_x [expr {$pin_depth / 2}]]
+lappend placed scan_clk fab_clk
+
+# ----------------------------------------------------------------------------
+# Stream, AHB-Lite, reset and test
 # ----------------------------------------------------------------------------
 # The front-end ports stand on the notch's edges, so every other port
 # leaves on the south edge under the top logic.
@@ -109,7 +125,7 @@ foreach term [$block getBTerms] {
     lappend south_pins $name
 }
 set_io_pin_constraint -pin_names $south_pins \
-    -region [format "bottom:%.2f-%.2f" [expr {$corner_x + $floorplan_channel}] [expr {$die_w - $floorplan_channel}]]
+    -region [format "bottom:%.2f-%.2f" [expr {$fab_clk_x + $floorplan_pin_spacing}] [expr {$die_w - $floorplan_channel}]]
 
 # The pins keep floorplan_pin_spacing apart, which spreads the 257 pins of
 # the south edge over its length instead of a dense cluster at its west end.
