@@ -174,3 +174,62 @@ Pendant-DEMOD design specification unless another document is named.
        and the die outline joins the limits at RTL freeze.
      - Utilization and channel-width check on each layout, and the size
        check of sign-off.
+
+3 Second review
+===============
+
+A second reading of the plan against the requirements gave four more
+findings, all serious. Each was checked on the design as it stood, and each
+held. They are listed below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 15
+     - The reference average shifts with rounding towards minus infinity. A
+       bin whose I and Q rise from -15 to +15 ADC counts at k = 8 stops 255
+       reference units short, at (-15, -15) instead of (240, 240), which is
+       180 degrees wrong. A falling reference converges fully. The model
+       used the same formula, so comparisons passed.
+     - serious
+     - k bits of a 16-bit LFSR are added ahead of the shift, which makes
+       the rounding unbiased (interface specification, section 3.3). The
+       model follows the same rule.
+     - Directed convergence bench on the reference update against the
+       absolute target, and the bench comparisons against the model.
+   * - 16
+     - ``scan_clk`` entered under the top logic and reached the northern
+       channel multiplexer over about 4.7 mm, so in ``shift`` the leg plus
+       the functional tree exceeded the 5.1 ns insertion limit (5.28 ns flat
+       on the first full layout).
+     - serious
+     - The pin stands at the foot of the strip with two trunks, the legs
+       are budgeted at 1.2 ns and the functional trees at 3.4 ns
+       (section 7.1).
+     - Flat insertion and skew check in ``shift``.
+   * - 17
+     - A clock stop shorter than the detector's loss time causes no reset.
+       The running trace then goes on after the restart, and a marker soon
+       after the restart is ignored, against the 64-cycle restart rule.
+     - serious
+     - The detector's bounds are stated (a stop of 40 ns or less is never
+       reported, one of 120 ns or more always is), and software clears the
+       channel's enable around any stop that may be shorter (interface
+       specification, sections 6.3 and 6.4).
+     - Stops just below and above the loss time in the bench's stop run.
+   * - 18
+     - The partition had no ``test_mode``, so ``scan_en`` selected the
+       regional reset bypass. In a capture cycle the bypass passed the
+       region flop's scanned-in value, and a 0 cleared the region before the
+       capture edge.
+     - serious
+     - The partition takes ``test_mode``, which selects the bypass
+       (section 3, regional resets).
+     - Capture cycle in the scan simulation with the region flops loaded
+       with 0 and with 1, whose unloads must agree.

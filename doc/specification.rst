@@ -458,7 +458,8 @@ West, from north              ``ch_clk{k}``, ``adc{k}_*`` beside partition k, ch
                               at the south end
 Notch, west edge              ``fe0_*``, ``fe1_*``, ``fe2_*``                              9
 Notch, south edge, east end   ``fe3_*``                                                    3
-South, under the top logic    ``st_*``, ``ahb_*``, ``fab_clk``, ``rst_n``, ``scan_clk``,   257
+South, foot of the strip      ``scan_clk``                                                 1
+South, under the top logic    ``fab_clk`` at the west end, ``st_*``, ``ahb_*``, ``rst_n``, 256
                               ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 ============================= ============================================================ =====
 
@@ -521,12 +522,17 @@ domain, over the registers of both levels together, is at most 0.7 ns. A
 macro's clock pin and the register that takes its ``A_DOUT`` hang on the same
 branch, with the macro no later than the register.
 
-``scan_clk`` enters on the south edge and reaches each multiplexer through its
-own leg. The legs are matched, so in ``shift`` the whole block is one domain
+``scan_clk`` enters on the south edge at the foot of the strip. One trunk
+runs north up the strip past the four channel multiplexers, and one runs
+east along the south channel to ``u_clock_mux_fab``, which stands at the
+``fab_clk`` pin at the west end of the top logic. The longest leg is thus
+about 2.5 mm, not the 4.7 mm of a pin under the top logic, and the legs are
+budgeted at 1.2 ns. The legs are matched, so in ``shift`` the whole block is one domain
 within the 0.7 ns skew limit, and the top's scan-port registers lie within
 0.8 ns (2% of 40 ns) of their mean arrival. Note that the insertion from the
-``scan_clk`` port is the leg plus a functional tree. The 5.1 ns limit holds in
-``shift`` only if the trees come in under their budget by the delay of the leg.
+``scan_clk`` port is the leg plus a functional tree, so the functional trees
+are held to 3.4 ns from the port, and (1.2 + 3.4) x 1.05 = 4.83 ns stays within
+the 5.1 ns limit in ``shift`` too.
 The insertion and skew of both modes are recorded in the run records.
 
 7.2 Port timing

@@ -16,15 +16,20 @@ from the optical front-end controller.
 
 ## Status
 
-The channel partition is signed off: the release run of commit e29f69a
-(`make signoff` in a clean checkout, run 008) gave SIGNOFF PASS for
-`demod_channel`. **The top level is not signed off.** Its run gave SIGNOFF
-FAIL on two checks, both listed in `signoff/pending`: the gate-level runs
-stop on the SRAM wrapper's slot assertions, which fire from random starts
-before the regional reset acts, and LVS finds the partition cell in the top's
-merged GDS unequal to the partition's own GDS file. Every other check of the
-top passed, including timing in both modes at all corners, DRC, routing,
-antennas, IR drop, equivalence, crossings, mutants and coverage.
+Run 009 (`make signoff SIGNOFF_FLAGS=--record NUM_THREADS=4` in the working
+checkout on commit 5750156) gave SIGNOFF PASS for the channel partition
+`demod_channel`. **The top level is not signed off.** Its verdict was
+SIGNOFF FAIL only because the pending row for gate-level simulation no
+longer failed: all gate-level items passed once the SRAM wrapper's slot
+assertions waited for the region's reset, and the row has been removed
+since. LVS item gds/macros stays open (the partition cell in the top's
+merged GDS differs from the partition's own GDS; cause not found). Flat
+timing, an own check, still fails on scan-mode skew (0.893 ns) and a
+flat functional hold of -0.127 ns. The table below still gives the figures
+of run 008 on commit e29f69a; the figures of run 009 are not yet entered.
+The directed tests asked for by the second review (reference convergence,
+short clock stops, scan capture) are written down in the design review but
+are not yet in the repository.
 
 Targets against measured results are listed below. The figures come from run 008 on commit e29f69a, except where a row names
 another source.
