@@ -22,8 +22,12 @@ checkout on commit 5750156) gave SIGNOFF PASS for the channel partition
 SIGNOFF FAIL only because the pending row for gate-level simulation no
 longer failed: all gate-level items passed once the SRAM wrapper's slot
 assertions waited for the region's reset, and the row has been removed
-since. LVS item gds/macros stays open (the partition cell in the top's
-merged GDS differs from the partition's own GDS; cause not found). Flat
+since. LVS item gds/macros stays open. Its cause is found: the GDS merge of the
+top read the partition's LEF by a relative path, which the DEF reader takes
+from the DEF's folder, so it skipped that LEF with only a warning and left
+the `demod_channel` cell empty. The top's DRC and LVS in runs 008 and 009
+therefore did not see the partitions' interior. The merge fix is listed in
+`signoff/pending` and has not been run yet. Flat
 timing, an own check, still fails on scan-mode skew (0.893 ns) and a
 flat functional hold of -0.127 ns. The table below still gives the figures
 of run 008 on commit e29f69a; the figures of run 009 are not yet entered.
