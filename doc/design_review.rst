@@ -193,10 +193,11 @@ held. They are listed below in the same form.
      - Covered by
    * - 15
      - The reference average shifts with rounding towards minus infinity. A
-       bin whose I and Q rise from -15 to +15 ADC counts at k = 8 stops 255
-       reference units short, at (-15, -15) instead of (240, 240), which is
-       180 degrees wrong. A falling reference converges fully. The model
-       used the same formula, so comparisons passed.
+       bin whose I and Q rise from -15 to +15 ADC counts (-240 to +240 in
+       reference units) stops up to 2^k - 1 units short: at (113, 113) for
+       k = 7 and (233, 233) for k = 3, instead of (240, 240). A falling
+       reference converges fully. The model used the same formula, so
+       comparisons passed.
      - serious
      - k bits of a 16-bit LFSR are added ahead of the shift, which makes
        the rounding unbiased (interface specification, section 3.3). The
