@@ -13,9 +13,13 @@ EQUIV_BUDGET_S ?= 600
 EQUIV_LIBS      = $(SLOW_CELL_LIBS) $(SLOW_MACRO_LIBS)
 EQUIV_CLOCKS    = $(shell python3 -c 'import json,sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' designs/$(CHANNEL).json)
 
-# Scan stays off. The RTL ties the scan outputs low, so they are compared in
-# neither design.
-EQUIV_HELD     ?= scan_en=0
+# Scan stays off and the test mode too, as in the func mode's case analysis.
+# The RTL ties the scan outputs low, so they are compared in neither design.
+# test_mode only selects the regional reset bypass; held free, the library
+# mux on each regional clear may pulse as test_mode changes, which the
+# golden's ideal mux cannot, and the check ends without an answer. The
+# bypass itself is exercised by the scan capture simulation, not here.
+EQUIV_HELD     ?= scan_en=0 test_mode=0
 EQUIV_UNSEEN   ?= scan_out
 
 # $(call equiv_inputs,WORK): netlist of the stage's database and RTL reference
