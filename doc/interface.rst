@@ -126,7 +126,7 @@ U[b]              unwrapped phase of bin b (32 bits)       unknown (memory)
 primed_ref[f]     R[f] holds data of this channel          0
 primed_phase      U holds data of this channel             0
 θ                 offset loop phase accumulator (16 bits)  0
-G                 dither register of the reference         0xACE1
+G                 dither register of the reference         0x0000
                   average (16 bits)
 ================= ======================================== ==================
 
@@ -158,10 +158,12 @@ since 0 <= d < 2^k.
 
 After every bin of a trace, whatever ``ref_ok``, G steps once::
 
-    G = {G[14:0], G[15] ^ G[13] ^ G[12] ^ G[10]}
+    G = {G[14:0], ~(G[15] ^ G[13] ^ G[12] ^ G[10])}
 
-so the first bin after a channel reset uses G = 0xACE1. The dither makes the
-shift's rounding unbiased: without it, the shift rounds towards minus
+a maximal-length sequence of 65,535 states (x^16 + x^14 + x^13 + x^11 + 1,
+taken with XNOR so that its one excluded state is 0xFFFF and reset can clear
+it), so the first bin after a channel reset uses G = 0x0000 and d = 0. The
+dither makes the shift's rounding unbiased: without it, the shift rounds towards minus
 infinity, and a reference that must rise by less than 2^k (in reference
 units) never moves, up to 2^k / 16 ADC counts short of its target, while one
 that must fall converges fully. A weak bin could then keep a reference of the

@@ -52,16 +52,19 @@ module reference_update (
   // A 16-bit maximal-length register (x^16 + x^14 + x^13 + x^11 + 1) steps
   // once per bin. Its low k bits, added ahead of the shift, make the shift's
   // rounding unbiased, so that a reference reaches its target from either
-  // side instead of stalling up to 2^k / 16 ADC counts short of it.
+  // side instead of stalling up to 2^k / 16 ADC counts short of it. The
+  // feedback is the XNOR of the taps, whose one stuck state is all ones, so
+  // that the register starts from zero like every other cleared flop (the
+  // cell library has no flop with a preset).
   assign dither_mask = 7'((8'd1 << avg_shift) - 8'd1);
   assign dithered_i  = 18'(difference_i) + $signed({11'b0, dither[6:0] & dither_mask});
   assign dithered_q  = 18'(difference_q) + $signed({11'b0, dither[6:0] & dither_mask});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dither <= 16'hACE1;
+      dither <= '0;
     end else if (in_valid) begin
-      dither <= {dither[14:0], dither[15] ^ dither[13] ^ dither[12] ^ dither[10]};
+      dither <= {dither[14:0], ~(dither[15] ^ dither[13] ^ dither[12] ^ dither[10])};
     end
   end
 

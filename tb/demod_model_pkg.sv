@@ -108,7 +108,7 @@ package demod_model_pkg;
       end
       primed_phase = 1'b0;
       theta        = 0;
-      dither       = 16'hACE1;
+      dither       = 0;
       for (int i = 0; i < LOOP_DELAY; i++) begin
         loop_pipe[i] = 0;
       end
@@ -209,7 +209,7 @@ package demod_model_pkg;
       dither_bits = dither & ((1 << avg_shift) - 1);
       ref_i[freq][bin] = ri + ((s - ri + dither_bits) >>> avg_shift);
       ref_q[freq][bin] = rq + ((t - rq + dither_bits) >>> avg_shift);
-      dither = ((dither << 1) | (((dither >> 15) ^ (dither >> 13) ^ (dither >> 12) ^ (dither >> 10)) & 1)) & 16'hFFFF;
+      dither = ((dither << 1) | (~((dither >> 15) ^ (dither >> 13) ^ (dither >> 12) ^ (dither >> 10)) & 1)) & 16'hFFFF;
 
       // conjugate product
       pi_raw = (sample_i * ri + sample_q * rq) >>> 12;
