@@ -6,15 +6,23 @@
 # Every cell that the DEF places must come from a GDS file; a cell that only
 # its LEF describes stops the merge.
 
+import os
 import sys
 
 import pya
 
 def_file = globals()["def"]
 out_file = globals()["out"]
-lef_files = globals()["lefs"].split()
+# The DEF reader looks for relative LEF paths beside the DEF, and on a miss
+# draws an empty box for the macro; every LEF is therefore passed absolute.
+lef_files = [os.path.abspath(path) for path in globals()["lefs"].split()]
 gds_files = globals()["gds"].split()
 map_file = globals()["map"]
+
+absent = [path for path in lef_files if not os.path.isfile(path)]
+if absent:
+    print("gds_merge: LEF files not found: " + " ".join(absent))
+    sys.exit(1)
 
 # Cell layouts
 cell_layouts = []
@@ -40,12 +48,16 @@ top.read(def_file, options)
 top_cell = top.top_cell()
 
 # Cells placed without a GDS
+# Each cell that the DEF places directly must be one of the GDS cells and
+# hold shapes; a LEF-only or dummy macro is an empty cell. Cells below those
+# (renamed copies of shared kit cells) come with their GDS and are not read.
 missing = []
-for index in top_cell.called_cells():
+for index in top_cell.each_child_cell():
     cell = top.cell(index)
-    if cell.name.startswith("VIA_") or cell.name in gds_cells:
+    if cell.name.startswith("VIA_") or cell.name.startswith("via") or "_VIA" in cell.name \
+            or cell.name.startswith("Via"):
         continue
-    if cell.name.startswith("via") or "_VIA" in cell.name or cell.name.startswith("Via"):
+    if cell.name in gds_cells and not cell.bbox().empty():
         continue
     missing.append(cell.name)
 if missing:
