@@ -242,6 +242,20 @@ check-reset-x: $(CB)/synth.v $(TB)/synth.v
 	scripts/check_reset_x.sh rtl
 	scripts/check_reset_x.sh netlist $(TB)/synth.v $(CB)/synth.v
 
+# Weak-bin convergence of the reference average, and the same bench on the
+# average without its dither, which must fail.
+check-dither:
+	scripts/check_dither.sh
+
+check-dither-selftest:
+	@mkdir -p build/checks
+	sed 's/dither\[6:0\] & dither_mask/7'"'"'d0/' rtl/reference_update.sv > build/checks/reference_update_undithered.sv
+	@if OUT=build/checks/dither_selftest scripts/check_dither.sh build/checks/reference_update_undithered.sv \
+	    > build/checks/dither_selftest.log 2>&1; then echo "check_dither passed the undithered average"; exit 1; \
+	elif grep -q 'BENCH FAIL k = ' build/checks/dither_selftest/sim.log; then \
+	    echo "check_dither fails on the undithered average, as it must"; \
+	else echo "check_dither failed on the undithered average for another reason"; exit 1; fi
+
 check-flat-timing:
 	$(OPENROAD_RUN) scripts/flat_timing.tcl
 
@@ -265,7 +279,7 @@ signoff: channel top
 # ----------------------------------------------------------------------------
 # The function checks, the partition through placement with its own checks,
 # equivalence of that netlist, and the constraints of both levels.
-ci: ci-function ci-channel ci-channel-selftest equiv-channel equiv-channel-selftest ci-early ci-floorplan
+ci: ci-function check-dither check-dither-selftest ci-channel ci-channel-selftest equiv-channel equiv-channel-selftest ci-early ci-floorplan
 
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/ci/function

@@ -60,7 +60,8 @@ mkdir -p "$out"
 # ============================================================================
 # Cell models from the Liberty functions
 # ============================================================================
-# Every register with a clear reports it when the clear falls during shift.
+# Every register with a clear reports it when the clear falls during shift
+# or in the capture cycle.
 TMPDIR=/tmp "$yosys" -q -l "$out/cells.log" \
   -p "read_liberty -ignore_miss_func $liberty; write_verilog -noattr $out/cells_raw.v" \
   || fail "cell models could not be made from $liberty"
@@ -72,6 +73,9 @@ awk '
     print "    if (scan_shift_pkg::shifting) begin"
     print "      scan_shift_pkg::resets_seen++;"
     print "      if (scan_shift_pkg::resets_seen <= 10) $display(\"cleared during shift: %m\");"
+    print "    end else if (scan_shift_pkg::capturing) begin"
+    print "      scan_shift_pkg::capture_clears++;"
+    print "      if (scan_shift_pkg::capture_clears <= 10) $display(\"cleared in capture: %m\");"
     print "    end"
   }
   { print }
@@ -119,6 +123,52 @@ fi
 plusarg="+lengths=$(IFS=,; echo "${lengths[*]}")"
 
 # ============================================================================
+# Regional reset flops
+# ============================================================================
+# Their chain positions come from the order report beside each chain report
+# (lines: chain position instance, position 0 next to scan_in). The capture
+# check loads them with 0 and with 1 and compares the unloads.
+channel_order=$(dirname "$channel_chains")/scan_chains_order.txt
+top_order=$(dirname "$top_chains")/scan_chains_order.txt
+for file in "$channel_order" "$top_order"; do
+  [ -s "$file" ] || fail "missing chain order report $file"
+done
+
+for chain in 0 1; do
+  count=$(awk -v chain=$chain '!/^#/ && $1 == chain' "$channel_order" | wc -l)
+  [ "$count" -eq "${lengths[$chain]}" ] || \
+    fail "chain $chain: $count flops in $channel_order, length ${lengths[$chain]} in $channel_chains"
+done
+
+mapfile -t regions < <(awk '!/^#/ && $3 ~ /^u_reset_(west|middle|east)\.retimed/ { print $1 ":" $2 }' "$channel_order")
+[ ${#regions[@]} -eq 3 ] || \
+  fail "${#regions[@]} regional reset flops in $channel_order, expected u_reset_west, u_reset_middle and u_reset_east"
+
+if [ "$level" = top ]; then
+  for chain in 8 9 10 11 12; do
+    count=$(awk -v chain=$chain '!/^#/ && $1 == chain' "$top_order" | wc -l)
+    [ "$count" -eq "${lengths[$chain]}" ] || \
+      fail "chain $chain: $count flops in $top_order, length ${lengths[$chain]} in $top_chains"
+  done
+  channel_regions=("${regions[@]}")
+  regions=()
+  for channel in 0 1 2 3; do
+    for region in "${channel_regions[@]}"; do
+      regions+=("$((2 * channel + ${region%%:*})):${region#*:}")
+    done
+  done
+fi
+region_plusarg="+regions=$(IFS=,; echo "${regions[*]}")"
+
+# The partition bench drives test_mode, which selects the regional reset
+# bypass, so the partition netlist must have that port.
+if [ "$level" = channel ]; then
+  awk '/^module demod_channel[ (]/ { inside = 1 } inside && /^ *input +test_mode;/ { found = 1 }
+       inside && /^endmodule/ { exit } END { exit !found }' "${netlists[0]}" \
+    || fail "module demod_channel in ${netlists[0]} has no test_mode input"
+fi
+
+# ============================================================================
 # Build and run
 # ============================================================================
 "$verilator" --binary --timing -j 2 --Mdir "$out/obj" --top-module scan_shift_tb \
@@ -129,11 +179,25 @@ plusarg="+lengths=$(IFS=,; echo "${lengths[*]}")"
 
 set +e
 timeout 1800 "$out/obj/Vscan_shift_tb" +verilator+rand+reset+2 +verilator+seed+7 "$plusarg" \
-  > "$out/shift.log" 2>&1
+  "$region_plusarg" > "$out/shift.log" 2>&1
 status=$?
 set -e
 cat "$out/shift.log"
+
+# Instance names of the first positions whose capture differed
+awk '/^capture differs: chain/ { print $4, $6 }' "$out/shift.log" | while read -r chain position; do
+  if [ "$level" = top ] && [ "$chain" -ge 8 ]; then
+    order=$top_order
+    local_chain=$chain
+  else
+    order=$channel_order
+    local_chain=$((chain % 2))
+  fi
+  name=$(awk -v chain="$local_chain" -v position="$position" '!/^#/ && $1 == chain && $2 == position { print $3 }' "$order")
+  echo "  chain $chain position $position: $name"
+done
 [ $status -eq 0 ] || fail "simulation ended with status $status, see $out/shift.log"
+grep -q '^SCAN CAPTURE PASS' "$out/shift.log" || fail "no capture pass line in $out/shift.log"
 grep -q '^SCAN SHIFT PASS' "$out/shift.log" || fail "no pass line in $out/shift.log"
 if grep -q 'SCAN SHIFT FAIL' "$out/shift.log"; then
   fail "see $out/shift.log"

@@ -16,6 +16,7 @@ module pendant_demod_tb;
   localparam int PAT_RANDOM = 1;
   localparam int PAT_UNWRAP = 2;
   localparam int PAT_STEP   = 3;
+  localparam int PAT_WEAK   = 4;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_WORST  = 1;
@@ -279,6 +280,7 @@ module pendant_demod_tb;
   realtime event_time;
   int      ahb_transfers;
   int      ahb_error_responses;
+  logic [31:0] status_log [$];
 
   // ==========================================================================
   // Reporting
@@ -359,6 +361,12 @@ module pendant_demod_tb;
           end
           trace_i[k][b] = clip12(round_nearest(1500.0 * $cos(2.0 * PI * turns)) + noise_i / 2);
           trace_q[k][b] = clip12(round_nearest(1500.0 * $sin(2.0 * PI * turns)) + noise_q / 2);
+        end
+        PAT_WEAK: begin
+          amplitude     = 12 + int'(h % 8);
+          turns         = real'(mix32(h) % 65536) / 65536.0;
+          trace_i[k][b] = round_nearest(amplitude * $cos(2.0 * PI * turns));
+          trace_q[k][b] = round_nearest(amplitude * $sin(2.0 * PI * turns));
         end
         PAT_STEP: begin
           // same phase per bin in every trace, turned as a whole by the offset
@@ -615,6 +623,7 @@ module pendant_demod_tb;
     end
     if (addr == 8'h08) begin
       check_status(data);
+      status_log.push_back(data);
     end else if (addr[3:0] == 4'h4 && addr >= 8'h14 && addr <= 8'h44) begin
       check_count(int'(addr[7:4]) - 1, data);
     end else begin
@@ -772,13 +781,32 @@ module pendant_demod_tb;
     return op;
   endfunction
 
+  // Channel threads of one run may share the bus, one sequence at a time
+  task automatic bus_wait();
+    while (ahb_active) begin
+      @(posedge fab_tick);
+    end
+  endtask
+
   task automatic ahb_write(bit [7:0] addr, bit [31:0] data);
+    bus_wait();
     ahb_ops.push_back(make_op(1'b1, addr, data));
     ahb_execute();
   endtask
 
   task automatic ahb_read(bit [7:0] addr);
+    bus_wait();
     ahb_ops.push_back(make_op(1'b0, addr, 32'h0));
+    ahb_execute();
+  endtask
+
+  // STATUS in every cycle; the values are left in status_log
+  task automatic status_burst(int reads);
+    bus_wait();
+    status_log.delete();
+    for (int r = 0; r < reads; r++) begin
+      ahb_ops.push_back(make_op(1'b0, 8'h08, 32'h0));
+    end
     ahb_execute();
   endtask
 
@@ -1336,13 +1364,12 @@ module pendant_demod_tb;
     ahb_write(8'h04, {28'h0, mask});
   endtask
 
-  // restart after the stop; the next marker lands 64 cycles after the first edge back
+  // restart after the stop, timed from the first missing edge; the next
+  // marker lands 64 cycles after the first edge back
   task automatic stop_channel_clock(int k, realtime duration, bit long_stop, int follow_traces, int freq_base);
     realtime restart;
     ch_run[k] = 1'b0;
-    while (!ch_stopped[k]) begin
-      @(posedge fab_tick);
-    end
+    wait (ch_stopped[k]);
     if (long_stop) begin
       present[k] = 1'b0;
       update_held(k);
@@ -1369,6 +1396,91 @@ module pendant_demod_tb;
     if (!long_stop) begin
       wait_position(k, position_trace[k] + 1, 0);
       disturb[k] = 1'b0;
+    end
+  endtask
+
+  function automatic void others_running(int k, string what);
+    for (int j = 0; j < CHANNELS; j++) begin
+      if (j != k && !running[j]) begin
+        plan_error($sformatf("channel %0d idle during %s on channel %0d", j, what, k));
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Stops near the detector's loss time
+  // ==========================================================================
+  // A 30 ns stop, below the detector's 40 ns bound, with the enable left set.
+  // STATUS must show the channel present, enabled and running throughout,
+  // and the trace must run on over the stop.
+  task automatic stop_unreported(int k);
+    others_running(k, "a 30 ns stop");
+    fork
+      stop_channel_clock(k, 30.0, 1'b0, 0, 0);
+      begin
+        wait (ch_stopped[k]);
+        status_burst(24);
+        foreach (status_log[r]) begin
+          if (status_log[r][k] !== 1'b1 || status_log[r][4+k] !== 1'b0 || status_log[r][8+k] !== 1'b1) begin
+            fail($sformatf("channel %0d: STATUS 0x%08h in read %0d of a 30 ns stop shows a loss or reset",
+                           k, status_log[r], r));
+          end
+        end
+        $display("channel %0d: %0d STATUS reads over a 30 ns stop, none shows a loss", k, status_log.size());
+      end
+    join
+    repeat (30) @(posedge fab_tick);
+    ahb_read(8'h14 + 8'(16 * k));
+  endtask
+
+  // A 30 ns stop inside a cleared enable: reset by the enable, then a
+  // marker 64 cycles after the enable returns. One frequency follows three
+  // times, weak and then strong twice. The third trace's products rest on a
+  // small reference that the second averaged with the dither from reset, so
+  // at k = 7 its phases show the dither's state.
+  task automatic stop_disabled(int k, int freq);
+    others_running(k, "a disabled 30 ns stop");
+    ahb_write(8'h04, {28'h0, ctrl & ~(4'b1 << k)});
+    repeat (4) @(posedge fab_tick);
+    ch_run[k] = 1'b0;
+    wait (ch_stopped[k]);
+    #(30.0);
+    ch_run[k] = 1'b1;
+    repeat (4) @(posedge fab_tick);
+    ahb_write(8'h04, {28'h0, ctrl | (4'b1 << k)});
+    $display("channel %0d clock stopped for 30 ns with its enable cleared, enabled at %0.1f ns", k,
+             release_time[k]);
+    announce[k] = 1'b1;
+    queue_sync(k, release_time[k] + 0.001, 64);
+    queue_trace(k, freq, PAT_WEAK);
+    queue_trace(k, freq, PAT_TONE);
+    queue_trace(k, freq, PAT_TONE);
+  endtask
+
+  // A 150 ns stop, beyond the detector's 120 ns bound, with the enable left
+  // set. Some STATUS read must show the clock lost and the channel held.
+  task automatic stop_reported(int k, int follow_traces, int freq_base);
+    bit lost;
+    others_running(k, "a 150 ns stop");
+    fork
+      stop_channel_clock(k, 150.0, 1'b1, follow_traces, freq_base);
+      begin
+        wait (ch_stopped[k]);
+        status_burst(32);
+      end
+    join
+    lost = 1'b0;
+    foreach (status_log[r]) begin
+      if (status_log[r][k] === 1'b0 && status_log[r][4+k] === 1'b1) begin
+        lost = 1'b1;
+      end
+    end
+    if (!lost) begin
+      fail($sformatf("channel %0d: no STATUS read over a 150 ns stop shows the clock lost", k));
+    end else if (status_log[$][k] !== 1'b1) begin
+      fail($sformatf("channel %0d: clock still reported lost in the last STATUS read after a 150 ns stop", k));
+    end else begin
+      $display("channel %0d: STATUS over a 150 ns stop shows the clock lost and back", k);
     end
   endtask
 
@@ -1592,15 +1704,22 @@ module pendant_demod_tb;
   task automatic test_stops();
     realtime base;
     ch_offset  = '{1.0, 3.5, 6.0, 8.5};
+    setup_avg  = '{3, 3, 3, 7};
     ready_mode = READY_RANDOM;
     clocks_started = 1'b1;
     bring_up(4'hF);
     single_edges();
     base = $realtime;
+    // Channel 1 pauses in trace 1, whose markers after the stop and in its
+    // last bin are ignored; trace 2 follows it back to back.
     for (int k = 0; k < CHANNELS; k++) begin
       queue_sync(k, base, 64 + 2 * k);
       for (int n = 0; n < 4; n++) begin
-        queue_trace(k, hop_freq(k, n), PAT_TONE);
+        if (k == 1 && n == 1) begin
+          queue_trace_ignoring(k, hop_freq(k, n), 1210, 1213, 2047, 2047);
+        end else begin
+          queue_trace(k, hop_freq(k, n), PAT_TONE);
+        end
       end
     end
     fork
@@ -1610,9 +1729,9 @@ module pendant_demod_tb;
       end
       begin
         wait_position(1, 1, 1200);
-        stop_channel_clock(1, 30.0, 1'b0, 0, 0);
+        stop_unreported(1);
         wait_position(1, 3, 600);
-        stop_channel_clock(1, 300.0, 1'b1, 1, 0);
+        stop_reported(1, 1, 0);
       end
       begin
         wait_position(2, 1, 1900);
@@ -1620,8 +1739,10 @@ module pendant_demod_tb;
         ahb_read(8'h08);
       end
       begin
-        wait_position(3, 2, 300);
-        stop_channel_clock(3, 250.0, 1'b1, 2, 3);
+        wait_position(3, 0, 1500);
+        stop_channel_clock(3, 250.0, 1'b1, 1, 3);
+        wait_position(3, 1, 600);
+        stop_disabled(3, 1);
       end
     join
     // status while channel 0 stops again

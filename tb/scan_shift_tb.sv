@@ -5,7 +5,9 @@
 
 package scan_shift_pkg;
   bit shifting;
+  bit capturing;
   int resets_seen;
+  int capture_clears;
 endpackage
 
 module scan_shift_tb;
@@ -16,6 +18,12 @@ module scan_shift_tb;
   localparam int CHAINS = 2;
 `endif
   localparam realtime HALF_PERIOD = 20.0;
+  localparam int      MAX_LENGTH  = 4096;
+`ifdef SCAN_SHIFT_TOP
+  localparam int      REGIONS     = 12;
+`else
+  localparam int      REGIONS     = 3;
+`endif
 
   logic              shift_clk = 1'b0;
   logic              rst_n     = 1'b0;
@@ -111,6 +119,12 @@ module scan_shift_tb;
   logic [CHAINS-1:0] applied [$];
   logic [CHAINS-1:0] sampled [$];
 
+  // Regional reset flops by chain and position, and chain contents by position
+  int                  region_chain [$];
+  int                  region_position [$];
+  bit [MAX_LENGTH-1:0] contents [CHAINS];
+  bit [MAX_LENGTH-1:0] unloaded [CHAINS];
+
   // 0101..., its complement, then a pseudo-random tail that pins the delay
   function automatic bit pattern_bit(int chain_length, int cycle, logic [30:0] lfsr);
     if (cycle < chain_length) begin
@@ -138,8 +152,66 @@ module scan_shift_tb;
     return -1;
   endfunction
 
+  function automatic bit is_region(int chain, int position);
+    foreach (region_chain[index]) begin
+      if (region_chain[index] == chain && region_position[index] == position) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Load the contents with the region flops set to the given value, give one
+  // capture edge with scan_en low, and unload. Position 0 is next to scan_in.
+  task automatic load_capture_unload(bit region_value, int longest);
+    int position;
+    foreach (region_chain[index]) begin
+      contents[region_chain[index]][region_position[index]] = region_value;
+    end
+
+    scan_shift_pkg::shifting = 1'b1;
+    for (int cycle = 0; cycle < longest; cycle++) begin
+      position = longest - 1 - cycle;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        scan_in[chain] = (position < length[chain]) ? contents[chain][position] : 1'b0;
+      end
+      #HALF_PERIOD shift_clk = 1'b1;
+      #HALF_PERIOD shift_clk = 1'b0;
+    end
+    scan_shift_pkg::shifting = 1'b0;
+
+    scan_shift_pkg::capturing = 1'b1;
+    scan_en = 1'b0;
+    #HALF_PERIOD shift_clk = 1'b1;
+    #HALF_PERIOD shift_clk = 1'b0;
+    scan_en = 1'b1;
+    scan_shift_pkg::capturing = 1'b0;
+
+    scan_shift_pkg::shifting = 1'b1;
+    scan_in = '0;
+    for (int cycle = 0; cycle < longest; cycle++) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (cycle < length[chain]) begin
+          unloaded[chain][length[chain] - 1 - cycle] = scan_out[chain];
+        end
+      end
+      #HALF_PERIOD shift_clk = 1'b1;
+      #HALF_PERIOD shift_clk = 1'b0;
+    end
+    scan_shift_pkg::shifting = 1'b0;
+  endtask
+
   initial begin
     logic [30:0] lfsr [CHAINS];
+    bit [MAX_LENGTH-1:0] reference [CHAINS];
+    bit [MAX_LENGTH-1:0] trial [CHAINS];
+    bit [MAX_LENGTH-1:0] again [CHAINS];
+    int unsigned pattern;
+    int field;
+    int pair [2];
+    int differ;
+    int unstable;
+    int region_errors;
     int longest;
     int failures;
     int count;
@@ -173,7 +245,7 @@ module scan_shift_tb;
 
     longest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (length[chain] < 1) begin
+      if (length[chain] < 1 || length[chain] > MAX_LENGTH) begin
         $display("SCAN SHIFT FAIL chain %0d has length %0d", chain, length[chain]);
         $fatal(1);
       end
@@ -181,6 +253,40 @@ module scan_shift_tb;
       lfsr[chain] = 31'h1234567 + 31'(chain);
     end
     cycles = 4 * longest + 16;
+
+    // Regional reset flops as +regions=CHAIN:POSITION,...
+    if (!$value$plusargs("regions=%s", text)) begin
+      $display("SCAN SHIFT FAIL no +regions given");
+      $fatal(1);
+    end
+    field = 0;
+    value = 0;
+    for (int index = 0; index <= text.len(); index++) begin
+      if (index == text.len() || text[index] == "," || text[index] == ":") begin
+        pair[field] = value;
+        value       = 0;
+        if (index < text.len() && text[index] == ":") begin
+          field = 1;
+        end else begin
+          if (field != 1 || pair[0] >= CHAINS || pair[1] >= length[pair[0]]) begin
+            $display("SCAN SHIFT FAIL +regions=%s holds no valid chain position near character %0d", text, index);
+            $fatal(1);
+          end
+          region_chain.push_back(pair[0]);
+          region_position.push_back(pair[1]);
+          field = 0;
+        end
+      end else if (text[index] >= "0" && text[index] <= "9") begin
+        value = value * 10 + int'(text[index] - "0");
+      end else begin
+        $display("SCAN SHIFT FAIL +regions=%s is not a list of CHAIN:POSITION", text);
+        $fatal(1);
+      end
+    end
+    if (region_chain.size() != REGIONS) begin
+      $display("SCAN SHIFT FAIL %0d regional reset flops given, expected %0d", region_chain.size(), REGIONS);
+      $fatal(1);
+    end
 
     // Clear through the test-mode reset bypass, then release for the shift
     test_mode = 1'b1;
@@ -236,6 +342,66 @@ module scan_shift_tb;
     if (scan_shift_pkg::resets_seen != 0) begin
       $display("%0d registers were cleared during shift with rst_n high", scan_shift_pkg::resets_seen);
       failures++;
+    end
+
+    // Capture with the regional reset flops at 1 and at 0
+    // The first load settles the macro outputs that the capture edge reads,
+    // and a repeat of the reference load shows that the capture is
+    // deterministic. In test mode the region flops feed nothing but the
+    // bypassed reset multiplexers, so only their own positions may differ,
+    // and each captures rst_n, which is 1.
+    if (failures != 0) begin
+      $display("SCAN CAPTURE FAIL not run, the chains do not shift");
+    end else begin
+      pattern = 32'h2F6E_2B1D;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        for (int position = 0; position < length[chain]; position++) begin
+          pattern = pattern ^ (pattern << 13);
+          pattern = pattern ^ (pattern >> 17);
+          pattern = pattern ^ (pattern << 5);
+          contents[chain][position] = pattern[7];
+        end
+      end
+      load_capture_unload(1'b1, longest);
+      load_capture_unload(1'b1, longest);
+      reference = unloaded;
+      load_capture_unload(1'b0, longest);
+      trial = unloaded;
+      load_capture_unload(1'b1, longest);
+      again = unloaded;
+
+      differ        = 0;
+      unstable      = 0;
+      region_errors = 0;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        for (int position = 0; position < length[chain]; position++) begin
+          if (is_region(chain, position)) begin
+            if (reference[chain][position] !== 1'b1 || trial[chain][position] !== 1'b1) begin
+              region_errors++;
+              $display("regional reset flop at chain %0d position %0d captured %b and %b, expected 1",
+                       chain, position, reference[chain][position], trial[chain][position]);
+            end
+          end else begin
+            if (again[chain][position] !== reference[chain][position]) begin
+              unstable++;
+            end
+            if (trial[chain][position] !== reference[chain][position]) begin
+              differ++;
+              if (differ <= 20) begin
+                $display("capture differs: chain %0d position %0d", chain, position);
+              end
+            end
+          end
+        end
+      end
+      $display("capture: %0d positions differ between region flops at 0 and at 1, %0d between two equal loads, %0d registers cleared",
+               differ, unstable, scan_shift_pkg::capture_clears);
+      if (differ == 0 && unstable == 0 && region_errors == 0 && scan_shift_pkg::capture_clears == 0) begin
+        $display("SCAN CAPTURE PASS %0d regional reset flops at 0 and at 1", REGIONS);
+      end else begin
+        $display("SCAN CAPTURE FAIL");
+        failures++;
+      end
     end
 
     if (failures == 0) begin
