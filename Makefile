@@ -115,7 +115,7 @@ $(eval $(call layout_stage,$(CHANNEL),$(CB),floorplan,flow/$(CHANNEL)/floorplan.
 $(eval $(call layout_stage,$(CHANNEL),$(CB),place,$(SCRIPTS)/place.tcl,$(CB)/floorplan.odb,\
     $(call LAYOUT_COMMON,$(CHANNEL)) $(SCRIPTS)/place.tcl $(SCAN_STITCH),^set (kit|place)_))
 $(eval $(call layout_stage,$(CHANNEL),$(CB),cts,$(SCRIPTS)/cts.tcl,$(CB)/place.odb,\
-    $(call LAYOUT_COMMON,$(CHANNEL)) $(SCRIPTS)/cts.tcl,^set (kit|cts)_))
+    $(call LAYOUT_COMMON,$(CHANNEL)) $(SCRIPTS)/cts.tcl $(SCRIPTS)/macro_clock.tcl,^set (kit|cts)_))
 $(eval $(call layout_stage,$(CHANNEL),$(CB),groute,$(SCRIPTS)/groute.tcl,$(CB)/cts.odb,\
     $(call LAYOUT_COMMON,$(CHANNEL)) $(SCRIPTS)/groute.tcl,^set (kit|groute)_))
 $(eval $(call layout_stage,$(CHANNEL),$(CB),route,$(SCRIPTS)/route.tcl,$(CB)/groute.odb,\

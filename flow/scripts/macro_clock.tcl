@@ -16,18 +16,29 @@ proc net_driver {net} {
     return ""
 }
 
-proc hoist_macro_clocks {pin_name} {
+proc net_loads {net} {
+    set loads 0
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} { incr loads }
+    }
+    return $loads
+}
+
+# The branch is climbed to the nearest net of the same polarity whose driver
+# has room for one more load under the library's fanout limit (8 on IHP);
+# a full net is passed by for the next one up.
+proc hoist_macro_clocks {pin_name {max_fanout 8}} {
     set block [ord::get_db_block]
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set clock_term [$inst findITerm $pin_name]
         set leaf_net [$clock_term getNet]
 
-        # Up the branch to the nearest net of the same polarity
         set net $leaf_net
         set inverted 0
         set steps 0
-        while {$steps == 0 || $inverted} {
+        set target ""
+        while {1} {
             set driver [net_driver $net]
             if {$driver eq ""} break
             set cell [$driver getInst]
@@ -36,15 +47,20 @@ proc hoist_macro_clocks {pin_name} {
             set net [[$cell findITerm A] getNet]
             if {[string match *inv* $master]} { set inverted [expr {!$inverted}] }
             incr steps
+            if {!$inverted && [net_loads $net] < $max_fanout} {
+                set target $net
+                break
+            }
         }
-        if {$steps == 0 || $inverted} {
+        if {$target eq ""} {
             puts "hoist_macro_clocks: [$inst getName] stays on [$leaf_net getName]"
             continue
         }
 
         $clock_term disconnect
-        $clock_term connect $net
-        puts "hoist_macro_clocks: [$inst getName]/$pin_name moved $steps stages up to [$net getName]"
+        $clock_term connect $target
+        puts "hoist_macro_clocks: [$inst getName]/$pin_name moved $steps stages up to [$target getName]\
+              ([net_loads $target] loads)"
     }
 }
 
