@@ -47,19 +47,43 @@ proc leg_latency {mux} {
 # Wire estimates after each pad
 proc refresh_parasitics {} { estimate_parasitics -placement }
 
-# Long delay cells, then short ones, then buffers, until the gap closes
-proc pad_cell {gap} {
-    if {$gap > 1.0} { return $::kit_delay_cell }
-    if {$gap > 0.3} { return $::kit_short_delay_cell }
-    return $::kit_pad_buffer
+# Pad cells from the longest delay down; each is kept only where it does not
+# carry the tree past the target
+proc pad_cells {} { list $::kit_delay_cell $::kit_short_delay_cell $::kit_pad_buffer }
+
+# The one cell that a net drives
+proc only_load {net} {
+    set loads {}
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} { lappend loads [$term getInst] }
+    }
+    if {[llength $loads] != 1} { error "clock_balance: [$net getName] has [llength $loads] loads, not one" }
+    lindex $loads 0
+}
+
+# Takes a pad out again: its loads go back to its input net
+proc remove_pad {inst} {
+    set in_net  [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm X] getNet]
+    foreach term [$out_net getITerms] {
+        if {[$term getInst] eq $inst} continue
+        $term disconnect
+        $term connect $in_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
 }
 
 # ----------------------------------------------------------------------------
 # Tree roots
 # ----------------------------------------------------------------------------
 # Pads only add delay, so each call raises every tree to the latest one.
-# Each pad is legalized before the tree is timed again, since the free
-# sites near a mux at the south edge can lie far from it.
+# A tree that needs pads first gets a clock buffer at its root, so that the
+# delay cells, whose drive is weak, each drive one cell only and not the
+# root net with its clock gates and long wires. Each pad is legalized before
+# the tree is timed again, since the free sites near a mux at the south edge
+# can lie far from it, and a pad that would carry the tree more than the
+# tolerance past the target is taken out for the next shorter one.
 proc balance_trees {} {
     set block [ord::get_db_block]
     set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -74,14 +98,36 @@ proc balance_trees {} {
         set cell [mux_cell $mux]
         set location [lmap v [inst_centre [$block findInst $cell]] { expr {$v / double($dbu)} }]
         set pads 0
-        while {$target - $latency($clock) > $::balance_tolerance} {
+        set root_pin [$block findITerm $cell/X]
+        if {$target - $latency($clock) > $::balance_tolerance
+                && [$block findInst root_drive_$clock] eq "NULL"} {
             set root [get_full_name [get_nets -of_objects [get_pins $cell/X]]]
-            insert_buffer -net $root -buffer_cell [pad_cell [expr {$target - $latency($clock)}]] \
-                -location $location -buffer_name root_pad_${clock} -net_name root_pad_${clock}
+            insert_buffer -net $root -buffer_cell $::kit_clock_buffer -location $location \
+                -buffer_name root_drive_$clock -net_name root_drive_$clock
+            [only_load [$root_pin getNet]] rename root_drive_$clock
             detailed_placement
             refresh_parasitics
             set latency($clock) [tree_latency $clock]
-            incr pads
+        }
+        foreach pad_cell [pad_cells] {
+            while {$target - $latency($clock) > $::balance_tolerance} {
+                set root [get_full_name [get_nets -of_objects [get_pins $cell/X]]]
+                insert_buffer -net $root -buffer_cell $pad_cell -location $location \
+                    -buffer_name root_pad_${clock} -net_name root_pad_${clock}
+                set pad [only_load [$root_pin getNet]]
+                detailed_placement
+                refresh_parasitics
+                set padded [tree_latency $clock]
+                if {$padded > $target + $::balance_tolerance} {
+                    remove_pad $pad
+                    detailed_placement
+                    refresh_parasitics
+                    set latency($clock) [tree_latency $clock]
+                    break
+                }
+                set latency($clock) $padded
+                incr pads
+            }
         }
         puts [format "clock_balance: %-8s %2d root pads, mean arrival %.3f ns" $clock $pads $latency($clock)]
     }
@@ -219,16 +265,35 @@ proc balance_legs {} {
         set cell [mux_cell $mux]
         set location [lmap v [inst_centre [$block findInst $cell]] { expr {$v / double($dbu)} }]
         set pads 0
-        while {$target - $leg($mux) > $::balance_tolerance} {
-            insert_buffer -load_pins [get_pins $cell/A1] -buffer_cell [pad_cell [expr {$target - $leg($mux)}]] \
-                -location $location -buffer_name leg_pad_${mux} -net_name leg_pad_${mux}
-            detailed_placement
-            refresh_parasitics
-            set leg($mux) [leg_latency $mux]
-            incr pads
+        set leg_pin [$block findITerm $cell/A1]
+        foreach pad_cell [pad_cells] {
+            while {$target - $leg($mux) > $::balance_tolerance} {
+                insert_buffer -load_pins [get_pins $cell/A1] -buffer_cell $pad_cell \
+                    -location $location -buffer_name leg_pad_${mux} -net_name leg_pad_${mux}
+                set pad [net_driver_inst [$leg_pin getNet]]
+                detailed_placement
+                refresh_parasitics
+                set padded [leg_latency $mux]
+                if {$padded > $target + $::balance_tolerance} {
+                    remove_pad $pad
+                    detailed_placement
+                    refresh_parasitics
+                    set leg($mux) [leg_latency $mux]
+                    break
+                }
+                set leg($mux) $padded
+                incr pads
+            }
         }
         puts [format "clock_balance: %-16s %2d leg pads, scan_clk at %.3f ns" $mux $pads $leg($mux)]
     }
+}
+
+proc net_driver_inst {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { return [$term getInst] }
+    }
+    error "clock_balance: [$net getName] has no driving cell"
 }
 
 # Report of the balance, written again after the repairs
