@@ -52,8 +52,9 @@ whether the delivered database has passed sign-off, and the run records
 ==================
 
 The pins of the block lie on three sides, as listed below. Within the west edge
-the pins of channel k lie beside partition k, from channel 0 in the north to
-channel 3 at the south end.
+the pins of channels 0 to 2 lie beside their partitions, from channel 0 in the
+north, and those of channel 3 between channels 1 and 2, level with the channel
+between those partitions.
 
 ========================== ================================================================ ==============================
 Side                       Pins                                                             Connects to

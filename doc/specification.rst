@@ -439,13 +439,23 @@ Region           x (um)         Height (um) Content
 Top strip        0 to 40        3,240       ADC and clock port buffers, ``u_clock_mux_ch0`` to ``_ch3``
 West arm         40 to 2,440    3,200       ``u_channel0`` to ``u_channel2`` from north to south, 40 um
                                             channels between them
-South channel    40 to 2,440    40          ``ch_clk3`` and ADC 3 routes, under ``u_channel2``
+South channel    40 to 2,440    40          ``scan_clk`` trunk east to ``u_clock_mux_fab``, under ``u_channel2``
 Vertical channel 2,440 to 2,480 3,240       routes between the arm, the notch and ``u_channel3``
 Partition 3      2,480 to 4,880 1,040       ``u_channel3``, its north edge on the notch's south edge
 East strip       4,880 to 4,960 1,040       front-end routes of channel 3
 Top logic        2,480 to 4,960 530         top units and ``u_clock_mux_fab``, above the south pins
 Notch            2,480 to 4,960 about 1,690 blockage for the front-end controller
 ================ ============== =========== ============================================================
+
+The plan brought ``ch_clk3`` and the ADC 3 samples in at the south end of the
+west edge, east along the south channel and north through the vertical
+channel. At full size the outputs of ``u_channel0`` and ``u_channel1`` already
+fill the vertical channel (its two vertical layers give about 166 tracks), and
+with channel 3's 25 nets added, 164 nets crossed one of its rows and global
+routing overflowed. Channel 3's pins therefore enter the west edge level with
+the channel between ``u_channel1`` and ``u_channel2``, which runs straight east
+to ``u_channel3``'s west pins at the same height, and ``u_clock_mux_ch3``
+stands in the strip beside them.
 
 The top logic region is 2,480 x 530 um, 1.31 mm². The 10,000 estimated cells at
 30 um² fill 23% of it, which leaves room for the FIFO storage and for the
@@ -455,7 +465,7 @@ buffers of long routes. The pins of the top are placed by edge as follows.
 Edge                          Pins                                                         Count
 ============================= ============================================================ =====
 West, from north              ``ch_clk{k}``, ``adc{k}_*`` beside partition k, channel 3    100
-                              at the south end
+                              level with the channel between partitions 1 and 2
 Notch, west edge              ``fe0_*``, ``fe1_*``, ``fe2_*``                              9
 Notch, south edge, east end   ``fe3_*``                                                    3
 South, foot of the strip      ``scan_clk``                                                 1

@@ -29,7 +29,7 @@ proc dbu       {value}      { expr {round($value * $::dbu)} }
 # ----------------------------------------------------------------------------
 # The die is the bounding box of an L. Its west arm holds u_channel0 to
 # u_channel2 from north to south, with a channel between each pair and one
-# more along the south edge for channel 3's clock and samples. The south-east
+# more along the south edge for the scan clock's east trunk. The south-east
 # quarter holds u_channel3 over the top logic, and the north-east quarter
 # (the notch) is closed to cells and wires on every layer.
 #

@@ -50,7 +50,7 @@ $(eval $(call layout_stage,$(TOP),$(TB),floorplan,flow/$(TOP)/floorplan.tcl,$(TB
     $(call LAYOUT_COMMON,$(TOP)) flow/$(TOP)/floorplan.tcl flow/$(TOP)/pins.tcl flow/$(TOP)/pdn.tcl \
     $(SCAN_SWAP) $(TB)/stamps/views,^set (kit|floorplan|pdn)_))
 $(eval $(call layout_stage,$(TOP),$(TB),place,$(SCRIPTS)/place.tcl,$(TB)/floorplan.odb,\
-    $(call LAYOUT_COMMON,$(TOP)) $(SCRIPTS)/place.tcl $(SCAN_STITCH),^set (kit|place)_))
+    $(call LAYOUT_COMMON,$(TOP)) $(SCRIPTS)/place.tcl $(SCAN_STITCH) flow/$(TOP)/regroup.tcl,^set (kit|place)_))
 $(eval $(call layout_stage,$(TOP),$(TB),cts,flow/$(TOP)/cts.tcl,$(TB)/place.odb,\
     $(call LAYOUT_COMMON,$(TOP)) flow/$(TOP)/cts.tcl flow/$(TOP)/clock_balance.tcl flow/$(TOP)/diodes.tcl \
     flow/$(TOP)/regroup.tcl flow/$(TOP)/port_buffers.tcl,^set (kit|cts)_))

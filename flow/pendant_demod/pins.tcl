@@ -37,8 +37,12 @@ proc pin_centre {name} {
 # ADC samples and channel clocks
 # ----------------------------------------------------------------------------
 # Each channel's pins enter the west edge beside its partition's own west
-# pins. Channel 3's enter at the south end, level with the south channel
-# that carries them east.
+# pins. Channel 3's enter level with the channel between u_channel1 and
+# u_channel2, which carries them east straight to u_channel3's west pins at
+# the same height. (Carried along the south channel and north through the
+# vertical channel, as first planned, they crossed the outputs of
+# u_channel0 and u_channel1 there: 164 nets passed one row of the 40 um
+# vertical channel, and global routing overflowed by 1,909 tracks.)
 lassign [partition_pin_span {ch_clk adc_i* adc_q*}] west_low west_high
 set west_mid [expr {($west_low + $west_high) / 2}]
 
@@ -50,8 +54,9 @@ for {set k 0} {$k < 4} {incr k} {
         set y0 [expr {$arm_y($k) + $west_mid - $reach / 2}]
         set y1 [expr {$arm_y($k) + $west_mid + $reach / 2}]
     } else {
-        set y0 $kit_row_height
-        set y1 [expr {$y0 + $reach}]
+        set level [expr {($arm_y(2) + $part_h + $arm_y(1)) / 2}]
+        set y0 [expr {$level - $reach / 2}]
+        set y1 [expr {$level + $reach / 2}]
     }
     set_io_pin_constraint -pin_names $pins -region [format "left:%.2f-%.2f" $y0 $y1]
     lappend placed {*}$pins

@@ -56,5 +56,45 @@ proc gather_region_cells {} {
             incr added
         }
     }
+
+    # Fan-out buffers whose loads all lie in the region join it too, though
+    # their input comes from outside: a buffer that splits a net from a
+    # partition's pin before the vertical channel makes each branch cross
+    # the channel, where one crossing would do. Buffers that drive a single
+    # load (repeaters along a long route) stay where repair put them.
+    set joined 1
+    while {$joined} {
+        set joined 0
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $member $name]} continue
+            if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+            set inputs {}
+            set outputs {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+                if {[$iterm isInputSignal]} { lappend inputs $iterm }
+                if {[$iterm isOutputSignal]} { lappend outputs $net }
+            }
+            if {[llength $inputs] != 1 || [llength $outputs] != 1} continue
+            set net [lindex $outputs 0]
+            if {[llength [$net getBTerms]] > 0} continue
+            set loads 0
+            set inside 1
+            foreach term [$net getITerms] {
+                if {![$term isInputSignal]} continue
+                # Antenna diodes stand where their gates are and carry no load
+                if {[[[$term getInst] getMaster] getName] eq $::kit_diode_cell} continue
+                incr loads
+                if {![dict exists $member [[$term getInst] getName]]} { set inside 0 }
+            }
+            if {$loads < 2 || !$inside} continue
+            $group addInst $inst
+            dict set member $name 1
+            incr added
+            set joined 1
+        }
+    }
     puts "regroup: $added cells added to the top logic region"
 }

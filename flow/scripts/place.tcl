@@ -26,6 +26,15 @@ repair_design
 repair_tie_fanout -separation 5 [join $kit_tie_low /]
 repair_tie_fanout -separation 5 [join $kit_tie_high /]
 
+# A level with a cell region (the top) takes the port buffers and repair
+# buffers that serve only the region into it before they are legalized;
+# left out, the legalizer sets them outside the region, often millimetres
+# away, and the repair that follows strings routes to them.
+if {[file exists $flow_dir/regroup.tcl]} {
+    source $flow_dir/regroup.tcl
+    gather_region_cells
+}
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -33,6 +42,9 @@ check_placement -verbose
 # Setup ahead of the tree
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $place_setup_margin
+if {[llength [info commands gather_region_cells]]} {
+    gather_region_cells
+}
 detailed_placement
 check_placement -verbose
 
