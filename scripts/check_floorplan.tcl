@@ -580,11 +580,26 @@ proc ::floorplan_check::check_top {block def} {
       }
     }
   }
-  for {set k 1} {$k < [llength $channel_y]} {incr k} {
-    set above [lindex $channel_y [expr {$k - 1}]]
-    set below [lindex $channel_y $k]
-    if {[lindex $below 2] >= [lindex $above 1]} {
-      lappend wrong "channel [lindex $below 0] pins not south of channel [lindex $above 0]"
+  # Channels 0 to 2 from north to south; channel 3 between channels 1 and 2,
+  # level with the channel between u_channel1 and u_channel2
+  set order {0 1 3 2}
+  set spans [dict create]
+  foreach entry $channel_y { dict set spans [lindex $entry 0] [lrange $entry 1 2] }
+  for {set i 1} {$i < [llength $order]} {incr i} {
+    set a [lindex $order [expr {$i - 1}]]
+    set b [lindex $order $i]
+    if {![dict exists $spans $a] || ![dict exists $spans $b]} continue
+    if {[lindex [dict get $spans $b] 1] >= [lindex [dict get $spans $a] 0]} {
+      lappend wrong "channel $b pins not south of channel $a"
+    }
+  }
+  if {[dict exists $spans 3] && [dict exists $partitions u_channel1] && [dict exists $partitions u_channel2]} {
+    set gap_low  [lindex [box_um [[dict get $partitions u_channel2] getBBox]] 3]
+    set gap_high [lindex [box_um [[dict get $partitions u_channel1] getBBox]] 1]
+    set middle [expr {($gap_low + $gap_high) / 2.0}]
+    lassign [dict get $spans 3] low high
+    if {$low > $middle || $high < $middle} {
+      lappend wrong "channel 3 pins at y [format %.0f-%.0f $low $high] not level with the channel at y [format %.0f $middle]"
     }
   }
   foreach bterm [signal_bterms $block] {
