@@ -234,3 +234,33 @@ held. They are listed below in the same form.
        (section 3, regional resets).
      - Capture cycle in the scan simulation with the region flops loaded
        with 0 and with 1, whose unloads must agree.
+
+4 Findings from layout
+======================
+
+One fault of the plan showed only in the layout's global routing. It is
+listed in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 19
+     - The plan brought channel 3's ADC data and clock in at the south end
+       of the west edge and north through the 40 um vertical channel, which
+       also carries every port of ``u_channel0`` and ``u_channel1`` to the
+       top logic. Its two vertical layers give about 166 tracks; 164 nets
+       crossed one of its rows and global routing overflowed by 1,909
+       tracks.
+     - serious
+     - Channel 3's pins enter the west edge level with the channel between
+       ``u_channel1`` and ``u_channel2``, which leads straight to
+       ``u_channel3``'s west pins (specification, floorplan), and buffers
+       that serve only the top logic stay in its region.
+     - Global routing with no overflow; the floorplan check holds the pin
+       order.

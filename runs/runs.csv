@@ -8,3 +8,5 @@ run,commit,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 006,51e1a66,2026-12-22,pendant_demod,gds,1.653,0.000,0.101,0,0,473591,layout K2: tree/leg offsets from extraction; ECO without data ports; sign-off slack and electrical PASS (setup 1.591 hold 0.013)
 007,51e1a66,2026-12-22,pendant_demod,gds,1.703,0.000,0.157,0,0,523050,partition views rebuilt (880.74 um high); channel foot without rows; ECO repairs func hold (margin 0.2) and pads shift data inputs; sign-off timing+layout+logic groups PASS, 20 checks (setup 1.590 hold 0.005 IR 0.196%); DRC and LVS not run
 008,e29f69a,2026-12-22,pendant_demod,signoff,1.590,0.000,0.005,0,0,,release run; partition SIGNOFF PASS (setup 0.266 hold 0.072); top FAIL gatesim and lvs gds/macros
+009,5750156,2026-12-22,pendant_demod,signoff,1.836,0.000,0.028,0,0,540239,partition SIGNOFF PASS; top FAIL only on the gate-level pending row (all gatesim items passed); top DRC/LVS had not seen the partitions (merge fault); flat timing FAIL (shift skew 0.893 ns, func hold -0.127 ns)
+010,8af4fc3,2026-12-22,pendant_demod,signoff,0.264,0.000,0.003,0,0,547689,clean rebuild; partition FAIL electrical (fanout 9 after SRAM clock hoist); top DRC and LVS PASS with the partitions' layout merged; top FAIL electrical (root pad 422 fF) and levels; flat timing FAIL (trees raised to 4.2-4.5 ns)
