@@ -272,7 +272,7 @@ SIGNOFF_FLAGS ?=
 signoff: channel top
 	-signoff run signoff/$(CHANNEL).toml $(SIGNOFF_FLAGS)
 	-signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
-	$(MAKE) check-floorplan-channel check-floorplan-top check-scan check-reset-x check-flat-timing long-stops
+	$(MAKE) -k check-floorplan-channel check-floorplan-top check-scan check-reset-x check-flat-timing long-stops
 
 # ----------------------------------------------------------------------------
 # Continuous integration

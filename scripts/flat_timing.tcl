@@ -83,7 +83,24 @@ proc ::flat_timing::session {mode corner out} {
   read_sdc [need_file $root/constraints/pendant_demod_$mode.sdc]
   set_propagated_clock [all_clocks]
 
+  # Exceptions that end on a partition's pins end on leaf pins where the top
+  # reads the partition as a block, but here those pins are hierarchical and
+  # end no path, so each such exception of the mode's constraints is applied
+  # again through them.
+  set through 0
+  set sdc [open $root/constraints/pendant_demod_$mode.sdc]
+  foreach line [split [read $sdc] "\n"] {
+    if {![regexp {^\s*(set_max_delay|set_false_path|set_multicycle_path)\s} $line]} continue
+    if {![regexp -- {-to \[get_pins \{u_channel[^\}]*\}\]} $line]} continue
+    set partition_line [regsub -- {-to (\[get_pins \{u_channel)} $line {-through \1}]
+    eval $partition_line
+    puts "flat_timing: applied through partition pins: $partition_line"
+    incr through
+  }
+  close $sdc
+
   set results [open $out/$mode.$corner.tsv w]
+  puts $results "through\t$through"
 
   # Slack
   puts $results "hold\t[format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
@@ -163,7 +180,7 @@ proc ::flat_timing::judge {out} {
     foreach line $lines {
       set fields [split $line "\t"]
       switch [lindex $fields 0] {
-        setup - hold - clock_pins - unclocked - end {
+        setup - hold - clock_pins - unclocked - end - through {
           dict set values [lindex $fields 0] [lindex $fields 1]
         }
         domain {
