@@ -134,6 +134,57 @@ proc balance_trees {} {
 }
 
 # ----------------------------------------------------------------------------
+# Partition clock pins
+# ----------------------------------------------------------------------------
+# The tree builder takes a partition's clock pin as one sink with the
+# latency of its view, and extraction showed each partition's registers
+# ahead of the top registers of its tree (cts_partition_lag, in ns, from
+# the flat timing of a routed layout). The flat skew of a channel domain
+# runs from the partition's SRAM clock pins, the earliest, to the latest top
+# register, so each partition's clock pin is delayed by its lag, less the
+# tolerance, with pads on that pin alone.
+proc lag_partitions {} {
+    set block [ord::get_db_block]
+    set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+    refresh_parasitics
+    foreach {partition lag} $::cts_partition_lag {
+        if {[$block findInst part_pad_$partition] ne "NULL"} continue
+        set pin [$block findITerm $partition/ch_clk]
+        if {$pin eq "NULL"} { error "clock_balance: no clock pin on $partition" }
+        set start [pin_latency $partition/ch_clk]
+        set goal  [expr {$start + $lag - $::balance_tolerance / 2}]
+        set pin_box [$pin getBBox]
+        set location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu)}]]
+        set pads 0
+        set arrival $start
+        # A partition's clock pin is a large load: the clock buffer is the
+        # shortest pad there, and the weak cells come first only as longer ones.
+        foreach pad_cell [concat [pad_cells] $::kit_clock_buffer] {
+            while {$goal - $arrival > $::balance_tolerance / 2} {
+                insert_buffer -load_pins [get_pins $partition/ch_clk] -buffer_cell $pad_cell \
+                    -location $location -buffer_name part_pad_$partition -net_name part_pad_$partition
+                set pad [net_driver_inst [$pin getNet]]
+                if {$pads == 0} { $pad rename part_pad_$partition }
+                detailed_placement
+                refresh_parasitics
+                set padded [pin_latency $partition/ch_clk]
+                if {$padded > $goal + $::balance_tolerance / 2} {
+                    remove_pad $pad
+                    detailed_placement
+                    refresh_parasitics
+                    set arrival [pin_latency $partition/ch_clk]
+                    break
+                }
+                set arrival $padded
+                incr pads
+            }
+        }
+        puts [format "clock_balance: %-10s %d clock pin pads, arrival %.3f to %.3f ns (lag %.2f)" \
+            $partition $pads $start $arrival $lag]
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Scan clock trunks
 # ----------------------------------------------------------------------------
 # The scan_clk pin stands at the foot of the strip. One trunk runs north up

@@ -45,6 +45,7 @@ source $flow_dir/clock_balance.tcl
 build_scan_trunk
 foreach round {1 2} {
     balance_trees
+    lag_partitions
     balance_legs
     gather_region_cells
     detailed_placement

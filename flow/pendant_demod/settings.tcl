@@ -77,10 +77,15 @@ set cts_hold_margin       0.1
 set cts_shift_hold_margin 0.0
 set cts_leg_spacing       400.0
 
-# Extracted less estimated arrival (ns) of each tree and scan_clk leg, as
-# measured on a routed layout of this floorplan (run 005)
-set cts_latency_offsets   {ch_clk0 -0.78 ch_clk1 -0.34 ch_clk2 -0.14 ch_clk3 -0.19 fab_clk 0.18}
-set cts_leg_offsets       {u_clock_mux_ch0 -0.23 u_clock_mux_ch1 -0.18 u_clock_mux_ch2 -0.11 u_clock_mux_ch3 -0.08 u_clock_mux_fab -0.19}
+# Extracted less estimated arrival (ns) of each tree's top registers and of
+# each scan_clk leg, as measured on a routed layout of this floorplan: the
+# flat timing of run 011 against its clock tree stage's estimates
+set cts_latency_offsets   {ch_clk0 -0.05 ch_clk1 0.30 ch_clk2 -0.04 ch_clk3 0.05 fab_clk 0.04}
+set cts_leg_offsets       {u_clock_mux_ch0 -0.26 u_clock_mux_ch1 -0.20 u_clock_mux_ch2 -0.14 u_clock_mux_ch3 -0.17 u_clock_mux_fab -0.13}
+# How far each partition's registers arrived ahead of the top registers of
+# its tree (ns), from the same run; u_channel1's arrived 0.05 ns after them
+# and take no pad
+set cts_partition_lag     {u_channel0 0.20 u_channel2 0.19 u_channel3 0.18}
 
 # ----------------------------------------------------------------------------
 # Global route
