@@ -294,6 +294,14 @@ ci-floorplan: $(CB)/place.odb
 	BEFORE_TREE=1 $(call floorplan_check,$(CB)/place.def,flow/$(CHANNEL)/settings.tcl,$(CB)/reports/scan_chains.txt)
 
 # ----------------------------------------------------------------------------
+# README picture
+# ----------------------------------------------------------------------------
+# doc/layout.png is generated: the top's final layout as flow/scripts/
+# picture.tcl draws it, copied here so that the README shows it.
+layout-picture: $(TB)/pictures/final.png
+	cp $< doc/layout.png
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 HANDOFF = build/handoff

@@ -10,3 +10,5 @@ run,commit,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 008,e29f69a,2026-12-22,pendant_demod,signoff,1.590,0.000,0.005,0,0,,release run; partition SIGNOFF PASS (setup 0.266 hold 0.072); top FAIL gatesim and lvs gds/macros
 009,5750156,2026-12-22,pendant_demod,signoff,1.836,0.000,0.028,0,0,540239,partition SIGNOFF PASS; top FAIL only on the gate-level pending row (all gatesim items passed); top DRC/LVS had not seen the partitions (merge fault); flat timing FAIL (shift skew 0.893 ns, func hold -0.127 ns)
 010,8af4fc3,2026-12-22,pendant_demod,signoff,0.264,0.000,0.003,0,0,547689,clean rebuild; partition FAIL electrical (fanout 9 after SRAM clock hoist); top DRC and LVS PASS with the partitions' layout merged; top FAIL electrical (root pad 422 fF) and levels; flat timing FAIL (trees raised to 4.2-4.5 ns)
+011,7e01ccb,2026-12-22,pendant_demod,signoff,1.384,0.000,0.048,0,0,530150,partition SIGNOFF PASS; top SIGNOFF PASS in run 011b (d3e2c76) after the stale pending row went; global route 0 overflow; flat timing FAIL (skew 0.72 per channel domain, shift skew 1.34, shift fast hold -0.074)
+012,97dc322,2026-12-22,pendant_demod,signoff,1.189,0.000,0.018,0,0,531220,top rebuilt from the tree with measured offsets and partition clock pin lag; SIGNOFF PASS; flat timing: only shift skew 0.803 ns fails (insertion 5.044); long stops PASS

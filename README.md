@@ -16,55 +16,49 @@ from the optical front-end controller.
 
 ## Status
 
-Run 009 (`make signoff SIGNOFF_FLAGS=--record NUM_THREADS=4` in the working
-checkout on commit 5750156) gave SIGNOFF PASS for the channel partition
-`demod_channel`. **The top level is not signed off.** Its verdict was
-SIGNOFF FAIL only because the pending row for gate-level simulation no
-longer failed: all gate-level items passed once the SRAM wrapper's slot
-assertions waited for the region's reset, and the row has been removed
-since. LVS item gds/macros stays open. Its cause is found: the GDS merge of the
-top read the partition's LEF by a relative path, which the DEF reader takes
-from the DEF's folder, so it skipped that LEF with only a warning and left
-the `demod_channel` cell empty. The top's DRC and LVS in runs 008 and 009
-therefore did not see the partitions' interior. The merge fix is listed in
-`signoff/pending` and has not been run yet. Flat
-timing, an own check, still fails on scan-mode skew (0.893 ns) and a
-flat functional hold of -0.127 ns. The table below still gives the figures
-of run 008 on commit e29f69a; the figures of run 009 are not yet entered.
-The directed tests asked for by the second review (reference convergence,
-short clock stops, scan capture) are written down in the design review but
-are not yet in the repository.
+Generated picture: `make layout-picture` copies the top's final layout as
+the flow draws it; the one above is of run 012's layout (commit 97dc322).
 
-Targets against measured results are listed below. The figures come from run 008 on commit e29f69a, except where a row names
-another source.
+**Signed off:** the channel partition `demod_channel` gave SIGNOFF PASS in
+run 011 (commit 7e01ccb), and the top `pendant_demod` gave SIGNOFF PASS in
+run 011b (commit d3e2c76, the same layout as run 011). Run 012 (commit 97dc322) rebuilt the top's clock trees on offsets measured by extraction and gave SIGNOFF PASS again; its figures are in the table.
+
+**Open** (each has its figure in `signoff/pending` or below):
+
+- Flat timing, a project check that the sign-off command does not make,
+  fails. After run 012 only the scan clock's flat skew in `shift` misses: 0.803 ns against 0.7 ns, with its insertion at 5.044 ns against 5.1 ns, so padding the trees further cannot close it (`runs/012_tree_calibration.rst`). Functional skew per domain (at most 0.636 ns), insertion, and flat setup and hold in both modes pass.
+  The other own checks passed on run 012's layout: floorplan and pins of
+  both levels, scan shift and capture through all 13 chains, the four-state
+  reset run, and the 40,000-cycle netlist run with channel clock stops.
+- RTL freeze is not declared yet.
+- Surviving mutants: 4 of 30 at the partition and 2 of 30 at the top (run
+  011), listed in `runs/011_both_signed_off.rst`; they have no stronger
+  test yet.
+
+Targets against measured results follow. Partition figures are from run 011
+on commit 7e01ccb; top figures from run 012 on commit 97dc322, the own checks' figures from the same run.
 
 | Target | Limit | Partition | Top |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | FAIL (gatesim, lvs) |
-| Setup slack, all modes and corners | >= 0 ns | +0.266 ns | +1.590 ns |
-| Hold slack, slow and fast corners | >= 0 ns | +0.072 ns | +0.005 ns |
-| Clock skew (sign-off figure) | 0.7 ns per domain | 0.215 ns | 0.723 ns (open) |
-| Clock insertion, port to register | 5.1 ns | 1.16 ns (partition tree) | 4.68 ns top registers; flat 3.17 ns func, 5.28 ns shift (open) |
-| Flat skew per domain (own check) | 0.7 ns | | 0.957 ns (open) |
-| Static IR drop | 2.0% / 1.0% | 0.14% | 0.20% |
-| Standard-cell utilization | 53% | 52.9% of rows (own check) | n/a |
-| Plain channels between partitions | <= 40 um | n/a | 39.84 um (own check, run 007) |
-| Cells (synthesized) | 36,000 / 20,000 | 14,953 | 9,817 (66,944 all levels) |
+| Sign-off verdict | SIGNOFF PASS | PASS (run 011) | PASS (run 012) |
+| Setup slack, all modes and corners | >= 0 ns | +1.039 ns | +1.189 ns |
+| Hold slack, slow and fast corners | >= 0 ns | +0.019 ns | +0.018 ns |
+| Clock insertion, port to register (flat, own check) | 5.1 ns | | 3.96 ns func; 5.044 ns shift |
+| Skew per domain (flat, own check) | 0.7 ns | | 0.636 ns func (worst domain); 0.803 ns shift (open) |
+| Static IR drop | 2.0% / 1.0% | 0.125% | 0.112% |
+| Standard-cell utilization | 53% | 51.9% of rows (own check) | n/a |
+| Plain channels between partitions | <= 40 um | n/a | 39.84 um (own check) |
+| Cells (synthesized) | | 14,926 | 9,785 |
 | Phase throughput (`bench_phase_gbps`) | >= 6.4 Gb/s | 6.4 | 6.4 |
 | Router and DRC violations | 0 | 0 | 0 |
-| Mutants caught (all / control) | 85% / 70% | 93% / 95% | 90% / 95% |
-| Line / branch coverage | 90% | 100% / 97.3% | 100% / 98.0% |
-| Power at the workload | estimate | 37.9 mW | 162.4 mW with partitions |
+| Mutants caught (all / control) | 85% / 70% | 86.7% / 95% | 86.7% / 95% |
+| Line / branch coverage | 90% | 100% / 97.9% | 100% / 98.4% |
+| Power at the workload | estimate | 36.7 mW | 161.6 mW with partitions |
 | Die | | 2,403.36 x 880.74 um | 4,966.56 x 2,778.30 um |
 
 The power and IR figures of the top rest on the partition's Liberty power
-and are estimates. The project's own checks run by `make signoff` gave, on run 008: scan shift
-PASS through all 13 chains, four-state reset PASS, floorplan PASS at both
-levels, the 40,000-cycle netlist run with sixteen stops BENCH PASS, and flat
-timing FAIL (skew, shift hold and shift insertion, listed in
-`signoff/pending`). Details are in `runs/008_release.rst`.
-
-Open items are in `signoff/pending`, each with its figure and cause.
+and are estimates. Each run's record is in `runs/`, and the table of runs in
+`runs/runs.csv`.
 
 ## Building
 
