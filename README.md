@@ -23,6 +23,12 @@ the flow draws it; the one above is of run 012's layout (commit 97dc322).
 run 011 (commit 7e01ccb), and the top `pendant_demod` gave SIGNOFF PASS in
 run 011b (commit d3e2c76, the same layout as run 011). Run 012 (commit 97dc322) rebuilt the top's clock trees on offsets measured by extraction and gave SIGNOFF PASS again; its figures are in the table.
 
+**RTL freeze:** the RTL is frozen at commit a95f342 (partition 14,926 cells,
+228,217 um² of standard cells at synthesis; top 9,785 cells; partition
+2,403.36 x 880.74 um and die 4,966.56 x 2,778.30 um at 53% utilization).
+Since then an RTL change needs a reason from a report, a review or a failing
+test (`runs/013_rtl_freeze.rst`).
+
 **Open** (each has its figure in `signoff/pending` or below):
 
 - Flat timing, a project check that the sign-off command does not make,
@@ -30,7 +36,6 @@ run 011b (commit d3e2c76, the same layout as run 011). Run 012 (commit 97dc322) 
   The other own checks passed on run 012's layout: floorplan and pins of
   both levels, scan shift and capture through all 13 chains, the four-state
   reset run, and the 40,000-cycle netlist run with channel clock stops.
-- RTL freeze is not declared yet.
 - Surviving mutants: 4 of 30 at the partition and 2 of 30 at the top (run
   011), listed in `runs/011_both_signed_off.rst`; they have no stronger
   test yet.
