@@ -22,6 +22,7 @@ module pendant_demod_tb;
   localparam int READY_WORST  = 1;
   localparam int READY_RANDOM = 2;
   localparam int READY_STALL  = 3;
+  localparam int READY_LONG   = 4;
 
   localparam int CMD_TRACE  = 0;
   localparam int CMD_IDLE   = 1;
@@ -256,6 +257,13 @@ module pendant_demod_tb;
   int           ready_low_run;
   int           stall_channel;
   int           stall_left;
+  int           long_channel;
+  int           long_word;
+  int           long_seen;
+  int           long_cycles;
+  int           long_left;
+  bit           long_done;
+  realtime      idle_ticks [$];
   event         stall_started;
   bit           judge = 1'b0;
   logic         cap_valid;
@@ -1116,6 +1124,35 @@ module pendant_demod_tb;
           -> stall_started;
         end
       end
+      READY_LONG: begin
+        // one stall beyond the sink rules, from the word of channel
+        // long_channel with index long_word in its trace; ready stays high
+        // before and after it
+        value = 1'b1;
+        if (long_left > 0) begin
+          value = 1'b0;
+          long_left--;
+          if (long_left == 0) begin
+            long_done = 1'b1;
+          end
+        end else if (!long_done && long_channel >= 0 && judge && st_valid === 1'b1
+                     && st_chan === 2'(long_channel) && word_appear == $realtime) begin
+          long_seen++;
+          if (long_seen == long_word + 1) begin
+            value     = 1'b0;
+            long_left = long_cycles - 1;
+            $display("stall of %0d cycles beyond the sink rules from %0.1f ns, word %0d of channel %0d held",
+                     long_cycles, $realtime, long_word, long_channel);
+          end
+        end
+        if (!value || long_done) begin
+          // the rules' windows restart after the deliberate stall
+          ready_history = '1;
+          ready_filled  = 0;
+          ready_low_run = 0;
+          return value;
+        end
+      end
       READY_RANDOM: begin
         highs = $countones(ready_history[14:0]);
         value = 1'b1;
@@ -1246,6 +1283,9 @@ module pendant_demod_tb;
         if (!rst_n && st_valid !== 1'b0) begin
           fail("st_valid during chip reset");
         end
+        if (!rst_fell && rst_n && st_valid === 1'b0) begin
+          idle_ticks.push_back($realtime);
+        end
       end
       if (rst_fell) begin
         word_shown = 1'b0;
@@ -1314,6 +1354,46 @@ module pendant_demod_tb;
             fail($sformatf("round-robin: word of channel %0d at %0.1f ns follows channel %0d while channel %0d waited since %0.1f ns",
                            current_chan, grants[i].appear, previous, j, g.sampled + min_latency[g.uid]));
           end
+        end
+      end
+    end
+  endfunction
+
+  // A word that surely waits (as in the round-robin check) must not meet a
+  // cycle with st_valid low before it appears: the round-robin rule names
+  // the next word whenever a word waits (interface specification, section
+  // 5.2), and the stream load sums one transfer in every cycle that
+  // st_ready is high (design specification, section 4.2).
+  function automatic void check_idle_cycles();
+    int      violations;
+    int      lo;
+    int      hi;
+    int      mid;
+    realtime since;
+    grant_t  g;
+    violations = 0;
+    for (int i = 0; i < grants.size(); i++) begin
+      g = grants[i];
+      if (!g.usable || !min_latency.exists(g.uid)) begin
+        continue;
+      end
+      since = g.sampled + min_latency[g.uid] + arbiter_slack + tick_period;
+      // first idle tick at or after since
+      lo = 0;
+      hi = idle_ticks.size();
+      while (lo < hi) begin
+        mid = (lo + hi) / 2;
+        if (idle_ticks[mid] < since) begin
+          lo = mid + 1;
+        end else begin
+          hi = mid;
+        end
+      end
+      if (lo < idle_ticks.size() && idle_ticks[lo] < g.appear) begin
+        violations++;
+        if (violations <= 5) begin
+          fail($sformatf("stream idle at %0.1f ns while a word of channel %0d waited since %0.1f ns (shown at %0.1f ns)",
+                         idle_ticks[lo], g.chan, since - tick_period, g.appear));
         end
       end
     end
@@ -1519,6 +1599,7 @@ module pendant_demod_tb;
       end
     end
     check_round_robin();
+    check_idle_cycles();
     $display("run %s summary:", test_name);
     for (int k = 0; k < CHANNELS; k++) begin
       $display("  channel %0d: %0d traces checked, %0d cut (%0d words), %0d words, max latency %0.1f ns, %0d clock cycles",
@@ -2031,7 +2112,37 @@ module pendant_demod_tb;
     end
     wait_position(2, 1, 1000);
     ahb_read(8'h08);
+    // Single stalls beyond the sink rules, one channel streaming at a time.
+    // Channel 1 writes a word every 8 of its cycles (design specification,
+    // section 4.2), so in a stall of 61 cycles eight words at most meet its
+    // held FIFO; the stall starts with the trace's word 8 in the output
+    // register, 1,033 words after the FIFO's reset. Channel 2's stall of 40
+    // cycles leaves a backlog that must leave in consecutive cycles.
+    long_stall(1, 8, 61);
+    long_stall(2, 8, 40);
     finish_run();
+  endtask
+
+  // The FIFO of a channel holds eight words (interface specification,
+  // section 5.3), and depth 8 absorbs a single stall of about 40 cycles
+  // beyond the sink rules (design specification, section 4.2). With one
+  // channel streaming alone from an empty FIFO, a stall in which it writes
+  // at most eight words must lose none, and the backlog must then leave in
+  // consecutive cycles (check_idle_cycles).
+  task automatic long_stall(int k, int word, int cycles);
+    wait_delivered();
+    repeat (20) @(posedge fab_tick);
+    long_channel = k;
+    long_word    = word;
+    long_seen    = 0;
+    long_cycles  = cycles;
+    long_left    = 0;
+    long_done    = 1'b0;
+    ready_mode   = READY_LONG;
+    queue_trace(k, hop_freq(k, 4), PAT_TONE);
+    while (!long_done) begin
+      @(posedge fab_tick);
+    end
   endtask
 
   task automatic long_stop_sequence(int k);
@@ -2249,6 +2360,12 @@ module pendant_demod_tb;
     ready_low_run  = 0;
     stall_channel  = -1;
     stall_left     = 0;
+    long_channel   = -1;
+    long_word      = 0;
+    long_seen      = 0;
+    long_cycles    = 0;
+    long_left      = 0;
+    long_done      = 1'b0;
     judge          = 1'b0;
     cap_valid      = 1'b0;
     cap_ready      = 1'b0;

@@ -36,9 +36,15 @@ test (`runs/013_rtl_freeze.rst`).
   The other own checks passed on run 012's layout: floorplan and pins of
   both levels, scan shift and capture through all 13 chains, the four-state
   reset run, and the 40,000-cycle netlist run with channel clock stops.
-- Surviving mutants: 4 of 30 at the partition and 2 of 30 at the top (run
-  011), listed in `runs/011_both_signed_off.rst`; they have no stronger
-  test yet.
+- Surviving mutants: 4 of 30 at the partition (run 011) and 3 of 30 at the
+  top (run 014, after two new bench checks killed two more). No port-level
+  check can see them, for the reasons given in `runs/014_mutant_tests.rst`;
+  they stay listed as weaknesses of the benches.
+- Weaknesses of the tests: the bench sees the reference dither only through
+  one weak trace at k = 7 (the unit bench `make check-dither` checks
+  convergence); clock stops between 40 ns and 120 ns, where the detector may
+  or may not report a loss, are not run; the scan capture check loads the
+  regional reset flops but captures one cycle only.
 
 Targets against measured results follow. Partition figures are from run 011
 on commit 7e01ccb; top figures from run 012 on commit 97dc322, the own checks' figures from the same run.
@@ -56,7 +62,7 @@ on commit 7e01ccb; top figures from run 012 on commit 97dc322, the own checks' f
 | Cells (synthesized) | | 14,926 | 9,785 |
 | Phase throughput (`bench_phase_gbps`) | >= 6.4 Gb/s | 6.4 | 6.4 |
 | Router and DRC violations | 0 | 0 | 0 |
-| Mutants caught (all / control) | 85% / 70% | 86.7% / 95% | 86.7% / 95% |
+| Mutants caught (all / control) | 85% / 70% | 86.7% / 95% | 90% / 100% (run 014) |
 | Line / branch coverage | 90% | 100% / 97.9% | 100% / 98.4% |
 | Power at the workload | estimate | 36.7 mW | 161.6 mW with partitions |
 | Die | | 2,403.36 x 880.74 um | 4,966.56 x 2,778.30 um |
@@ -79,6 +85,7 @@ named in [tools/README.rst](tools/README.rst).
 | `make top` | top level to GDS on the partition's views |
 | `make signoff` | every level rebuilt and judged, then the project's own checks |
 | `make ci` | the test command of continuous integration (`.ci/run`) |
+| `make layout-picture` | the README picture, `doc/layout.png`, from the top's final layout |
 | `make handoff` | GDS, netlist, SPEF and SDC of both levels, the partition's LEF and Liberty, and the 40,000-cycle run's log, in `build/handoff/` |
 
 Stages write `build/<design>/<stage>.odb` and are redone only when the
