@@ -12,4 +12,4 @@ run,commit,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 010,8af4fc3,2026-12-22,pendant_demod,signoff,0.264,0.000,0.003,0,0,547689,clean rebuild; partition FAIL electrical (fanout 9 after SRAM clock hoist); top DRC and LVS PASS with the partitions' layout merged; top FAIL electrical (root pad 422 fF) and levels; flat timing FAIL (trees raised to 4.2-4.5 ns)
 011,7e01ccb,2026-12-22,pendant_demod,signoff,1.384,0.000,0.048,0,0,530150,partition SIGNOFF PASS; top SIGNOFF PASS in run 011b (d3e2c76) after the stale pending row went; global route 0 overflow; flat timing FAIL (skew 0.72 per channel domain, shift skew 1.34, shift fast hold -0.074)
 012,97dc322,2026-12-22,pendant_demod,signoff,1.189,0.000,0.018,0,0,531220,top rebuilt from the tree with measured offsets and partition clock pin lag; SIGNOFF PASS; flat timing: only shift skew 0.803 ns fails (insertion 5.044); long stops PASS
-014,ba54c39+bench,2026-12-22,pendant_demod,bench,,,,,,,bench checks for surviving mutants: top mutants 27 of 30 (90%) and control 20 of 20; partition unchanged 26 of 30
+014,6393e10,2026-12-22,pendant_demod,bench,,,,,,,bench checks for surviving mutants: top mutants 27 of 30 (90%) and control 20 of 20; partition unchanged 26 of 30

@@ -21,7 +21,11 @@ the flow draws it; the one above is of run 012's layout (commit 97dc322).
 
 **Signed off:** the channel partition `demod_channel` gave SIGNOFF PASS in
 run 011 (commit 7e01ccb), and the top `pendant_demod` gave SIGNOFF PASS in
-run 011b (commit d3e2c76, the same layout as run 011). Run 012 (commit 97dc322) rebuilt the top's clock trees on offsets measured by extraction and gave SIGNOFF PASS again; its figures are in the table.
+run 011b (commit d3e2c76, the same layout as run 011). Run 012 (commit
+97dc322) rebuilt the top's clock trees on offsets measured by extraction and
+gave SIGNOFF PASS again; its figures are in the table. No input of either
+layout has changed since; later commits changed the bench (run 014), documents
+and records.
 
 **RTL freeze:** the RTL is frozen at commit a95f342 (partition 14,926 cells,
 228,217 um² of standard cells at synthesis; top 9,785 cells; partition
@@ -32,7 +36,11 @@ test (`runs/013_rtl_freeze.rst`).
 **Open** (each has its figure in `signoff/pending` or below):
 
 - Flat timing, a project check that the sign-off command does not make,
-  fails. After run 012 only the scan clock's flat skew in `shift` misses: 0.803 ns against 0.7 ns, with its insertion at 5.044 ns against 5.1 ns, so padding the trees further cannot close it (`runs/012_tree_calibration.rst`). Functional skew per domain (at most 0.636 ns), insertion, and flat setup and hold in both modes pass.
+  fails. After run 012 only the scan clock's flat skew in `shift` misses:
+  0.803 ns against 0.7 ns, with its insertion at 5.044 ns against 5.1 ns, so
+  padding the trees further cannot close it (`runs/012_tree_calibration.rst`).
+  Functional skew per domain (at most 0.636 ns), insertion, and flat setup and
+  hold in both modes pass.
   The other own checks passed on run 012's layout: floorplan and pins of
   both levels, scan shift and capture through all 13 chains, the four-state
   reset run, and the 40,000-cycle netlist run with channel clock stops.
@@ -47,7 +55,8 @@ test (`runs/013_rtl_freeze.rst`).
   regional reset flops but captures one cycle only.
 
 Targets against measured results follow. Partition figures are from run 011
-on commit 7e01ccb; top figures from run 012 on commit 97dc322, the own checks' figures from the same run.
+on commit 7e01ccb; top figures from run 012 on commit 97dc322, the own
+checks' figures from the same run, and the top's mutants from run 014.
 
 | Target | Limit | Partition | Top |
 |---|---|---|---|
