@@ -56,3 +56,8 @@ clock mux of channel 1, test clock inverted     a scan-clock path: in test mode 
 =============================================== ===============================================
 
 These stay listed as weaknesses of the benches.
+
+With the changed bench, ``signoff run ... --only coverage`` passed at the
+top (lines 100%, branches 98.4%; ``--out build/cov_014``), and ``--only
+bench,coverage`` passed at the partition (bench 15 of 15 items; ``--out
+build/cov_014c``).
