@@ -164,6 +164,18 @@ $(CB)/pictures/%.png: $(CB)/stamps/picture_%
 	    > $(CB)/logs/picture_$*.log 2>&1 || { tail -20 $(CB)/logs/picture_$*.log; exit 1; }
 	@test -s $@
 
+# The merge must stop on a macro that it cannot find: without the SRAM's
+# LEF the DEF reader draws each SRAM as an empty dummy cell.
+gds-merge-selftest: $(CB)/final.odb
+	@mkdir -p build/checks
+	@if $(KLAYOUT) -zz -r $(SCRIPTS)/gds_merge.py -rd def=$(CB)/final.def -rd out=build/checks/bad_merge.gds \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEF)" -rd gds="$(CELL_GDS) $(MACRO_GDS)" \
+	    -rd map=$(KLAYOUT_MAP) > build/checks/gds_merge_selftest.log 2>&1; then \
+	    echo "gds_merge passed a DEF whose SRAM LEF was left out"; exit 1; \
+	elif grep -q 'cells without a GDS: $(SRAM)' build/checks/gds_merge_selftest.log; then \
+	    echo "gds_merge stops on a macro without its LEF, as it must"; \
+	else tail -5 build/checks/gds_merge_selftest.log; echo "gds_merge failed for another reason"; exit 1; fi
+
 .PRECIOUS: $(CB)/stamps/views_% $(CB)/stamps/picture_%
 $(CB)/stamps/picture_%: $(CB)/%.odb $(SCRIPTS)/picture.tcl FORCE
 	@$(STAMP) $@ $(CB)/$*.def $(SCRIPTS)/picture.tcl
@@ -279,7 +291,7 @@ signoff: channel top
 # ----------------------------------------------------------------------------
 # The function checks, the partition through placement with its own checks,
 # equivalence of that netlist, and the constraints of both levels.
-ci: ci-function check-dither check-dither-selftest ci-channel ci-channel-selftest equiv-channel equiv-channel-selftest ci-early ci-floorplan
+ci: ci-function check-dither check-dither-selftest ci-channel ci-channel-selftest equiv-channel equiv-channel-selftest ci-early gds-merge-selftest ci-floorplan
 
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/ci/function

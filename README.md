@@ -101,7 +101,9 @@ Stages write `build/<design>/<stage>.odb` and are redone only when the
 content of their inputs changes. `make ci` runs the function checks with
 mutants and coverage, the partition through placement with its constraint,
 macro and supply checks, the equivalence of that netlist with the RTL, the
-early constraint checks of both levels and the floorplan check.
+early constraint checks of both levels, the GDS merge's stop on a missing
+macro view, the reference dither's unit bench with its failing variant, and
+the floorplan check.
 
 ## Contents
 
