@@ -530,7 +530,10 @@ branch. The latency of the partition comes from its timing views, and the top
 delays the partition's clock leg as needed to meet the target. Skew within a
 domain, over the registers of both levels together, is at most 0.7 ns. A
 macro's clock pin and the register that takes its ``A_DOUT`` hang on the same
-branch, with the macro no later than the register.
+branch, with the macro no later than the register and, by the placement
+estimate, 0.12 ns ahead of it within 0.05 ns: a macro clocked a whole leaf
+stage ahead of its readers (0.28 to 0.49 ns) widens the skew of its domain,
+and in ``shift`` that of the whole block, by that lead.
 
 ``scan_clk`` enters on the south edge at the foot of the strip. One trunk
 runs north up the strip past the four channel multiplexers, and one runs

@@ -75,6 +75,11 @@ set cts_cluster_diameter  60
 set cts_max_skew          0.15
 set cts_setup_margin      0.05
 set cts_hold_margin       0.1
+# Lead of each SRAM's clock over its earliest read register, estimated at
+# the slow corner, and the pads that bring a hoisted pin down to it
+set cts_macro_lead        0.12
+set cts_macro_lead_tolerance 0.05
+set cts_macro_pad_cells   {sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 
 # ----------------------------------------------------------------------------
 # Global route

@@ -19,6 +19,7 @@ set_propagated_clock [all_clocks]
 source $::env(SCRIPTS_DIR)/macro_clock.tcl
 hoist_macro_clocks A_CLK
 detailed_placement
+pad_macro_clocks A_CLK $cts_macro_lead $cts_macro_lead_tolerance $cts_macro_pad_cells
 
 # Port budgets now count from the built tree's mean arrival
 set clock_tree_built 1

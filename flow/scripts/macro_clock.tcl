@@ -64,6 +64,82 @@ proc hoist_macro_clocks {pin_name {max_fanout 8}} {
     }
 }
 
+# Late arrival of the earliest register that takes a macro's read data
+proc macro_reader_arrival {name} {
+    set reader_late 1e30
+    foreach data_pin [get_pins $name/A_DOUT*] {
+        foreach end [get_fanout -from $data_pin -endpoints_only -flat] {
+            set cell [get_cells -of_objects $end]
+            set clk [lindex [get_pins -quiet -of_objects $cell -filter "is_clock == 1"] 0]
+            if {$clk eq ""} continue
+            set reader_late [expr {min($reader_late, [get_property $clk arrival_max_rise])}]
+        }
+    }
+    return $reader_late
+}
+
+# A hoisted clock pin skips a whole leaf stage and reached the SRAM 0.28 to
+# 0.49 ns ahead of its earliest reader on a routed partition (run 012's flat
+# timing). That lead counts into the skew of the channel's clock domain, and
+# in scan shift into that of the whole block, so pad_macro_clocks brings it
+# down to the given lead: pads go in front of the macro's clock pin, the
+# longest first, and a pad that would leave less than lead - tolerance is
+# taken out for the next shorter one. Wires are estimated from placement.
+proc pad_macro_clocks {pin_name lead tolerance pad_cells} {
+    set block [ord::get_db_block]
+    set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+    estimate_parasitics -placement
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name   [$inst getName]
+        set reader [macro_reader_arrival $name]
+        if {$reader > 1e29} {
+            puts "pad_macro_clocks: $name has no read register"
+            continue
+        }
+        set clock_term [$inst findITerm $pin_name]
+        set box [$clock_term getBBox]
+        set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+        set start [get_property [get_pins $name/$pin_name] arrival_max_rise]
+        set arrival $start
+        set pads 0
+        foreach pad_cell $pad_cells {
+            while {$reader - $arrival > $lead + $tolerance} {
+                insert_buffer -load_pins [get_pins $name/$pin_name] -buffer_cell $pad_cell \
+                    -location $location -buffer_name macro_clock_pad -net_name macro_clock_pad
+                set pad [[net_driver [$clock_term getNet]] getInst]
+                detailed_placement
+                estimate_parasitics -placement
+                set padded [get_property [get_pins $name/$pin_name] arrival_max_rise]
+                if {$reader - $padded < $lead - $tolerance} {
+                    remove_macro_pad $pad
+                    detailed_placement
+                    estimate_parasitics -placement
+                    set arrival [get_property [get_pins $name/$pin_name] arrival_max_rise]
+                    break
+                }
+                set arrival $padded
+                incr pads
+            }
+        }
+        puts [format "pad_macro_clocks: %s/%s %d pads, lead %.3f to %.3f ns" \
+            $name $pin_name $pads [expr {$reader - $start}] [expr {$reader - $arrival}]]
+    }
+}
+
+# Takes a pad out again: its loads go back to its input net
+proc remove_macro_pad {inst} {
+    set in_net  [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm X] getNet]
+    foreach term [$out_net getITerms] {
+        if {[$term getInst] eq $inst} continue
+        $term disconnect
+        $term connect $in_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+}
+
 proc check_macro_clocks {} {
 
     set late_macros 0
