@@ -542,7 +542,12 @@ east along the south channel to ``u_clock_mux_fab``, which stands at the
 about 2.5 mm, not the 4.7 mm of a pin under the top logic, and the legs are
 budgeted at 1.2 ns. The legs are matched, so in ``shift`` the whole block is one domain
 within the 0.7 ns skew limit, and the top's scan-port registers lie within
-0.8 ns (2% of 40 ns) of their mean arrival. Note that the insertion from the
+0.8 ns (2% of 40 ns) of their mean arrival. Matching the legs' arrivals is not
+enough by itself: the trees' windows, from each tree's earliest pin to its
+latest, differ in width and in place once the wires are extracted. So on the
+routed layout each leg is padded until its tree's window ends with the latest
+one; the block's skew in ``shift`` is then about that of its widest tree, and
+the insertion does not grow by more than 0.02 ns. Note that the insertion from the
 ``scan_clk`` port is the leg plus a functional tree, so the functional trees
 are held to 3.4 ns from the port, and (1.2 + 3.4) x 1.05 = 4.83 ns stays within
 the 5.1 ns limit in ``shift`` too.

@@ -360,3 +360,140 @@ proc report_clock_balance {file} {
     }
     close $out
 }
+
+# ----------------------------------------------------------------------------
+# Scan clock trim on extracted wires
+# ----------------------------------------------------------------------------
+# In shift scan_clk reaches every clock pin of the block, so the block's
+# skew runs from the earliest pin of any tree to the latest. Each tree's
+# window reaches from its earliest to its latest pin: its top registers and,
+# for a channel, its partition's pins, which are the arrival at the
+# partition's clock pin plus the view's min_clock_tree_path (the SRAMs, the
+# earliest) and max_clock_tree_path (the latest register). Trees and legs
+# balanced on estimated wires ended their windows up to 0.23 ns apart once
+# extracted (run 012's flat timing), and the windows differ in width. So on
+# the routed wires each leg is padded until its tree's window ends with the
+# latest one, to within trim_tolerance below it and trim_overshoot above:
+# the block's skew is then about that of its widest window, and its
+# insertion grows by trim_overshoot at most.
+
+# One timing arc of a pin in a Liberty view, interpolated at the given
+# input slew; a view without it stops the stage
+proc view_arc_delay {lib_file pin_name timing_type slew} {
+    set channel [open $lib_file]
+    set text [read $channel]
+    close $channel
+    set pin_at [string first "pin(\"$pin_name\")" $text]
+    if {$pin_at < 0} { error "clock_balance: no pin $pin_name in $lib_file" }
+    set type_at [string first "timing_type : $timing_type;" $text $pin_at]
+    set next_pin [string first "pin(\"" $text [expr {$pin_at + 1}]]
+    if {$type_at < 0 || ($next_pin >= 0 && $type_at > $next_pin)} {
+        error "clock_balance: no $timing_type on $pin_name in $lib_file"
+    }
+    if {![regexp -start $type_at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values]} {
+        error "clock_balance: no cell_rise table for $timing_type in $lib_file"
+    }
+    set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]+)"\)} $template]
+    if {![regexp $pattern $text -> index]} {
+        error "clock_balance: no template $template in $lib_file"
+    }
+    set slews  [split [string map {" " ""} $index] ,]
+    set delays [split [string map {" " ""} $values] ,]
+    if {[llength $slews] != [llength $delays] || [llength $slews] < 2} {
+        error "clock_balance: unparsed $timing_type table in $lib_file"
+    }
+    # Linear between the two nearest points, extrapolated at the ends
+    set i 1
+    while {$i < [llength $slews] - 1 && [lindex $slews $i] < $slew} { incr i }
+    set s0 [lindex $slews [expr {$i - 1}]]
+    set s1 [lindex $slews $i]
+    set d0 [lindex $delays [expr {$i - 1}]]
+    set d1 [lindex $delays $i]
+    expr {$d0 + ($d1 - $d0) * ($slew - $s0) / ($s1 - $s0)}
+}
+
+# Register clock pins of each functional tree at the top, and the partition
+# that each tree clocks; read in the functional mode
+proc collect_tree_members {} {
+    foreach clock $::balance_clocks {
+        set pins {}
+        foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+            if {[get_property [$pin instance] is_macro]} continue
+            lappend pins [get_full_name $pin]
+        }
+        if {[llength $pins] == 0} { error "clock_balance: $clock reaches no register" }
+        dict set ::tree_members $clock pins $pins
+        dict set ::tree_members $clock partitions {}
+    }
+    foreach pin [get_pins -quiet u_channel*/ch_clk] {
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1} { error "clock_balance: [get_full_name $pin] is not on one tree" }
+        set clock [get_property [lindex $clocks 0] name]
+        dict lappend ::tree_members $clock partitions [get_full_name $pin]
+    }
+}
+
+# Earliest and latest late arrival (ns) of one tree's pins, in the mode read
+proc tree_window {clock} {
+    set earliest 1e30
+    set latest  -1e30
+    foreach name [dict get $::tree_members $clock pins] {
+        set arrival [get_property [get_pins $name] arrival_max_rise]
+        set earliest [expr {min($earliest, $arrival)}]
+        set latest   [expr {max($latest, $arrival)}]
+    }
+    foreach name [dict get $::tree_members $clock partitions] {
+        set pin     [get_pins $name]
+        set arrival [get_property $pin arrival_max_rise]
+        set slew    [get_property $pin slew_max_rise]
+        set earliest [expr {min($earliest, $arrival + [view_arc_delay $::env(SLOW_MACRO_LIBS) ch_clk min_clock_tree_path $slew])}]
+        set latest   [expr {max($latest, $arrival + [view_arc_delay $::env(SLOW_MACRO_LIBS) ch_clk max_clock_tree_path $slew])}]
+    }
+    list $earliest $latest
+}
+
+proc report_tree_windows {file} {
+    set out [open $file w]
+    foreach clock $::balance_clocks mux $::balance_muxes {
+        lassign [tree_window $clock] earliest latest
+        puts $out [format "%-8s %-16s scan_clk at mux %.3f ns  window %.3f to %.3f ns (%.3f)" \
+            $clock $mux [pin_latency [mux_cell $mux]/A1] $earliest $latest [expr {$latest - $earliest}]]
+    }
+    close $out
+}
+
+proc trim_scan_legs {tolerance overshoot} {
+    set block [ord::get_db_block]
+    set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach clock $::balance_clocks {
+        set window($clock) [tree_window $clock]
+    }
+    set target [tcl::mathfunc::max {*}[lmap clock $::balance_clocks { lindex $window($clock) 1 }]]
+    puts [format "clock_balance: trim target: windows end at %.3f ns" $target]
+    foreach clock $::balance_clocks mux $::balance_muxes {
+        set cell [mux_cell $mux]
+        set location [lmap v [inst_centre [$block findInst $cell]] { expr {$v / double($dbu)} }]
+        set leg_pin [$block findITerm $cell/A1]
+        set end [lindex $window($clock) 1]
+        set start_end $end
+        set pads 0
+        foreach pad_cell [pad_cells] {
+            while {$target - $end > $tolerance} {
+                insert_buffer -load_pins [get_pins $cell/A1] -buffer_cell $pad_cell \
+                    -location $location -buffer_name leg_trim_${mux} -net_name leg_trim_${mux}
+                set pad [net_driver_inst [$leg_pin getNet]]
+                detailed_placement
+                set padded [lindex [tree_window $clock] 1]
+                if {$padded > $target + $overshoot} {
+                    remove_pad $pad
+                    detailed_placement
+                    set end [lindex [tree_window $clock] 1]
+                    break
+                }
+                set end $padded
+                incr pads
+            }
+        }
+        puts [format "clock_balance: %-16s %d trim pads, window end %.3f to %.3f ns" $mux $pads $start_end $end]
+    }
+}

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : scan-shift hold repair on extracted wires
+# eco.tcl : scan clock trim and scan-shift hold repair on extracted wires
 # ============================================================================
 # In scan shift the five trees, balanced on estimated wires, read up to
 # 0.8 ns apart once extracted: the estimate prices the millimetres of clock
@@ -25,12 +25,22 @@ read_spef $build_dir/route.spef
 report_worst_slack -min -digits 3 > $reports/eco.func_before.rpt
 repair_timing -hold -hold_margin $eco_func_hold_margin -setup_margin $cts_setup_margin
 
+# Members of each functional tree, for the scan clock trim below
+source $flow_dir/clock_balance.tcl
+collect_tree_members
+
 # Shift mode on the same parasitics
 set_mode shift
 read_sdc [file join [file dirname $::env(SDC_FILE)] ${design}_shift.sdc]
 set_propagated_clock [all_clocks]
 read_spef $build_dir/route.spef
 report_worst_slack -min -digits 3 > $reports/eco.shift_before.rpt
+
+# Scan clock legs trimmed on the extracted trees (clock_balance.tcl), ahead
+# of the shift hold repair, which then sees the trimmed trees
+report_tree_windows $reports/eco.trees_before.rpt
+trim_scan_legs $eco_trim_tolerance $eco_trim_overshoot
+report_tree_windows $reports/eco.trees_after.rpt
 
 # Data ports in shift
 # A data input whose register misses hold in shift gets one short delay

@@ -59,7 +59,7 @@ $(eval $(call layout_stage,$(TOP),$(TB),groute,$(SCRIPTS)/groute.tcl,$(TB)/cts.o
 $(eval $(call layout_stage,$(TOP),$(TB),route,$(SCRIPTS)/route.tcl,$(TB)/groute.odb,\
     $(call LAYOUT_COMMON,$(TOP)) $(SCRIPTS)/route.tcl,^set (kit|route)_))
 $(eval $(call layout_stage,$(TOP),$(TB),eco,flow/$(TOP)/eco.tcl,$(TB)/route.odb,\
-    $(call LAYOUT_COMMON,$(TOP)) flow/$(TOP)/eco.tcl,^set (kit|eco|route)_))
+    $(call LAYOUT_COMMON,$(TOP)) flow/$(TOP)/eco.tcl flow/$(TOP)/clock_balance.tcl,^set (kit|eco|route)_))
 $(eval $(call layout_stage,$(TOP),$(TB),final,$(SCRIPTS)/finish.tcl,$(TB)/eco.odb,\
     $(call LAYOUT_COMMON,$(TOP)) $(SCRIPTS)/finish.tcl,^set (kit|finish)_))
 

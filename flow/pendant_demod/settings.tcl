@@ -110,6 +110,10 @@ set route_seed            17
 set eco_func_hold_margin  0.2
 set eco_shift_hold_margin 0.1
 set eco_design_margin     10
+# Scan clock trim: how far below the latest tree's window end a leg may stay,
+# and how far past it a pad may carry its tree (ns)
+set eco_trim_tolerance    0.05
+set eco_trim_overshoot    0.02
 
 # ----------------------------------------------------------------------------
 # Finish
