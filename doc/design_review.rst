@@ -238,8 +238,9 @@ held. They are listed below in the same form.
 4 Findings from layout
 ======================
 
-One fault of the plan showed only in the layout's global routing. It is
-listed in the same form.
+Two faults of the plan showed only in the layout: one in global routing,
+one in the flat timing of the routed levels. They are listed in the same
+form.
 
 .. list-table::
    :header-rows: 1
@@ -264,3 +265,16 @@ listed in the same form.
        that serve only the top logic stay in its region.
      - Global routing with no overflow; the floorplan check holds the pin
        order.
+   * - 20
+     - With the trees built to one mean and the scan legs matched, the
+       block in ``shift`` still spanned 0.80 ns (flat, slow corner): each
+       SRAM's clock pin, moved up its branch to lead its read registers,
+       skipped a whole leaf stage and led them by 0.28 to 0.49 ns, and the
+       trees' windows, from earliest to latest pin, ended up to 0.23 ns
+       apart once extracted.
+     - serious
+     - Each SRAM's clock is padded back to a lead of 0.12 ns over its
+       readers, and on the routed top each ``scan_clk`` leg is padded until
+       its tree's window ends with the latest one (specification, clock
+       insertion).
+     - Flat insertion and skew check in ``shift``.

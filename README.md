@@ -17,35 +17,30 @@ from the optical front-end controller.
 ## Status
 
 Generated picture: `make layout-picture` copies the top's final layout as
-the flow draws it; the one above is of run 012's layout (commit 97dc322).
+the flow draws it; the one above is of run 015's layout (commit 201d9c3).
 
-**Signed off:** the channel partition `demod_channel` gave SIGNOFF PASS in
-run 011 (commit 7e01ccb), and the top `pendant_demod` gave SIGNOFF PASS in
-run 011b (commit d3e2c76, the same layout as run 011). Run 012 (commit
-97dc322) rebuilt the top's clock trees on offsets measured by extraction and
-gave SIGNOFF PASS again; its figures are in the table. No input of either
-layout has changed since; later commits changed the bench (run 014), documents
-and records.
+**Signed off:** in run 015 (commit 201d9c3) the channel partition
+`demod_channel` and the top `pendant_demod` each gave SIGNOFF PASS, and the
+project's own checks all passed on the same layouts, flat timing included
+(`runs/015_shift_skew.rst`). `signoff/pending` has no rows.
 
 **RTL freeze:** the RTL is frozen at commit a95f342 (partition 14,926 cells,
 228,217 um² of standard cells at synthesis; top 9,785 cells; partition
 2,403.36 x 880.74 um and die 4,966.56 x 2,778.30 um at 53% utilization).
 Since then an RTL change needs a reason from a report, a review or a failing
-test (`runs/013_rtl_freeze.rst`).
+test (`runs/013_rtl_freeze.rst`). The RTL has not changed since; the top's
+synthesis gave 9,809 cells in run 015 on the partition's new views.
 
-**Open** (each has its figure in `signoff/pending` or below):
+**Closed in run 015:** the scan clock's flat skew in `shift`, open since
+run 009, is 0.438 ns against 0.7 ns, with an insertion of 4.304 ns against
+5.1 ns. The SRAMs' clock lead over their read registers is held to 0.12 ns,
+and the routed top's scan clock legs are trimmed so that the five trees'
+windows end together (`runs/015_shift_skew.rst`).
 
-- Flat timing, a project check that the sign-off command does not make,
-  fails. After run 012 only the scan clock's flat skew in `shift` misses:
-  0.803 ns against 0.7 ns, with its insertion at 5.044 ns against 5.1 ns, so
-  padding the trees further cannot close it (`runs/012_tree_calibration.rst`).
-  Functional skew per domain (at most 0.636 ns), insertion, and flat setup and
-  hold in both modes pass.
-  The other own checks passed on run 012's layout: floorplan and pins of
-  both levels, scan shift and capture through all 13 chains, the four-state
-  reset run, and the 40,000-cycle netlist run with channel clock stops.
-- Surviving mutants: 4 of 30 at the partition (run 011) and 3 of 30 at the
-  top (run 014, after two new bench checks killed two more). No port-level
+**Open** (none of them is a sign-off or project-check failure):
+
+- Surviving mutants: 4 of 30 at the partition (run 015, the same four as in
+  run 011) and 3 of 30 at the top (run 015, as in run 014). No port-level
   check can see them, for the reasons given in `runs/014_mutant_tests.rst`;
   they stay listed as weaknesses of the benches.
 - Weaknesses of the tests: the bench sees the reference dither only through
@@ -53,27 +48,28 @@ test (`runs/013_rtl_freeze.rst`).
   convergence); clock stops between 40 ns and 120 ns, where the detector may
   or may not report a loss, are not run; the scan capture check loads the
   regional reset flops but captures one cycle only.
+- Thin margins: hold in `shift` at the fast corner is 0.013 ns in flat
+  timing, and the top's hold slack at sign-off is 0.043 ns.
 
-Targets against measured results follow. Partition figures are from run 011
-on commit 7e01ccb; top figures from run 012 on commit 97dc322, the own
-checks' figures from the same run, and the top's mutants from run 014.
+Targets against measured results follow, all from run 015 on commit
+201d9c3 (both sign-offs and the own checks on the same layouts).
 
 | Target | Limit | Partition | Top |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (run 011) | PASS (run 012) |
-| Setup slack, all modes and corners | >= 0 ns | +1.039 ns | +1.189 ns |
-| Hold slack, slow and fast corners | >= 0 ns | +0.019 ns | +0.018 ns |
-| Clock insertion, port to register (flat, own check) | 5.1 ns | | 3.96 ns func; 5.044 ns shift |
-| Skew per domain (flat, own check) | 0.7 ns | | 0.636 ns func (worst domain); 0.803 ns shift (open) |
-| Static IR drop | 2.0% / 1.0% | 0.125% | 0.112% |
-| Standard-cell utilization | 53% | 51.9% of rows (own check) | n/a |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS |
+| Setup slack, all modes and corners | >= 0 ns | +0.906 ns | +1.799 ns |
+| Hold slack, slow and fast corners | >= 0 ns | +0.075 ns | +0.043 ns |
+| Clock insertion, port to register (flat, own check) | 5.1 ns | | 3.105 ns func; 4.304 ns shift |
+| Skew per domain (flat, own check) | 0.7 ns | | 0.405 ns func (worst domain); 0.438 ns shift |
+| Static IR drop | 2.0% / 1.0% | 0.125% | 0.079% |
+| Standard-cell utilization | 53% | 52.2% of rows (own check) | n/a |
 | Plain channels between partitions | <= 40 um | n/a | 39.84 um (own check) |
-| Cells (synthesized) | | 14,926 | 9,785 |
+| Cells (synthesized) | | 14,926 | 9,809 |
 | Phase throughput (`bench_phase_gbps`) | >= 6.4 Gb/s | 6.4 | 6.4 |
 | Router and DRC violations | 0 | 0 | 0 |
-| Mutants caught (all / control) | 85% / 70% | 86.7% / 95% | 90% / 100% (run 014) |
+| Mutants caught (all / control) | 85% / 70% | 86.7% / 95% | 90% / 100% |
 | Line / branch coverage | 90% | 100% / 97.9% | 100% / 98.4% |
-| Power at the workload | estimate | 36.7 mW | 161.6 mW with partitions |
+| Power at the workload | estimate | 36.7 mW | 161.2 mW with partitions |
 | Die | | 2,403.36 x 880.74 um | 4,966.56 x 2,778.30 um |
 
 The power and IR figures of the top rest on the partition's Liberty power
