@@ -122,7 +122,32 @@ The shift skew fell from 0.803 to 0.438 ns and the insertion from 5.044 to
 4.304 ns; the functional skew of every domain is at most 0.405 ns. The
 thinnest margin is hold in ``shift`` at the fast corner, 0.013 ns.
 
-5 Other project checks
+5 Before and after
+==================
+
+The figures that moved, from run 012's and this run's sign-off and flat
+timing, are compared below.
+
+=========================================  =========  =========
+Figure (ns)                                 Run 012    Run 015
+=========================================  =========  =========
+Flat skew in ``shift``, slow                   0.803      0.438
+Flat insertion in ``shift``, slow              5.044      4.304
+Flat skew in ``func``, worst domain            0.636      0.405
+Flat hold in ``shift``, fast                   0.018      0.013
+Partition setup slack at sign-off              1.039      0.906
+Partition hold slack at sign-off               0.019      0.075
+Top setup slack at sign-off                    1.189      1.799
+Top hold slack at sign-off                     0.018      0.043
+=========================================  =========  =========
+
+The trim reads the flow's own extraction and the partition's Liberty view,
+not the sign-off extraction of both levels together, so its estimate of
+each tree's window can differ from flat timing. The flat check above is what
+judges the result. Why the channel 1 tree's first inverter moved was not
+traced.
+
+6 Other project checks
 ======================
 
 ``make -k check-floorplan-channel check-floorplan-top check-scan
