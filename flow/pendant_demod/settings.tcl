@@ -79,7 +79,9 @@ set cts_leg_spacing       400.0
 
 # Extracted less estimated arrival (ns) of each tree's top registers and of
 # each scan_clk leg, as measured on a routed layout of this floorplan: the
-# flat timing of run 011 against its clock tree stage's estimates
+# flat timing of run 011 against its clock tree stage's estimates. They hold
+# only for trees like run 011's (run 015's came out 0.85 ns shorter), and
+# the ECO stage's leg trim corrects what they miss in shift.
 set cts_latency_offsets   {ch_clk0 -0.05 ch_clk1 0.30 ch_clk2 -0.04 ch_clk3 0.05 fab_clk 0.04}
 set cts_leg_offsets       {u_clock_mux_ch0 -0.26 u_clock_mux_ch1 -0.20 u_clock_mux_ch2 -0.14 u_clock_mux_ch3 -0.17 u_clock_mux_fab -0.13}
 # How far each partition's registers arrived ahead of the top registers of
