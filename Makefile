@@ -256,6 +256,18 @@ check-reset-x: $(CB)/synth.v $(TB)/synth.v
 
 # Weak-bin convergence of the reference average, and the same bench on the
 # average without its dither, which must fail.
+check-antenna: $(TB)/final.gds
+	scripts/check_antenna.sh $(TB)/final.gds $(TOP)
+
+check-antenna-selftest:
+	@mkdir -p build/checks
+	$(KLAYOUT) -b -r scripts/antenna_bad_input.py -rd output=build/checks/antenna_bad.gds
+	@if OUT=build/checks/antenna_selftest scripts/check_antenna.sh build/checks/antenna_bad.gds antenna_bad \
+	    > build/checks/antenna_selftest.log 2>&1; then echo "check_antenna passed a gate on 100 um2 of Metal1"; exit 1; \
+	elif grep -q 'Ant.b_Metal1 *1' build/checks/antenna_selftest.log; then \
+	    echo "check_antenna fails on a gate on 100 um2 of Metal1, as it must"; \
+	else cat build/checks/antenna_selftest.log; echo "check_antenna failed for another reason"; exit 1; fi
+
 check-dither:
 	scripts/check_dither.sh
 
@@ -284,14 +296,16 @@ SIGNOFF_FLAGS ?=
 signoff: channel top
 	-signoff run signoff/$(CHANNEL).toml $(SIGNOFF_FLAGS)
 	-signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
-	$(MAKE) -k check-floorplan-channel check-floorplan-top check-scan check-reset-x check-flat-timing long-stops
+	$(MAKE) -k check-floorplan-channel check-floorplan-top check-scan check-reset-x check-flat-timing long-stops \
+	    check-antenna
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The function checks, the partition through placement with its own checks,
 # equivalence of that netlist, and the constraints of both levels.
-ci: ci-function check-dither check-dither-selftest ci-channel ci-channel-selftest equiv-channel equiv-channel-selftest ci-early gds-merge-selftest ci-floorplan
+ci: ci-function check-dither check-dither-selftest ci-channel ci-channel-selftest equiv-channel equiv-channel-selftest ci-early gds-merge-selftest ci-floorplan \
+    check-antenna-selftest
 
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/ci/function

@@ -159,3 +159,20 @@ flops loaded with 0 and with 1); four-state reset PASS on the RTL and the
 netlists; flat timing PASS as above; the 40,000-cycle run of the routed
 netlists with channel clock stops BENCH PASS (20,168 stream words, no
 errors).
+
+7 Antenna check across partition edges
+======================================
+
+The partitions' abstracts carry no antenna values, and the kit's antenna
+deck counts a net as protected by any diode on it, even one that only a
+higher metal reaches. ``make check-antenna`` (added after this run's
+sign-off, on the same GDS) runs a copy of the deck in which a diode protects
+only the levels that already reach it, over the top's merged GDS with the
+four partitions inside::
+
+    check_antenna: 31 rules, 0 violations
+    check_antenna: PASS build/pendant_demod/final.gds
+
+The check printed 7 violations (``Ant.b_Metal1`` to ``Ant.b_TopMetal2``) on
+its bad input, a 0.13 um² gate under 100 um² of Metal1, as
+``make check-antenna-selftest`` requires.

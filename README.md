@@ -98,8 +98,12 @@ content of their inputs changes. `make ci` runs the function checks with
 mutants and coverage, the partition through placement with its constraint,
 macro and supply checks, the equivalence of that netlist with the RTL, the
 early constraint checks of both levels, the GDS merge's stop on a missing
-macro view, the reference dither's unit bench with its failing variant, and
-the floorplan check.
+macro view, the reference dither's unit bench with its failing variant, the
+floorplan check, and the antenna check's failure on a gate under 100 um² of
+Metal1. `make check-antenna` runs that check on the top's merged GDS, with
+the kit's antenna deck changed so that a diode protects only the metal
+levels that already reach it, because the partitions' abstracts carry no
+antenna values.
 
 ## Contents
 
