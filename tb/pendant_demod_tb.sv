@@ -1513,23 +1513,46 @@ module pendant_demod_tb;
     ahb_read(8'h14 + 8'(16 * k));
   endtask
 
-  // A 30 ns stop inside a cleared enable: reset by the enable, then a
-  // marker 64 cycles after the enable returns. One frequency follows three
-  // times, weak and then strong twice. The third trace's products rest on a
-  // small reference that the second averaged with the dither from reset, so
-  // at k = 7 its phases show the dither's state.
-  task automatic stop_disabled(int k, int freq);
-    others_running(k, "a disabled 30 ns stop");
+  // A stop inside a cleared enable: reset by the enable, then a marker 64
+  // cycles after the enable returns. A stop between the detector's 40 ns and
+  // 120 ns bounds may or may not be reported, and the restart must not
+  // depend on which. One frequency follows three times, weak and then strong
+  // twice. The third trace's products rest on a small reference that the
+  // second averaged with the dither from reset, so at k = 7 its phases show
+  // the dither's state.
+  task automatic stop_disabled(int k, int freq, realtime duration);
+    bit    lost;
+    string report;
+    others_running(k, $sformatf("a disabled %0.0f ns stop", duration));
     ahb_write(8'h04, {28'h0, ctrl & ~(4'b1 << k)});
     repeat (4) @(posedge fab_tick);
     ch_run[k] = 1'b0;
     wait (ch_stopped[k]);
-    #(30.0);
+    #(duration);
     ch_run[k] = 1'b1;
-    repeat (4) @(posedge fab_tick);
-    ahb_write(8'h04, {28'h0, ctrl | (4'b1 << k)});
-    $display("channel %0d clock stopped for 30 ns with its enable cleared, enabled at %0.1f ns", k,
-             release_time[k]);
+
+    // The STATUS reads make up the four-cycle wait after the restart, and
+    // the enable write follows in the same sequence, while the detector may
+    // still report the clock lost.
+    bus_wait();
+    status_log.delete();
+    for (int r = 0; r < 4; r++) begin
+      ahb_ops.push_back(make_op(1'b0, 8'h08, 32'h0));
+    end
+    ahb_ops.push_back(make_op(1'b1, 8'h04, {28'h0, ctrl | (4'b1 << k)}));
+    ahb_execute();
+    lost = 1'b0;
+    foreach (status_log[r]) begin
+      if (status_log[r][k] !== 1'b1) begin
+        lost = 1'b1;
+      end
+    end
+    if (lost && duration <= 40.0) begin
+      fail($sformatf("channel %0d: STATUS after a disabled %0.0f ns stop shows the clock lost", k, duration));
+    end
+    report = lost ? "reported" : "not reported";
+    $display("channel %0d clock stopped for %0.0f ns with its enable cleared, loss %s, enabled at %0.1f ns", k,
+             duration, report, release_time[k]);
     announce[k] = 1'b1;
     queue_sync(k, release_time[k] + 0.001, 64);
     queue_trace(k, freq, PAT_WEAK);
@@ -1818,12 +1841,14 @@ module pendant_demod_tb;
         wait_position(2, 1, 1900);
         stop_channel_clock(2, 600.0, 1'b1, 2, 2);
         ahb_read(8'h08);
+        wait_position(2, 2, 1000);
+        stop_disabled(2, 2, 80.0);
       end
       begin
         wait_position(3, 0, 1500);
         stop_channel_clock(3, 250.0, 1'b1, 1, 3);
         wait_position(3, 1, 600);
-        stop_disabled(3, 1);
+        stop_disabled(3, 1, 30.0);
       end
     join
     // status while channel 0 stops again
@@ -1843,6 +1868,17 @@ module pendant_demod_tb;
     update_held(0);
     ch_run[0] = 1'b1;
     $display("channel 0 clock stopped for status check, restarted at %0.1f ns", $realtime);
+
+    // disabled stop on an idle channel 3
+    // The enable is cleared only after the last trace has left the stream,
+    // because the reset would drop its words still in the pipeline. The
+    // restart stays on frequency 1, whose reference is primed, so a channel
+    // that kept its state over the stop would show.
+    wait_position(3, 4, BINS - 1);
+    while (expected[3].size() > 0) begin
+      @(posedge fab_tick);
+    end
+    stop_disabled(3, 1, 60.0);
     finish_run();
   endtask
 
