@@ -223,7 +223,9 @@ held. They are listed below in the same form.
        reported, one of 120 ns or more always is), and software clears the
        channel's enable around any stop that may be shorter (interface
        specification, sections 6.3 and 6.4).
-     - Stops just below and above the loss time in the bench's stop run.
+     - The bench's stop run: stops of 30 ns and 150 ns with the enable
+       set, and of 30, 60 and 80 ns with it cleared, the last two inside
+       the band where either outcome is allowed.
    * - 18
      - The partition had no ``test_mode``, so ``scan_en`` selected the
        regional reset bypass. In a capture cycle the bypass passed the

@@ -22,7 +22,10 @@ the flow draws it; the one above is of run 015's layout (commit 201d9c3).
 **Signed off:** in run 015 (commit 201d9c3) the channel partition
 `demod_channel` and the top `pendant_demod` each gave SIGNOFF PASS, and the
 project's own checks all passed on the same layouts, flat timing included
-(`runs/015_shift_skew.rst`). `signoff/pending` has no rows.
+(`runs/015_shift_skew.rst`). Run 016 (commit 072f704) added bench stops
+inside the clock detector's band and gave SIGNOFF PASS again at both levels
+on the same layouts (`runs/016_band_stops.rst`). `signoff/pending` has no
+rows.
 
 **RTL freeze:** the RTL is frozen at commit a95f342 (partition 14,926 cells,
 228,217 um² of standard cells at synthesis; top 9,785 cells; partition
@@ -39,15 +42,22 @@ windows end together (`runs/015_shift_skew.rst`).
 
 **Open** (none of them is a sign-off or project-check failure):
 
-- Surviving mutants: 4 of 30 at the partition (run 015, the same four as in
-  run 011) and 3 of 30 at the top (run 015, as in run 014). No port-level
+- Surviving mutants: 4 of 30 at the partition (runs 015 and 016, the same
+  four as in run 011) and 3 of 30 at the top (runs 015 and 016, as in run
+  014). No port-level
   check can see them, for the reasons given in `runs/014_mutant_tests.rst`;
   they stay listed as weaknesses of the benches.
-- Weaknesses of the tests: the bench sees the reference dither only through
-  one weak trace at k = 7 (the unit bench `make check-dither` checks
-  convergence); clock stops between 40 ns and 120 ns, where the detector may
-  or may not report a loss, are not run; the scan capture check loads the
-  regional reset flops but captures one cycle only.
+- Weaknesses of the tests:
+  - The bench sees the reference dither only through one weak trace at
+    k = 7. The unit bench `make check-dither` checks its convergence.
+  - Inside the detector's 40 to 120 ns band, one stop of 60 ns (not
+    reported, between traces) and one of 80 ns (reported, in mid-trace) are
+    run. Which side a stop falls on is logged and not checked, and a
+    release in which the enable comes before the detector's is not run.
+  - The scan capture check loads the regional reset flops but captures one
+    cycle only.
+  - The bench stops at its first failure, and a trace that never starts
+    is found only by a later comparison.
 - Thin margins: hold in `shift` at the fast corner is 0.013 ns in flat
   timing, and the top's hold slack at sign-off is 0.043 ns.
 
