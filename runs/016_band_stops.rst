@@ -28,9 +28,9 @@ enable and its traces matched the model. In scratch copies of the bench
 with the marker queued 2 edges (80 ns stop) or 4 edges (60 ns stop) after
 the enable, the bench failed (``BENCH FAIL STATUS 0x00000b0f channel 2``,
 and ``BENCH FAIL channel 3 trace 5 (freq 1) bin 0: ph_data 0, expected
-1136``). The stop run grew from 116 to 150 us of simulated time. Scratch
-runs of 40 to 110 ns showed 60 ns as the longest stop not reported with
-every clock at 10 ns.
+1136``). The stop run grew from 95 to 150 us of simulated time. In
+scratch runs with every clock at 10 ns, stops of 40, 50 and 60 ns were not
+reported, and stops of 70, 80, 90 and 110 ns were.
 
 2 Sign-off
 ==========
