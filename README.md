@@ -24,8 +24,12 @@ the flow draws it; the one above is of run 015's layout (commit 201d9c3).
 project's own checks all passed on the same layouts, flat timing included
 (`runs/015_shift_skew.rst`). Run 016 (commit 072f704) added bench stops
 inside the clock detector's band and gave SIGNOFF PASS again at both levels
-on the same layouts (`runs/016_band_stops.rst`). `signoff/pending` has no
-rows.
+on the same layouts (`runs/016_band_stops.rst`). Run 017 rebuilt both
+levels from a clean checkout of commit ecd4241 with `make signoff`: the
+layouts came out byte for byte equal, both levels gave SIGNOFF PASS with
+their figures equal to the recorded ones, and every own check passed,
+the antenna check included (`runs/017_release.rst`). `signoff/pending` has
+no rows.
 
 **RTL freeze:** the RTL is frozen at commit a95f342 (partition 14,926 cells,
 228,217 um² of standard cells at synthesis; top 9,785 cells; partition
