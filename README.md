@@ -28,8 +28,9 @@ on the same layouts (`runs/016_band_stops.rst`). Run 017 rebuilt both
 levels from a clean checkout of commit ecd4241 with `make signoff`: the
 layouts came out byte for byte equal, both levels gave SIGNOFF PASS with
 their figures equal to the recorded ones, and every own check passed,
-the antenna check included (`runs/017_release.rst`). `signoff/pending` has
-no rows.
+the antenna check included (`runs/017_release.rst`). Continuous
+integration (`.ci/run`, 11 minutes) passed on commit 1590b15.
+`signoff/pending` has no rows.
 
 **RTL freeze:** the RTL is frozen at commit a95f342 (partition 14,926 cells,
 228,217 um² of standard cells at synthesis; top 9,785 cells; partition
@@ -46,11 +47,11 @@ windows end together (`runs/015_shift_skew.rst`).
 
 **Open** (none of them is a sign-off or project-check failure):
 
-- Surviving mutants: 4 of 30 at the partition (runs 015 and 016, the same
-  four as in run 011) and 3 of 30 at the top (runs 015 and 016, as in run
-  014). No port-level
-  check can see them, for the reasons given in `runs/014_mutant_tests.rst`;
-  they stay listed as weaknesses of the benches.
+- Surviving mutants: 4 of 30 at the partition (runs 015 to 017, the same
+  four as in run 011) and 3 of 30 at the top (runs 015 to 017, as in run
+  014). No port-level check can see them, for the reasons given in
+  `runs/014_mutant_tests.rst`, so they stay listed as weaknesses of the
+  benches.
 - Weaknesses of the tests:
   - The bench sees the reference dither only through one weak trace at
     k = 7. The unit bench `make check-dither` checks its convergence.
@@ -66,7 +67,8 @@ windows end together (`runs/015_shift_skew.rst`).
   timing, and the top's hold slack at sign-off is 0.043 ns.
 
 Targets against measured results follow, all from run 015 on commit
-201d9c3 (both sign-offs and the own checks on the same layouts).
+201d9c3 (both sign-offs and the own checks on the same layouts). Runs 016
+and 017 gave the same figures.
 
 | Target | Limit | Partition | Top |
 |---|---|---|---|
