@@ -239,8 +239,10 @@ Between two traces the loop goes on running. For traces back to back, bins
 2042 to 2047 of the first trace act on bins 0 to 5 of the next exactly as
 within a trace. After a gap of seven input cycles or more, every term of the
 first trace has reached θ before the next trace's bin 0. For gaps of one to
-six cycles the result depends on the slot alignment of both traces (section
-3.5), which is not visible at the ports.
+six cycles the result depends on the slot alignment of both traces: c counts
+a trace's bins d cycles after its samples, where d (0 or 1) is the trace's
+alignment delay (section 3.5), so a gap of g input cycles between bin 2047 of
+one trace and the marker of the next is a gap of g + d₂ − d₁ cycles of c.
 
 3.5 Slot alignment
 ------------------
@@ -250,6 +252,21 @@ free-running toggle. A marker that falls on the wrong slot parity is delayed
 by one cycle, together with its frequency index and all samples of its trace.
 The delay holds for the whole trace and moves only the output timing. Traces
 back to back keep the same parity, so they stay back to back.
+
+The toggle leaves reset together with the channel's registers. Number the
+rising edges of the channel clock from the first one at which the channel's
+registers are out of reset, which is edge 1. A trace whose marker is sampled
+on an odd edge is not delayed (d = 0), and one whose marker is sampled on an
+even edge is delayed by one cycle (d = 1). Traces back to back, 2,048 edges
+apart, keep the same d, and a gap of g cycles between two traces changes d
+exactly when g is odd.
+
+In functional operation the regional reset flops retime ``rst_n`` by one
+cycle, so edge 1 is the second rising edge of ``ch_clk`` at which the
+partition's ``rst_n`` is high. At the top, the channel's reset is released
+through a synchronizer from ``fab_clk``, and d is not known to software. In
+test mode the synchronizers and the regional flops are bypassed, and edge 1 is
+the first rising edge of ``scan_clk`` after ``rst_n`` rises (section 8).
 
 3.6 Partition outputs
 ---------------------
@@ -470,7 +487,16 @@ With ``test_mode`` and ``scan_en`` at 1, every register shifts on
 same holds in a capture cycle (``test_mode`` 1, ``scan_en`` 0): the regional
 reset flops of the partitions, which are on the chains, are bypassed by
 ``test_mode`` and clear nothing whatever they hold, so a capture result does
-not depend on their contents. Chains
+not depend on their contents.
+
+With ``test_mode`` 1 and ``scan_en`` 0, every domain, the four channels
+included, runs on the rising edge of ``scan_clk``, and every reset follows
+``rst_n`` with no synchronizer: the first rising edge of ``scan_clk`` after
+``rst_n`` rises is the first cycle of every domain, and a channel accepts a
+marker sampled on that edge. The enable bits and the clock-activity detectors
+do not reset a channel in test mode.
+
+Chains
 0 to 7 run through the channel partitions (chains 2k and 2k+1 through channel
 k), chains 8 to 11 through the top logic of channels 0 to 3, and chain 12
 through the top's ``fab_clk`` logic. Each chain is within one clock domain.
