@@ -494,7 +494,10 @@ included, runs on the rising edge of ``scan_clk``, and every reset follows
 ``rst_n`` with no synchronizer: the first rising edge of ``scan_clk`` after
 ``rst_n`` rises is the first cycle of every domain, and a channel accepts a
 marker sampled on that edge. The enable bits and the clock-activity detectors
-do not reset a channel in test mode.
+do not reset a channel in test mode, and ``COUNTk`` is cleared only by
+``rst_n``. ``STATUS`` bits [7:4] and the ERROR rule for ``CFGk`` writes
+(section 7.3) still follow the enable bits and the detectors, so software
+writes ``CFGk`` in test mode only while no trace runs.
 
 Chains
 0 to 7 run through the channel partitions (chains 2k and 2k+1 through channel

@@ -156,9 +156,10 @@ of the odd bin in bits 63:32.
 Each macro alternates a read slot and a write slot on a free-running toggle. A
 pair of bins is read in a read slot and written back in a write slot at a fixed
 latency. One read and one write per pair use the single port fully. The toggle
-does not follow the bin counter. When a marker falls on the wrong parity, the
-alignment stage delays the marker, its frequency index and all samples of the
-trace by one cycle. The framer's test for a running trace sees the delayed
+does not follow the bin counter. It leaves reset with the channel's registers,
+which fixes each trace's delay (interface specification, section 3.5). When a
+marker falls on the wrong parity, the alignment stage delays the marker, its
+frequency index and all samples of the trace by one cycle. The framer's test for a running trace sees the delayed
 marker, and traces that arrive 2,048 cycles apart stay back to back. The phase
 macro is accessed in the unwrap stage, whose distance from the framer depends
 on ``CORDIC_STAGES``. Its slot is the toggle combined with the parity of that
