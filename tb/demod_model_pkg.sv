@@ -262,18 +262,15 @@ package demod_model_pkg;
       return out;
     endfunction
 
-    // A trace that follows the previous one with no gap keeps the loop
-    // pipeline running. Any other trace is modelled after a gap of at least
-    // seven cycles, by which every pending loop term has reached theta. A
-    // shorter gap gives the same result only when no term is pending.
-    function void run_trace(int freq, bit back_to_back,
+    // The loop runs through loop_gap cycles without a bin before the
+    // trace, counted after the alignment stage; 0 is a trace back to back
+    // with the previous one.
+    function void run_trace(int freq, int loop_gap,
                             input int sample_i [BINS], input int sample_q [BINS],
                             output int ph_data [BINS]);
       bit ref_ok;
       bit phase_ok;
-      if (!back_to_back) begin
-        idle(LOOP_DELAY + 1);
-      end
+      idle(loop_gap);
       ref_ok           = primed_ref[freq];
       phase_ok         = primed_phase;
       primed_ref[freq] = 1'b1;

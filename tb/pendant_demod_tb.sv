@@ -17,6 +17,7 @@ module pendant_demod_tb;
   localparam int PAT_UNWRAP = 2;
   localparam int PAT_STEP   = 3;
   localparam int PAT_WEAK   = 4;
+  localparam int PAT_TAIL   = 5;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_WORST  = 1;
@@ -204,6 +205,7 @@ module pendant_demod_tb;
   int                 cut_words [CHANNELS];
   realtime            max_latency [CHANNELS];
   int                 ph_scratch [BINS];
+  int                 ph_flipped [BINS];
 
   // channel drivers
   command_t    commands [CHANNELS][$];
@@ -228,6 +230,14 @@ module pendant_demod_tb;
   int          trace_q [CHANNELS][BINS];
   int unsigned noise_state [CHANNELS];
   int unsigned bench_state;
+
+  // slot alignment, known after a release in test mode
+  bit          edges_known [CHANNELS];
+  longint      edge_index [CHANNELS];
+  longint      marker_edge [CHANNELS];
+  int          trace_delay [CHANNELS];
+  int          gaps_pending [CHANNELS][8][2];
+  int          delay_shown [CHANNELS][2];
 
   // register and channel view
   bit      chip_in_reset;
@@ -376,6 +386,18 @@ module pendant_demod_tb;
           trace_i[k][b] = round_nearest(amplitude * $cos(2.0 * PI * turns));
           trace_q[k][b] = round_nearest(amplitude * $sin(2.0 * PI * turns));
         end
+        PAT_TAIL: begin
+          // Strong bins of the same phase in every trace, all but the last
+          // six turned by the offset. The loop follows the turn, so the last
+          // six bins leave large loop terms pending.
+          amplitude = 1900 + int'(h % 140);
+          turns     = real'(mix32(h) % 65536) / 65536.0;
+          if (b < BINS - LOOP_DELAY) begin
+            turns = turns + offset;
+          end
+          trace_i[k][b] = clip12(round_nearest(amplitude * $cos(2.0 * PI * turns)) + noise_i);
+          trace_q[k][b] = clip12(round_nearest(amplitude * $sin(2.0 * PI * turns)) + noise_q);
+        end
         PAT_STEP: begin
           // same phase per bin in every trace, turned as a whole by the offset
           amplitude     = 1700 + int'(h % 300);
@@ -502,6 +524,7 @@ module pendant_demod_tb;
     current_valid[k]  = 1'b0;
     sync_seen[k]      = 0;
     abort[k]          = 1'b1;
+    edges_known[k]    = 1'b0;
     model[k].reset();
     accepted_prev[k]  = accepted_count[k];
     ignored_prev[k]   = ignored_count[k];
@@ -511,9 +534,11 @@ module pendant_demod_tb;
     set_running(k, 1'b0);
   endfunction
 
+  // In test mode only rst_n holds a channel (interface specification,
+  // section 8).
   function automatic void update_held(int k);
     bit now_held;
-    now_held = chip_in_reset || !ctrl[k] || !present[k];
+    now_held = chip_in_reset || (!test_mode && (!ctrl[k] || !present[k]));
     if (now_held && !held[k]) begin
       channel_hold(k);
     end
@@ -871,12 +896,35 @@ module pendant_demod_tb;
   endfunction
 
   function automatic void accept_trace(int k);
-    trace_record rec;
+    trace_record        rec;
+    demod_channel_model flipped;
+    int                 gap;
+    int                 delay;
+    int                 loop_gap;
+    int                 flipped_gap;
+    bit                 pending;
     if (held[k]) begin
       plan_error($sformatf("marker on held channel %0d", k));
     end
-    if (since_end[k] > 0 && since_end[k] < 8 && !model[k].loop_quiet()) begin
-      plan_error($sformatf("gap of %0d cycles on channel %0d", since_end[k], k));
+
+    // Gap seen by the offset loop. A trace whose marker falls on an even
+    // edge is delayed by one cycle (interface specification, sections 3.4
+    // and 3.5). Where the edge numbering is not known, a short gap is
+    // allowed only with no loop term pending, and any other gap is taken
+    // as one of seven cycles, by which every term has reached theta.
+    gap         = since_end[k];
+    delay       = (edges_known[k] && edge_index[k] % 2 == 0) ? 1 : 0;
+    pending     = 1'b0;
+    loop_gap    = LOOP_DELAY + 1;
+    flipped_gap = loop_gap;
+    if (gap == 0) begin
+      loop_gap = 0;
+    end else if (gap < 8 && edges_known[k]) begin
+      loop_gap    = gap + delay - trace_delay[k];
+      flipped_gap = gap - delay + trace_delay[k];
+      pending     = !model[k].loop_quiet();
+    end else if (gap < 8 && !model[k].loop_quiet()) begin
+      plan_error($sformatf("gap of %0d cycles on channel %0d", gap, k));
     end
     finalize_cut(k);
     rec           = new();
@@ -887,7 +935,21 @@ module pendant_demod_tb;
     rec.delivered = 0;
     rec.may_cut   = 1'b0;
     rec.disturbed = 1'b0;
-    model[k].run_trace(rec.freq, since_end[k] == 0, trace_i[k], trace_q[k], ph_scratch);
+    if (pending) begin
+      gaps_pending[k][gap][delay]++;
+      flipped = new model[k];
+    end
+    model[k].run_trace(rec.freq, loop_gap, trace_i[k], trace_q[k], ph_scratch);
+    trace_delay[k] = delay;
+    marker_edge[k] = edge_index[k];
+
+    // the same trace on the opposite slot parity
+    if (pending && gap % 2 == 1) begin
+      flipped.run_trace(rec.freq, flipped_gap, trace_i[k], trace_q[k], ph_flipped);
+      if (ph_flipped != ph_scratch) begin
+        delay_shown[k][delay]++;
+      end
+    end
     for (int w = 0; w < WORDS; w++) begin
       for (int i = 0; i < 8; i++) begin
         rec.words[w][16*i +: 16] = 16'(ph_scratch[8*w+i]);
@@ -916,6 +978,9 @@ module pendant_demod_tb;
   function automatic void channel_sampled(int k);
     int b;
     channel_edges[k]++;
+    if (edges_known[k]) begin
+      edge_index[k]++;
+    end
     if (abort[k]) begin
       abort[k]         = 1'b0;
       drive_bin[k]     = -1;
@@ -1047,6 +1112,15 @@ module pendant_demod_tb;
     cmd         = make_command(CMD_TRACE);
     cmd.freq    = freq;
     cmd.pattern = PAT_STEP;
+    cmd.turns   = turns;
+    commands[k].push_back(cmd);
+  endfunction
+
+  function automatic void queue_tail(int k, int freq, real turns);
+    command_t cmd;
+    cmd         = make_command(CMD_TRACE);
+    cmd.freq    = freq;
+    cmd.pattern = PAT_TAIL;
     cmd.turns   = turns;
     commands[k].push_back(cmd);
   endfunction
@@ -1419,16 +1493,24 @@ module pendant_demod_tb;
     end
   endtask
 
-  task automatic chip_reset_release();
-    @(posedge fab_tick);
-    #5;
+  // In test mode the next rising edge of scan_clk is edge 1 of every
+  // channel (interface specification, section 3.5).
+  function automatic void chip_release();
     rst_n         = 1'b1;
     chip_in_reset = 1'b0;
     for (int k = 0; k < CHANNELS; k++) begin
       present[k] = ch_run[k];
       update_held(k);
       status_change[k] = $realtime;
+      edges_known[k]   = test_mode;
+      edge_index[k]    = 0;
     end
+  endfunction
+
+  task automatic chip_reset_release();
+    @(posedge fab_tick);
+    #5;
+    chip_release();
   endtask
 
   task automatic bring_up(bit [3:0] mask);
@@ -2376,7 +2458,86 @@ module pendant_demod_tb;
     wait_position(0, 1, 1000);
     ahb_read(8'h08);
     read_counts();
+    capture_from_reset();
     finish_run();
+  endtask
+
+  // Gaps after the back-to-back pair. Each odd gap comes twice in a row, so
+  // that d changes in both directions.
+  function automatic int capture_gap(int k, int n);
+    int gaps [CHANNELS][9] = '{'{1, 1, 2, 3, 3, 4, 5, 5, 6},
+                               '{3, 3, 6, 5, 5, 2, 1, 1, 4},
+                               '{5, 5, 4, 1, 1, 6, 3, 3, 2},
+                               '{2, 1, 1, 4, 3, 3, 6, 5, 5}};
+    return gaps[k][n];
+  endfunction
+
+  // A second chip reset in test mode. rst_n rises 5 ns after a falling edge
+  // of scan_clk, and every channel's first marker is sampled on the next
+  // rising edge, edge 1 (interface specification, section 8). CTRL and CFGk
+  // keep their reset values. Each channel then stays on one frequency: a
+  // trace back to back, whose primed reference gives loop terms, and a
+  // trace after each gap of one to six cycles, whose first bins take the
+  // terms pending at the end of the previous trace.
+  //
+  // The bodies of the traces turn by 0.15 turn against the first one,
+  // alternately each way, so that the averaged reference keeps its phase
+  // and most of its magnitude. Each trace then leaves loop terms of about
+  // 50 pending, a fifth of a step of the rotation's table index each.
+  task automatic capture_from_reset();
+    real turn = 0.15;
+    int  first [CHANNELS];
+    int  pending_gaps;
+    wait_delivered();
+    repeat (20) @(posedge fab_tick);
+    chip_reset_assert();
+    repeat (20) @(posedge fab_tick);
+
+    // queued on the last edge in reset, so that bin 0 is driven after it
+    @(posedge fab_tick);
+    for (int k = 0; k < CHANNELS; k++) begin
+      first[k] = trace_count[k];
+      queue_tail(k, k, 0.0);
+      queue_tail(k, k, turn);
+      for (int n = 0; n < 9; n++) begin
+        queue_idle(k, capture_gap(k, n));
+        queue_tail(k, k, (n % 2 == 0) ? -turn : turn);
+      end
+    end
+    #(SCAN_PERIOD / 2.0 + 5.0);
+    chip_release();
+    $display("chip reset released at %0.1f ns, 5 ns after a falling edge of scan_clk", $realtime);
+    repeat (2) @(posedge fab_tick);
+    for (int k = 0; k < CHANNELS; k++) begin
+      if (position_trace[k] != first[k] || marker_edge[k] != 1) begin
+        plan_error($sformatf("channel %0d: first marker after the release not on edge 1", k));
+      end
+    end
+
+    // every gap with loop terms pending, odd ones in both directions
+    wait_channels_idle();
+    for (int k = 0; k < CHANNELS; k++) begin
+      pending_gaps = 0;
+      for (int g = 1; g <= LOOP_DELAY; g++) begin
+        pending_gaps += gaps_pending[k][g][0] + gaps_pending[k][g][1];
+        for (int d = 0; d < 2; d++) begin
+          if (gaps_pending[k][g][d] == 0 && (g % 2 == 1 || gaps_pending[k][g][1 - d] == 0)) begin
+            plan_error($sformatf("channel %0d: no gap of %0d cycles into d = %0d with loop terms pending",
+                                 k, g, d));
+          end
+        end
+      end
+      if (pending_gaps != 9) begin
+        plan_error($sformatf("channel %0d: loop terms pending in %0d of 9 short gaps", k, pending_gaps));
+      end
+      for (int d = 0; d < 2; d++) begin
+        if (delay_shown[k][d] == 0) begin
+          plan_error($sformatf("channel %0d: no odd gap into d = %0d gives phases that depend on d", k, d));
+        end
+      end
+      $display("channel %0d: odd gaps whose phases depend on d, into d = 0: %0d, into d = 1: %0d", k,
+               delay_shown[k][0], delay_shown[k][1]);
+    end
   endtask
 
   // ==========================================================================
@@ -2453,6 +2614,12 @@ module pendant_demod_tb;
       announce[k]       = 1'b0;
       active_record[k]  = null;
       noise_state[k]    = 32'h9E37_79B9 ^ (32'(k + 1) * 32'h85EB_CA6B);
+      edges_known[k]    = 1'b0;
+      edge_index[k]     = 0;
+      marker_edge[k]    = 0;
+      trace_delay[k]    = 0;
+      gaps_pending[k]   = '{default: '{0, 0}};
+      delay_shown[k]    = '{default: 0};
       cfg_avg[k]        = 3;
       cfg_loop[k]       = 2;
       setup_avg[k]      = 3;
