@@ -280,3 +280,45 @@ form.
        its tree's window ends with the latest one (specification, clock
        insertion).
      - Flat insertion and skew check in ``shift``.
+
+5 Findings from verification
+============================
+
+Two gaps in the specification let a mutant of the RTL pass every bench run.
+Each was closed in the specification, and the bench's capture run now
+catches the mutant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 21
+     - The result of a trace that follows a primed one after a gap of one
+       to six cycles depended on a slot alignment that the specification
+       left open, so the bench ran short gaps only with no loop term
+       pending. An alignment stage that delayed the wrong parity passed
+       every run.
+     - minor
+     - Each trace's delay follows from the channel's edges counted from its
+       reset release, and the loop sees a gap of g + d₂ − d₁ cycles
+       (interface specification, sections 3.4 and 3.5). The model takes
+       that gap.
+     - Capture run: nine short gaps per channel with loop terms pending,
+       odd gaps into both delays, compared bin by bin.
+   * - 22
+     - The first cycle of a capture run was not stated, and the bench
+       released ``rst_n`` early in a ``scan_clk`` cycle. A channel clocked
+       on the falling edge of ``scan_clk`` then took the same first sample,
+       and a channel whose test clock was inverted at its multiplexer
+       passed.
+     - serious
+     - The first rising edge of ``scan_clk`` after ``rst_n`` rises is the
+       first cycle of every domain, and a marker sampled on it is accepted
+       (interface specification, section 8).
+     - Capture run with ``rst_n`` released after a falling edge and every
+       channel's first marker on the next rising edge.

@@ -419,8 +419,9 @@ then reset by its enable, and section 6.4 holds.
 -----------
 
 After a channel clock returns from a stop that the detector reported, or after
-its enable bit is set with the clock running, the channel accepts a marker
-within 64 of its own clock cycles. After a stop that was not reported, it
+its enable bit is set, the channel accepts a marker within 64 of its own clock
+cycles, counted from the later of the write and the clock's first edge back.
+The enable may be set while the clock is still stopped. After a stop that was not reported, it
 accepts the first marker that comes once the paused trace has ended (section
 6.3).
 
