@@ -16,3 +16,4 @@ run,commit,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 015,201d9c3,2026-12-23,pendant_demod,signoff,1.799,0.000,0.043,0,0,525150,SRAM clock lead held to 0.12 ns in the partition and scan legs trimmed on the routed top; both levels SIGNOFF PASS (partition setup 0.906 hold 0.075); flat timing PASS: shift skew 0.438 ns (insertion 4.304) and func skew at most 0.405 ns
 016,072f704,2026-12-23,pendant_demod,signoff,1.799,0.000,0.043,0,0,525150,bench stops of 60 and 80 ns under software control inside the detector band; both levels SIGNOFF PASS on run 015 layouts
 017,ecd4241,2026-12-23,pendant_demod,signoff,1.799,0.000,0.043,0,0,525150,release run: clean checkout rebuilt byte for byte equal to runs 015 and 016; both levels SIGNOFF PASS with the record check; every own check PASS including the antenna check
+018,71b6fd0,2026-12-23,pendant_demod,signoff,1.799,0.000,0.043,0,0,525150,capture run released after a falling edge with short gaps under a defined slot alignment; top mutants 96.7% (survivor 29 only); both levels SIGNOFF PASS on run 015 layouts

@@ -29,7 +29,11 @@ levels from a clean checkout of commit ecd4241 with `make signoff`: the
 layouts came out byte for byte equal, both levels gave SIGNOFF PASS with
 their figures equal to the recorded ones, and every own check passed,
 the antenna check included (`runs/017_release.rst`). Continuous
-integration (`.ci/run`, 11 minutes) passed on commit 1590b15.
+integration (`.ci/run`, 11 minutes) passed on commit 1590b15. Run 018
+(commit 71b6fd0) added capture-run checks that the specification now
+supports, a mid-cycle release in test mode and short gaps between traces
+under a defined slot alignment, and gave SIGNOFF PASS at both levels on the
+same layouts, with the top's mutants at 96.7% (`runs/018_capture_checks.rst`).
 `signoff/pending` has no rows.
 
 **RTL freeze:** the RTL is frozen at commit a95f342 (partition 14,926 cells,
@@ -47,9 +51,9 @@ windows end together (`runs/015_shift_skew.rst`).
 
 **Open** (none of them is a sign-off or project-check failure):
 
-- Surviving mutants: 4 of 30 at the partition (runs 015 to 017, the same
-  four as in run 011) and 3 of 30 at the top (runs 015 to 017, as in run
-  014). No port-level check can see them, for the reasons given in
+- Surviving mutants: 4 of 30 at the partition (runs 015 to 018, the same
+  four as in run 011) and 1 of 30 at the top (run 018; 3 in runs 014 to
+  017). No check at the top's ports can see them, for the reasons given in
   `runs/014_mutant_tests.rst`, so they stay listed as weaknesses of the
   benches.
 - Weaknesses of the tests:
@@ -67,8 +71,8 @@ windows end together (`runs/015_shift_skew.rst`).
   timing, and the top's hold slack at sign-off is 0.043 ns.
 
 Targets against measured results follow, all from run 015 on commit
-201d9c3 (both sign-offs and the own checks on the same layouts). Runs 016
-and 017 gave the same figures.
+201d9c3 (both sign-offs and the own checks on the same layouts) except
+where a row names another run. Runs 016 to 018 gave the same figures.
 
 | Target | Limit | Partition | Top |
 |---|---|---|---|
@@ -83,7 +87,7 @@ and 017 gave the same figures.
 | Cells (synthesized) | | 14,926 | 9,809 |
 | Phase throughput (`bench_phase_gbps`) | >= 6.4 Gb/s | 6.4 | 6.4 |
 | Router and DRC violations | 0 | 0 | 0 |
-| Mutants caught (all / control) | 85% / 70% | 86.7% / 95% | 90% / 100% |
+| Mutants caught (all / control) | 85% / 70% | 86.7% / 95% | 96.7% / 100% (run 018) |
 | Line / branch coverage | 90% | 100% / 97.9% | 100% / 98.4% |
 | Power at the workload | estimate | 36.7 mW | 161.2 mW with partitions |
 | Die | | 2,403.36 x 880.74 um | 4,966.56 x 2,778.30 um |
