@@ -299,6 +299,7 @@ module pendant_demod_tb;
   int      ahb_transfers;
   int      ahb_error_responses;
   logic [31:0] status_log [$];
+  realtime status_time [$];
 
   // ==========================================================================
   // Reporting
@@ -657,6 +658,7 @@ module pendant_demod_tb;
     if (addr == 8'h08) begin
       check_status(data);
       status_log.push_back(data);
+      status_time.push_back($realtime);
     end else if (addr[3:0] == 4'h4 && addr >= 8'h14 && addr <= 8'h44) begin
       check_count(int'(addr[7:4]) - 1, data);
     end else begin
@@ -833,10 +835,12 @@ module pendant_demod_tb;
     ahb_execute();
   endtask
 
-  // STATUS in every cycle; the values are left in status_log
+  // STATUS in every cycle; the values are left in status_log, and the times
+  // they were checked in status_time
   task automatic status_burst(int reads);
     bus_wait();
     status_log.delete();
+    status_time.delete();
     for (int r = 0; r < reads; r++) begin
       ahb_ops.push_back(make_op(1'b0, 8'h08, 32'h0));
     end
@@ -1670,6 +1674,204 @@ module pendant_demod_tb;
   endtask
 
   // ==========================================================================
+  // Stops with the enable set again before the clock returns
+  // ==========================================================================
+  // The channel is then released when its clock returns, and takes the marker
+  // 64 cycles after the first edge back (interface specification, section
+  // 6.4). Each channel is stopped only once its last trace has left the
+  // stream, so that the enable's reset drops none of its words.
+  task automatic wait_drained(int k);
+    while (channel_busy(k) || expected[k].size() > 0) begin
+      @(posedge fab_tick);
+    end
+  endtask
+
+  // A stop of 150 ns or more, beyond the detector's 120 ns bound, with the
+  // enable cleared before it and set again once STATUS shows the clock lost.
+  // The detector then releases the channel when the clock returns.
+  task automatic stop_enabled_reported(int k, int freq);
+    realtime stopped;
+    realtime lost_at;
+    realtime enabled_by;
+    realtime restart;
+    realtime first_edge;
+    realtime present_bound;
+    realtime held_bound;
+    realtime since;
+    realtime shown;
+    bit      lost;
+    int      number;
+    others_running(k, "a 150 ns stop with the enable set during it");
+
+    // enable cleared, then the stop
+    ahb_write(8'h04, {28'h0, ctrl & ~(4'b1 << k)});
+    repeat (4) @(posedge fab_tick);
+    ch_run[k] = 1'b0;
+    wait (ch_stopped[k]);
+    stopped          = $realtime;
+    present[k]       = 1'b0;
+    status_change[k] = $realtime;
+    update_held(k);
+
+    // STATUS in every cycle until a read shows the loss, then the enable.
+    // Each transfer is queued a cycle ahead, once the data of the read before
+    // it has been checked.
+    bus_wait();
+    status_log.delete();
+    status_time.delete();
+    ahb_ops.push_back(make_op(1'b0, 8'h08, 32'h0));
+    fork
+      ahb_execute();
+      begin
+        forever begin
+          @(posedge fab_tick);
+          #2;
+          lost = status_log.size() > 0 && status_log[$][k] === 1'b0;
+          if (lost || $realtime >= stopped + status_window) begin
+            break;
+          end
+          ahb_ops.push_back(make_op(1'b0, 8'h08, 32'h0));
+        end
+        ahb_ops.push_back(make_op(1'b1, 8'h04, {28'h0, ctrl | (4'b1 << k)}));
+      end
+    join
+    enabled_by = $realtime - stopped;
+    lost_at    = -1.0;
+    foreach (status_log[r]) begin
+      if (status_log[r][4+k] !== 1'b1) begin
+        fail($sformatf("channel %0d: STATUS 0x%08h with the enable cleared shows the channel out of reset",
+                       k, status_log[r]));
+      end
+      if (lost_at < 0.0 && status_log[r][k] === 1'b0) begin
+        lost_at = status_time[r] - stopped;
+      end
+    end
+    if (!lost) begin
+      fail($sformatf("channel %0d: no STATUS read within %0.0f ns of the stop shows the clock lost", k,
+                     status_window));
+    end
+
+    // The loss may show as late as the detector's bound allows, so the clock
+    // stays stopped for a cycle after the enable write, and 150 ns at least.
+    restart = stopped + 150.0;
+    if (restart < $realtime + FAB_PERIOD) begin
+      restart = $realtime + FAB_PERIOD;
+    end
+    #(restart - $realtime);
+
+    // clock back
+    number      = trace_count[k];
+    announce[k] = 1'b1;
+    queue_sync(k, $realtime, 65);
+    queue_trace(k, freq, PAT_TONE);
+    present[k] = 1'b1;
+    update_held(k);
+    ch_run[k]  = 1'b1;
+    first_edge = $realtime;
+    $display("channel %0d clock stopped for %0.0f ns with its enable cleared, loss shown %0.0f ns and enable set by %0.0f ns into the stop, restarted at %0.1f ns",
+             k, first_edge - stopped, lost_at, enabled_by, first_edge);
+
+    // STATUS bounds from the first edge back: the copy changes twice within
+    // four channel cycles, its synchronizer flops and the detector take
+    // three fab_clk cycles, and STATUS lags by up to four (interface
+    // specification, sections 6.3 and 7.2). The channel's reset release adds
+    // a synchronizer and the regional flop, four channel cycles with the
+    // phase (sections 3.5 and 7.3). With 10 ns clocks the clock shows present
+    // by 110 ns and the channel out of reset by 150 ns.
+    present_bound = 4.0 * ch_period[k] + 7.0 * FAB_PERIOD;
+    held_bound    = present_bound + 4.0 * ch_period[k];
+    status_burst(int'((status_window + 40.0) / FAB_PERIOD));
+    shown = -1.0;
+    foreach (status_log[r]) begin
+      since = status_time[r] - first_edge;
+      if (shown < 0.0 && status_log[r][k] === 1'b1 && status_log[r][4+k] === 1'b0) begin
+        shown = since;
+      end
+      if (since >= present_bound && status_log[r][k] !== 1'b1) begin
+        fail($sformatf("channel %0d: STATUS 0x%08h %0.0f ns after the first edge back shows the clock lost",
+                       k, status_log[r], since));
+      end
+      if (since >= held_bound && status_log[r][4+k] !== 1'b0) begin
+        fail($sformatf("channel %0d: STATUS 0x%08h %0.0f ns after the first edge back shows the channel held",
+                       k, status_log[r], since));
+      end
+    end
+    $display("channel %0d: STATUS shows the clock present and the channel out of reset %0.0f ns after the first edge back",
+             k, shown);
+
+    // marker taken
+    wait_position(k, number, 100);
+    ahb_read(8'h14 + 8'(16 * k));
+  endtask
+
+  // A stop with the enable cleared before it and set again by reads_before + 2
+  // fab_clk cycles into it. Inside the detector's band the loss may or may not
+  // be reported; STATUS is read in every cycle from the stop until it is
+  // checked again after the restart, and the outcome is logged.
+  task automatic stop_enabled_early(int k, realtime duration, int reads_before, int follow_traces,
+                                    int freq_base);
+    realtime stopped;
+    realtime enabled;
+    realtime lost_at;
+    int      reads;
+    int      number;
+    string   outcome;
+    others_running(k, $sformatf("a %0.0f ns stop with the enable set during it", duration));
+    ahb_write(8'h04, {28'h0, ctrl & ~(4'b1 << k)});
+    repeat (4) @(posedge fab_tick);
+    fork
+      stop_channel_clock(k, duration, 1'b1, follow_traces, freq_base);
+      begin
+        wait (ch_stopped[k]);
+        stopped = $realtime;
+        wait (ctrl[k]);
+        enabled = $realtime - stopped;
+        if (!ch_stopped[k]) begin
+          plan_error($sformatf("channel %0d enabled after its clock returned", k));
+        end
+      end
+      begin
+        // The sequence starts at the stop itself, since a 30 ns stop leaves
+        // no time to wait for the next edge.
+        wait (ch_stopped[k]);
+        if (ahb_active) begin
+          plan_error($sformatf("bus busy when channel %0d stopped", k));
+        end
+        status_log.delete();
+        status_time.delete();
+        reads = int'((duration + status_window) / FAB_PERIOD) + 2;
+        for (int r = 0; r < reads; r++) begin
+          if (r == reads_before) begin
+            ahb_ops.push_back(make_op(1'b1, 8'h04, {28'h0, ctrl | (4'b1 << k)}));
+          end
+          ahb_ops.push_back(make_op(1'b0, 8'h08, 32'h0));
+        end
+        ahb_execute(1'b1);
+      end
+    join
+    number = trace_count[k];
+
+    // outcome
+    lost_at = -1.0;
+    foreach (status_log[r]) begin
+      if (lost_at < 0.0 && status_log[r][k] === 1'b0) begin
+        lost_at = status_time[r] - stopped;
+      end
+    end
+    if (lost_at >= 0.0 && duration <= 40.0) begin
+      fail($sformatf("channel %0d: STATUS over a %0.0f ns stop shows the clock lost", k, duration));
+    end
+    outcome = (lost_at < 0.0) ? "loss not reported"
+                              : $sformatf("loss shown %0.0f ns after the clock stopped", lost_at);
+    $display("channel %0d clock stopped for %0.0f ns with its enable cleared, enable set %0.0f ns into the stop, %s",
+             k, duration, enabled, outcome);
+
+    // marker taken
+    wait_position(k, number, 100);
+    ahb_read(8'h14 + 8'(16 * k));
+  endtask
+
+  // ==========================================================================
   // Run end
   // ==========================================================================
   task automatic finish_run();
@@ -1961,6 +2163,18 @@ module pendant_demod_tb;
       @(posedge fab_tick);
     end
     stop_disabled(3, 1, 60.0);
+
+    // enable set again during the stop
+    // Channel 3 runs its last three traces meanwhile, and the others stop in
+    // turn, each while the remaining three run traces.
+    wait_drained(1);
+    stop_enabled_reported(1, 0);
+    wait_drained(0);
+    stop_enabled_early(0, 90.0, 4, 2, 2);
+    wait_drained(1);
+    stop_enabled_early(1, 50.0, 2, 1, 1);
+    wait_drained(2);
+    stop_enabled_early(2, 30.0, 0, 1, 2);
     finish_run();
   endtask
 
