@@ -224,8 +224,9 @@ held. They are listed below in the same form.
        channel's enable around any stop that may be shorter (interface
        specification, sections 6.3 and 6.4).
      - The bench's stop run: stops of 30 ns and 150 ns with the enable
-       set, and of 30, 60 and 80 ns with it cleared, the last two inside
-       the band where either outcome is allowed.
+       set, of 30, 60 and 80 ns with it cleared, the last two inside the
+       band where either outcome is allowed, and of 30, 50, 90 and 150 ns
+       with it cleared and set again before the clock returns.
    * - 18
      - The partition had no ``test_mode``, so ``scan_en`` selected the
        regional reset bypass. In a capture cycle the bypass passed the

@@ -405,7 +405,11 @@ present after two changes of that copy, and lost after 8 ``fab_clk`` cycles
 without a change. The last change before a stop comes up to two channel
 cycles before it, and the copy passes two synchronizer flops, so with every
 clock at 10 ns a stop of 40 ns or less is never reported, and a stop of
-120 ns or more always is. Between the two, either can happen.
+120 ns or more always is. Between the two, either can happen, and the loss
+can be reported up to 120 ns after the stop began, after the clock has
+returned. The channel is then held and restarts as after any reported stop.
+After the clock returns, ``STATUS`` shows it present within 110 ns, and the
+channel no longer held within 150 ns if its enable is set.
 
 A stop that is not reported pauses the channel without a reset: the running
 trace goes on after the restart with the samples that follow, so one trace
