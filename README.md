@@ -19,22 +19,20 @@ from the optical front-end controller.
 Generated picture: `make layout-picture` copies the top's final layout as
 the flow draws it; the one above is of run 015's layout (commit 201d9c3).
 
-**Signed off:** in run 015 (commit 201d9c3) the channel partition
-`demod_channel` and the top `pendant_demod` each gave SIGNOFF PASS, and the
-project's own checks all passed on the same layouts, flat timing included
-(`runs/015_shift_skew.rst`). Run 016 (commit 072f704) added bench stops
-inside the clock detector's band and gave SIGNOFF PASS again at both levels
-on the same layouts (`runs/016_band_stops.rst`). Run 017 rebuilt both
-levels from a clean checkout of commit ecd4241 with `make signoff`: the
-layouts came out byte for byte equal, both levels gave SIGNOFF PASS with
-their figures equal to the recorded ones, and every own check passed,
-the antenna check included (`runs/017_release.rst`). Continuous
-integration (`.ci/run`, 11 minutes) passed on commit 1590b15. Run 018
-(commit 71b6fd0) added capture-run checks that the specification now
-supports, a mid-cycle release in test mode and short gaps between traces
-under a defined slot alignment, and gave SIGNOFF PASS at both levels on the
-same layouts, with the top's mutants at 96.7% (`runs/018_capture_checks.rst`).
-`signoff/pending` has no rows.
+**Signed off:** run 019 (commit 0c531f0) judged both levels with the
+release bars, which compare every recorded figure with `runs/signoff.csv`.
+The channel partition `demod_channel` and the top `pendant_demod` each gave
+SIGNOFF PASS, and every own check passed on the same layouts
+(`runs/019_release_stops.rst`). The layouts are those of run 015 (commit
+201d9c3), the first in which both levels and all own checks passed
+(`runs/015_shift_skew.rst`), and run 017 rebuilt them byte for byte from a
+clean checkout (`runs/017_release.rst`). Runs 016, 018 and 019 changed only
+the bench and the specification: stops inside the detector's band,
+capture-run checks under a defined slot alignment, which raised the top's
+mutants from 90% to 96.7% (`runs/018_capture_checks.rst`), and stops with
+the enable set again during the stop. Continuous integration (`.ci/run`,
+9 minutes, from a clean clone with an empty home folder) passed on commit
+db14508. `signoff/pending` has no rows.
 
 **RTL freeze:** the RTL is frozen at commit a95f342 (partition 14,926 cells,
 228,217 um² of standard cells at synthesis; top 9,785 cells; partition
@@ -51,18 +49,18 @@ windows end together (`runs/015_shift_skew.rst`).
 
 **Open** (none of them is a sign-off or project-check failure):
 
-- Surviving mutants: 4 of 30 at the partition (runs 015 to 018, the same
-  four as in run 011) and 1 of 30 at the top (run 018; 3 in runs 014 to
-  017). No check at the top's ports can see them, for the reasons given in
+- Surviving mutants: 4 of 30 at the partition (runs 015 to 019, the same
+  four as in run 011) and 1 of 30 at the top (runs 018 and 019; 3 in runs
+  014 to 017). No check at the top's ports can see them, for the reasons given in
   `runs/014_mutant_tests.rst`, so they stay listed as weaknesses of the
   benches.
 - Weaknesses of the tests:
   - The bench sees the reference dither only through one weak trace at
     k = 7. The unit bench `make check-dither` checks its convergence.
-  - Inside the detector's 40 to 120 ns band, one stop of 60 ns (not
-    reported, between traces) and one of 80 ns (reported, in mid-trace) are
-    run. Which side a stop falls on is logged and not checked, and a
-    release in which the enable comes before the detector's is not run.
+  - Inside the detector's 40 to 120 ns band, stops of 50, 60, 80 and
+    90 ns are run, two reported and two not. Which side a stop falls on is
+    logged and not checked, as the specification allows both, and a stop
+    inside the band cuts a trace only on the reported side.
   - The scan capture check loads the regional reset flops but captures one
     cycle only.
   - The bench stops at its first failure, and a trace that never starts
@@ -72,7 +70,7 @@ windows end together (`runs/015_shift_skew.rst`).
 
 Targets against measured results follow, all from run 015 on commit
 201d9c3 (both sign-offs and the own checks on the same layouts) except
-where a row names another run. Runs 016 to 018 gave the same figures.
+where a row names another run. Runs 016 to 019 gave the same figures.
 
 | Target | Limit | Partition | Top |
 |---|---|---|---|
@@ -87,7 +85,7 @@ where a row names another run. Runs 016 to 018 gave the same figures.
 | Cells (synthesized) | | 14,926 | 9,809 |
 | Phase throughput (`bench_phase_gbps`) | >= 6.4 Gb/s | 6.4 | 6.4 |
 | Router and DRC violations | 0 | 0 | 0 |
-| Mutants caught (all / control) | 85% / 70% | 86.7% / 95% | 96.7% / 100% (run 018) |
+| Mutants caught (all / control) | 85% / 70% | 86.7% / 95% | 96.7% / 100% (runs 018, 019) |
 | Line / branch coverage | 90% | 100% / 97.9% | 100% / 98.4% |
 | Power at the workload | estimate | 36.7 mW | 161.2 mW with partitions |
 | Die | | 2,403.36 x 880.74 um | 4,966.56 x 2,778.30 um |
@@ -108,7 +106,7 @@ named in [tools/README.rst](tools/README.rst).
 |---|---|
 | `make channel` | partition from RTL to GDS, LEF and Liberty views |
 | `make top` | top level to GDS on the partition's views |
-| `make signoff` | every level rebuilt and judged, then the project's own checks |
+| `make signoff` | every level rebuilt and judged, then the project's own checks; `SIGNOFF_FLAGS=--release` adds the release bars |
 | `make ci` | the test command of continuous integration (`.ci/run`) |
 | `make layout-picture` | the README picture, `doc/layout.png`, from the top's final layout |
 | `make handoff` | GDS, netlist, SPEF and SDC of both levels, the partition's LEF and Liberty, and the 40,000-cycle run's log, in `build/handoff/` |
