@@ -254,6 +254,29 @@ check-reset-x: $(CB)/synth.v $(TB)/synth.v
 	scripts/check_reset_x.sh rtl
 	scripts/check_reset_x.sh netlist $(TB)/synth.v $(CB)/synth.v
 
+# Failing inputs: one chain of the routed partition cut in the middle, and
+# the stream's valid register cleared to an unknown value.
+check-scan-selftest: $(CB)/final.odb
+	@mkdir -p build/checks
+	python3 tests/faults/cut_scan_chain.py $(CB)/final.v build/checks/scan_cut.v
+	@if scripts/check_scan_shift.sh channel build/checks/scan_cut.v $(CB)/reports/scan_chains.txt \
+	    build/scan_checks/shift_cut > build/checks/scan_selftest.log 2>&1; then \
+	    echo "check_scan_shift passed a cut chain"; exit 1; \
+	elif grep -q 'SCAN SHIFT FAIL' build/checks/scan_selftest.log; then \
+	    echo "check_scan_shift fails on a cut chain, as it must"; \
+	else tail -5 build/checks/scan_selftest.log; echo "check_scan_shift failed for another reason"; exit 1; fi
+
+check-reset-x-selftest:
+	@mkdir -p build/checks
+	sed "s/st_valid <= 1'b0;/st_valid <= 1'bx;/" rtl/stream_packer.sv > build/checks/stream_packer.sv
+	@! cmp -s rtl/stream_packer.sv build/checks/stream_packer.sv || { echo "no reset value replaced"; exit 1; }
+	@if scripts/check_reset_x.sh rtl build/scan_checks/reset_x_bad build/checks/stream_packer.sv \
+	    > build/checks/reset_x_selftest.log 2>&1; then \
+	    echo "check_reset_x passed an unknown st_valid in reset"; exit 1; \
+	elif grep -q 'RESET X FAIL' build/checks/reset_x_selftest.log build/scan_checks/reset_x_bad/sim.log; then \
+	    echo "check_reset_x fails on an unknown st_valid in reset, as it must"; \
+	else tail -5 build/checks/reset_x_selftest.log; echo "check_reset_x failed for another reason"; exit 1; fi
+
 # Weak-bin convergence of the reference average, and the same bench on the
 # average without its dither, which must fail.
 check-antenna: $(TB)/final.gds
@@ -297,7 +320,7 @@ signoff: channel top
 	-signoff run signoff/$(CHANNEL).toml $(SIGNOFF_FLAGS)
 	-signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
 	$(MAKE) -k check-floorplan-channel check-floorplan-top check-scan check-reset-x check-flat-timing long-stops \
-	    check-antenna
+	    check-antenna check-scan-selftest check-reset-x-selftest
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -305,7 +328,7 @@ signoff: channel top
 # The function checks, the partition through placement with its own checks,
 # equivalence of that netlist, and the constraints of both levels.
 ci: ci-function check-dither check-dither-selftest ci-channel ci-channel-selftest equiv-channel equiv-channel-selftest ci-early gds-merge-selftest ci-floorplan \
-    check-antenna-selftest
+    ci-floorplan-selftest check-antenna-selftest check-reset-x-selftest
 
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/ci/function
@@ -318,6 +341,18 @@ ci-early: $(CB)/place.odb
 
 ci-floorplan: $(CB)/place.odb
 	BEFORE_TREE=1 $(call floorplan_check,$(CB)/place.def,flow/$(CHANNEL)/settings.tcl,$(CB)/reports/scan_chains.txt)
+
+# Failing input: the placed partition with one north-row macro turned to FS
+ci-floorplan-selftest: $(CB)/place.odb
+	@mkdir -p build/checks
+	sed '/u_store\.u_ref0\.u_macro /s/) N ;/) FS ;/' $(CB)/place.def > build/checks/floorplan_bad.def
+	@! cmp -s $(CB)/place.def build/checks/floorplan_bad.def || { echo "no macro turned"; exit 1; }
+	@if BEFORE_TREE=1 $(call floorplan_check,build/checks/floorplan_bad.def,flow/$(CHANNEL)/settings.tcl,$(CB)/reports/scan_chains.txt) \
+	    > build/checks/floorplan_selftest.log 2>&1; then \
+	    echo "check_floorplan passed a north-row macro turned to FS"; exit 1; \
+	elif grep -q 'FAIL  macro u_ref0' build/checks/floorplan_selftest.log; then \
+	    echo "check_floorplan fails on a north-row macro turned to FS, as it must"; \
+	else tail -5 build/checks/floorplan_selftest.log; echo "check_floorplan failed for another reason"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # README picture

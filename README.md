@@ -65,6 +65,9 @@ windows end together (`runs/015_shift_skew.rst`).
     cycle only.
   - The bench stops at its first failure, and a trace that never starts
     is found only by a later comparison.
+  - The flat timing check and the 40,000-cycle netlist run have no
+    scripted failing input; the flat check failed on real layouts in runs
+    008 to 011 (`runs/020_check_failures.rst`).
 - Thin margins: hold in `shift` at the fast corner is 0.013 ns in flat
   timing, and the top's hold slack at sign-off is 0.043 ns.
 
@@ -117,8 +120,10 @@ mutants and coverage, the partition through placement with its constraint,
 macro and supply checks, the equivalence of that netlist with the RTL, the
 early constraint checks of both levels, the GDS merge's stop on a missing
 macro view, the reference dither's unit bench with its failing variant, the
-floorplan check, and the antenna check's failure on a gate under 100 um² of
-Metal1. `make check-antenna` runs that check on the top's merged GDS, with
+floorplan check and its failure on a turned macro, the four-state reset
+check's failure on an unknown reset value, and the antenna check's failure
+on a gate under 100 um² of Metal1. `make signoff` also shows the scan shift
+check failing on a cut chain of the routed partition. `make check-antenna` runs that check on the top's merged GDS, with
 the kit's antenna deck changed so that a diode protects only the metal
 levels that already reach it, because the partitions' abstracts carry no
 antenna values.
