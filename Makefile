@@ -309,6 +309,39 @@ check-flat-timing:
 long-stops: $(CB)/final.odb $(TB)/final.odb
 	scripts/run_long_stops.sh $(TB)/final.v $(CB)/final.v
 
+# Failing inputs of the two checks above. Flat timing: the sign-off's slow
+# parasitics of the top with the ch_clk1 port net's capacitance multiplied
+# by 2,000, judged in func at slow only; it must fail ch_clk1's insertion.
+# Long stops: the routed top with channel 1's clock-present register held
+# at 1, so that no stop is reported; the bench must fail.
+FLAT_BAD = build/checks/flat_bad/$(TOP)
+
+check-flat-timing-selftest:
+	@rm -rf $(FLAT_BAD) && mkdir -p $(FLAT_BAD)/layout $(FLAT_BAD)/parasitics
+	test -s build/signoff/$(TOP)/layout/final.v
+	ln -s $(abspath build/signoff/$(TOP)/layout/final.v) $(FLAT_BAD)/layout/final.v
+	python3 tests/faults/slow_clock_net.py build/signoff/$(TOP)/parasitics/slow_1p08V_125C.spef ch_clk1 2000 \
+	    $(FLAT_BAD)/parasitics/slow_1p08V_125C.spef
+	@if FLAT_TIMING_SESSIONS="func slow" FLAT_TIMING_DIR=build/scan_checks/flat_timing_bad TOP_SIGNOFF_DIR=$(FLAT_BAD) \
+	    $(OPENROAD_RUN) scripts/flat_timing.tcl > build/checks/flat_timing_selftest.log 2>&1; then \
+	    echo "flat_timing passed a slow ch_clk1 port net"; exit 1; \
+	elif grep -Eq '^func +slow +ch_clk1 .*FAIL$$' build/checks/flat_timing_selftest.log; then \
+	    grep -E '^func +slow +ch_clk1 ' build/checks/flat_timing_selftest.log; \
+	    echo "flat_timing fails on a slow ch_clk1 port net, as it must"; \
+	else tail -12 build/checks/flat_timing_selftest.log; echo "flat_timing failed for another reason"; exit 1; fi
+
+long-stops-selftest: $(CB)/final.odb $(TB)/final.odb
+	@mkdir -p build/checks
+	python3 tests/faults/stick_clock_present.py $(TB)/final.v 1 build/checks/long_stops_present.v
+	@if LONG_STOPS_OUT=build/scan_checks/long_stops_bad LONG_STOPS_LOG=build/checks/long_stops_bad.log \
+	    scripts/run_long_stops.sh build/checks/long_stops_present.v $(CB)/final.v \
+	    > build/checks/long_stops_selftest.log 2>&1; then \
+	    echo "run_long_stops passed a clock loss that is never reported"; exit 1; \
+	elif grep -q 'BENCH FAIL' build/scan_checks/long_stops_bad/sim.log; then \
+	    grep -m3 'BENCH FAIL\|FAIL' build/scan_checks/long_stops_bad/sim.log; \
+	    echo "run_long_stops fails on a clock loss that is never reported, as it must"; \
+	else tail -5 build/checks/long_stops_selftest.log; echo "run_long_stops failed for another reason"; exit 1; fi
+
 # ----------------------------------------------------------------------------
 # Sign-off of every level, then the project's own checks
 # ----------------------------------------------------------------------------
@@ -320,7 +353,7 @@ signoff: channel top
 	-signoff run signoff/$(CHANNEL).toml $(SIGNOFF_FLAGS)
 	-signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
 	$(MAKE) -k check-floorplan-channel check-floorplan-top check-scan check-reset-x check-flat-timing long-stops \
-	    check-antenna check-scan-selftest check-reset-x-selftest
+	    check-antenna check-scan-selftest check-reset-x-selftest check-flat-timing-selftest long-stops-selftest
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -30,6 +30,16 @@ proc ::flat_timing::setting {name default} {
   return $default
 }
 
+# FLAT_TIMING_SESSIONS narrows the run to some of the sessions above, as
+# pairs of mode and corner (the failing-input target runs "func slow" only)
+set ::flat_timing::sessions [::flat_timing::setting FLAT_TIMING_SESSIONS $::flat_timing::sessions]
+foreach {mode corner} $::flat_timing::sessions {
+  if {![dict exists $::flat_timing::domains $mode] || ![dict exists $::flat_timing::corners $corner]} {
+    puts "flat_timing: FAIL unknown session '$mode $corner'"
+    exit 1
+  }
+}
+
 proc ::flat_timing::need_file {path} {
   if {![file readable $path] || [file size $path] == 0} {
     error "flat_timing: missing input $path"

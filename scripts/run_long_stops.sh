@@ -20,8 +20,10 @@ cd "$root"
 [ $# -eq 0 ] || [ $# -eq 2 ] || usage
 top_netlist=${1:-build/pendant_demod/final.v}
 channel_netlist=${2:-build/demod_channel/final.v}
-out=build/scan_checks/long_stops
-handoff=build/handoff/long_stops.log
+# LONG_STOPS_OUT and LONG_STOPS_LOG move the run and its log, so that the
+# failing-input target leaves the hand-off log alone
+out=${LONG_STOPS_OUT:-build/scan_checks/long_stops}
+handoff=${LONG_STOPS_LOG:-build/handoff/long_stops.log}
 
 # Tool variable: the environment first, then the project's make include
 tool_variable() {
