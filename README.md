@@ -19,20 +19,21 @@ from the optical front-end controller.
 Generated picture: `make layout-picture` copies the top's final layout as
 the flow draws it; the one above is of run 015's layout (commit 201d9c3).
 
-**Signed off:** run 019 (commit 0c531f0) judged both levels with the
-release bars, which compare every recorded figure with `runs/signoff.csv`.
-The channel partition `demod_channel` and the top `pendant_demod` each gave
-SIGNOFF PASS, and every own check passed on the same layouts
-(`runs/019_release_stops.rst`). The layouts are those of run 015 (commit
+**Signed off:** run 021 (commit 8f190d0) rebuilt both levels on a new
+machine from an empty `build/` and judged them with the release bars, which
+compare every recorded figure with `runs/signoff.csv`. The channel
+partition `demod_channel` and the top `pendant_demod` each gave SIGNOFF
+PASS, and every own check passed on the same layouts
+(`runs/021_new_machine.rst`). The layouts are those of run 015 (commit
 201d9c3), the first in which both levels and all own checks passed
-(`runs/015_shift_skew.rst`), and run 017 rebuilt them byte for byte from a
-clean checkout (`runs/017_release.rst`). Runs 016, 018 and 019 changed only
-the bench and the specification: stops inside the detector's band,
-capture-run checks under a defined slot alignment, which raised the top's
-mutants from 90% to 96.7% (`runs/018_capture_checks.rst`), and stops with
-the enable set again during the stop. Continuous integration (`.ci/run`,
+(`runs/015_shift_skew.rst`); runs 017 and 021 rebuilt them byte for byte
+from clean checkouts. Runs 016, 018 and 019 changed only the bench and the
+specification: stops inside the detector's band, capture-run checks under a
+defined slot alignment, which raised the top's mutants from 90% to 96.7%
+(`runs/018_capture_checks.rst`), and stops with the enable set again during
+the stop (`runs/019_release_stops.rst`). Continuous integration (`.ci/run`,
 9 minutes, from a clean clone with an empty home folder) passed on commit
-db14508. `signoff/pending` has no rows.
+8f190d0 in run 021. `signoff/pending` has no rows.
 
 **RTL freeze:** the RTL is frozen at commit a95f342 (partition 14,926 cells,
 228,217 um² of standard cells at synthesis; top 9,785 cells; partition
@@ -65,15 +66,18 @@ windows end together (`runs/015_shift_skew.rst`).
     cycle only.
   - The bench stops at its first failure, and a trace that never starts
     is found only by a later comparison.
-  - The flat timing check and the 40,000-cycle netlist run have no
-    scripted failing input; the flat check failed on real layouts in runs
-    008 to 011 (`runs/020_check_failures.rst`).
+  - The flat timing check's failing input (run 021) trips its insertion
+    limit only; its skew and hold verdicts failed on real layouts in runs
+    008 to 011, and its setup and unclocked-pin verdicts have not been seen
+    to fail.
 - Thin margins: hold in `shift` at the fast corner is 0.013 ns in flat
-  timing, and the top's hold slack at sign-off is 0.043 ns.
+  timing, on the D pin of channel 3's frequency input register, which the
+  scan enable deselects in `shift`; between registers it is 0.043 ns, as
+  in the top's sign-off.
 
 Targets against measured results follow, all from run 015 on commit
 201d9c3 (both sign-offs and the own checks on the same layouts) except
-where a row names another run. Runs 016 to 019 gave the same figures.
+where a row names another run. Runs 016 to 021 gave the same figures.
 
 | Target | Limit | Partition | Top |
 |---|---|---|---|
@@ -123,7 +127,10 @@ macro view, the reference dither's unit bench with its failing variant, the
 floorplan check and its failure on a turned macro, the four-state reset
 check's failure on an unknown reset value, and the antenna check's failure
 on a gate under 100 um² of Metal1. `make signoff` also shows the scan shift
-check failing on a cut chain of the routed partition. `make check-antenna` runs that check on the top's merged GDS, with
+check failing on a cut chain of the routed partition, flat timing failing on
+a `ch_clk1` port net made slow in the top's parasitics, and the 40,000-cycle
+netlist run failing on a routed top whose channel 1 never reports a stopped
+clock. `make check-antenna` runs that check on the top's merged GDS, with
 the kit's antenna deck changed so that a diode protects only the metal
 levels that already reach it, because the partitions' abstracts carry no
 antenna values.
