@@ -101,3 +101,30 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the scan flops and the two chains of the partition are added by the layout flow"
+
+# ----------------------------------------------------------------------------
+# Faults planted in a copy of the project
+# ----------------------------------------------------------------------------
+# Each must turn a passing test or own check into a failing one.
+
+# The reference average without its dither (design review, section 3, first
+# case): the weak-bin unit bench must fail, and so must the bench.
+[[fault]]
+name    = "undithered_reference_unit"
+patch   = "tests/faults/undithered_reference.patch"
+command = "scripts/check_dither.sh"
+says    = "BENCH FAIL k ="
+
+[[fault]]
+name  = "undithered_reference_bench"
+patch = "tests/faults/undithered_reference.patch"
+fails = "bench"
+
+# One scan chain of the routed partition cut in the middle: the scan shift
+# simulation of the routed netlist must fail.
+[[fault]]
+name    = "scan_chain_cut"
+needs   = ["build/demod_channel/final.v", "build/demod_channel/reports/scan_chains.txt"]
+build   = "python3 tests/faults/cut_scan_chain.py build/demod_channel/final.v"
+command = "scripts/check_scan_shift.sh channel build/demod_channel/final.v build/demod_channel/reports/scan_chains.txt"
+says    = "SCAN SHIFT FAIL"

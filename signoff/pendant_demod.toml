@@ -161,3 +161,26 @@ reason = "the top logic's scan flops and chains 8 to 12 are added by the layout 
 # size; they are left out as at a release. The partition's own runs keep them.
 [decks]
 extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Faults planted in a copy of the project
+# ----------------------------------------------------------------------------
+# Each must turn a passing own check into a failing one.
+
+# The stream's valid register cleared to an unknown value: the four-state
+# reset simulation must find an unknown control output.
+[[fault]]
+name    = "unknown_st_valid"
+patch   = "tests/faults/unknown_st_valid.patch"
+command = "scripts/check_reset_x.sh rtl"
+says    = "RESET X FAIL"
+
+# Channel 1's clock-present register held at 1 in the routed top, so that
+# no stop is reported: the 40,000-cycle stop run of the routed netlists must
+# fail.
+[[fault]]
+name    = "clock_loss_never_reported"
+needs   = ["build/pendant_demod/final.v", "build/demod_channel/final.v"]
+build   = "python3 tests/faults/stick_clock_present.py build/pendant_demod/final.v 1 build/pendant_demod/final.v"
+command = "scripts/run_long_stops.sh"
+says    = "BENCH FAIL"
