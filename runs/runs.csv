@@ -20,3 +20,4 @@ run,commit,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 019,0c531f0,2026-12-23,pendant_demod,signoff,1.799,0.000,0.043,0,0,525150,release bars (signoff --release) on both levels with the figures equal to the record; stops with the enable set during the stop; every own check PASS on run 015 layouts
 020,079eff0,2026-12-23,pendant_demod,checks,1.799,0.000,0.043,0,0,525150,failing inputs of the scan shift (cut chain) reset-x (unknown st_valid) and floorplan (turned macro) checks scripted; each fails as it must
 021,8f190d0,2026-12-23,pendant_demod,signoff,1.799,0.000,0.043,0,0,525150,new machine: clean build byte for byte equal to runs 015 to 019; both levels SIGNOFF PASS with the release bars; every own check PASS; CI passed; failing inputs of flat timing and the long-stops run scripted (230f398)
+022,a2547fc,2026-12-23,pendant_demod,signoff,1.799,0.000,0.043,0,0,525150,five planted faults in the sign-off (dither unit bench and partition bench; cut chain; unknown st_valid; unreported stop) each caught; both levels SIGNOFF PASS with the release bars (30 and 32 checks); every own check and failing input as it must

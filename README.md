@@ -19,11 +19,13 @@ from the optical front-end controller.
 Generated picture: `make layout-picture` copies the top's final layout as
 the flow draws it; the one above is of run 015's layout (commit 201d9c3).
 
-**Signed off:** run 021 (commit 8f190d0) rebuilt both levels on a new
-machine from an empty `build/` and judged them with the release bars, which
-compare every recorded figure with `runs/signoff.csv`. The channel
-partition `demod_channel` and the top `pendant_demod` each gave SIGNOFF
-PASS, and every own check passed on the same layouts
+**Signed off:** run 022 (commit a2547fc) judged both levels with the
+release bars, which compare every recorded figure with `runs/signoff.csv`,
+and with five planted faults, each caught (`runs/022_faults.rst`). The
+channel partition `demod_channel` (30 checks) and the top `pendant_demod`
+(32 checks) each gave SIGNOFF PASS, and every own check passed on the same
+layouts. Run 021 (commit 8f190d0) had rebuilt both levels on a new machine
+from an empty `build/` and given the same verdicts
 (`runs/021_new_machine.rst`). The layouts are those of run 015 (commit
 201d9c3), the first in which both levels and all own checks passed
 (`runs/015_shift_skew.rst`); runs 017 and 021 rebuilt them byte for byte
@@ -56,8 +58,9 @@ windows end together (`runs/015_shift_skew.rst`).
   `runs/014_mutant_tests.rst`, so they stay listed as weaknesses of the
   benches.
 - Weaknesses of the tests:
-  - The bench sees the reference dither only through one weak trace at
-    k = 7. The unit bench `make check-dither` checks its convergence.
+  - The unit bench `make check-dither` checks the reference dither's
+    convergence on weak bins. Without the dither, the partition bench
+    failed 4 of its 15 items (the sign-off's faults check, run 022).
   - Inside the detector's 40 to 120 ns band, stops of 50, 60, 80 and
     90 ns are run, two reported and two not. Which side a stop falls on is
     logged and not checked, as the specification allows both, and a stop
@@ -77,7 +80,7 @@ windows end together (`runs/015_shift_skew.rst`).
 
 Targets against measured results follow, all from run 015 on commit
 201d9c3 (both sign-offs and the own checks on the same layouts) except
-where a row names another run. Runs 016 to 021 gave the same figures.
+where a row names another run. Runs 016 to 022 gave the same figures.
 
 | Target | Limit | Partition | Top |
 |---|---|---|---|
@@ -130,7 +133,12 @@ on a gate under 100 um² of Metal1. `make signoff` also shows the scan shift
 check failing on a cut chain of the routed partition, flat timing failing on
 a `ch_clk1` port net made slow in the top's parasitics, and the 40,000-cycle
 netlist run failing on a routed top whose channel 1 never reports a stopped
-clock. `make check-antenna` runs that check on the top's merged GDS, with
+clock. The sign-off's faults check plants the undithered average, the cut
+chain, the unknown `st_valid` and the unreported stop in a copy of the
+project (`[[fault]]` in `signoff/*.toml`, patches and scripts in
+`tests/faults/`), the first against both the unit bench and the partition
+bench, and passes only if each of the five turns a passing test or check
+into a failing one. `make check-antenna` runs that check on the top's merged GDS, with
 the kit's antenna deck changed so that a diode protects only the metal
 levels that already reach it, because the partitions' abstracts carry no
 antenna values.
