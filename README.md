@@ -34,8 +34,8 @@ specification: stops inside the detector's band, capture-run checks under a
 defined slot alignment, which raised the top's mutants from 90% to 96.7%
 (`runs/018_capture_checks.rst`), and stops with the enable set again during
 the stop (`runs/019_release_stops.rst`). Continuous integration (`.ci/run`,
-9 minutes, from a clean clone with an empty home folder) passed on commit
-8f190d0 in run 021. `signoff/pending` has no rows.
+7 to 9 minutes, from a clean clone with an empty home folder) passed on
+commits 8f190d0 and 267d7f3 and on 65030af, the commit of run 022's record. `signoff/pending` has no rows.
 
 **RTL freeze:** the RTL is frozen at commit a95f342 (partition 14,926 cells,
 228,217 um² of standard cells at synthesis; top 9,785 cells; partition
