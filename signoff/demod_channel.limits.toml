@@ -27,3 +27,8 @@ top_supply_layer = "TopMetal1"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# Outline at 53% utilization, fixed at RTL freeze: 2,403.36 x 880.74 um
+[[goal]]
+figure = "die_area_um2"
+max = 2117000

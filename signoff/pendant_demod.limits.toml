@@ -68,3 +68,9 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 [[goal]]
 figure = "bench_phase_gbps"
 min = 6.4
+
+# Bounding box of the L at RTL freeze: 4,966.56 x 2,778.30 um, from the
+# partition outline at 53% utilization and 40 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 13800000
