@@ -14,16 +14,16 @@ demod_channel,synth_cells,14926
 demod_channel,timed_endpoints,9440
 demod_channel,wire_length_um,972950
 pendant_demod,bench_phase_gbps,6.4
-pendant_demod,cell_area_um2,525145
+pendant_demod,cell_area_um2,529698
 pendant_demod,core_area_um2,1.3761e+07
 pendant_demod,die_area_um2,1.37986e+07
 pendant_demod,excepted_endpoints,1462
 pendant_demod,exceptions,22
-pendant_demod,hold_slack_ns,0.043478
+pendant_demod,hold_slack_ns,0.034104
 pendant_demod,max_delays_ns,10
 pendant_demod,period_ns,10
-pendant_demod,power_mw,161.168
-pendant_demod,setup_slack_ns,1.79878
+pendant_demod,power_mw,161.662
+pendant_demod,setup_slack_ns,1.34666
 pendant_demod,synth_cells,9809
 pendant_demod,timed_endpoints,22881
-pendant_demod,wire_length_um,1.9356e+06
+pendant_demod,wire_length_um,1.9204e+06

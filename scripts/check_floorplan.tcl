@@ -573,33 +573,56 @@ proc ::floorplan_check::check_top {block def} {
     set low [tcl::mathfunc::min {*}$ys]
     set high [tcl::mathfunc::max {*}$ys]
     lappend channel_y [list $k $low $high]
-    if {$k < 3 && [dict exists $partitions u_channel$k]} {
+  }
+
+  # Arm and corner partitions, found by position: the arm is the west column,
+  # from north to south, and the corner partition stands east of it.
+  set west_x [tcl::mathfunc::min {*}[lmap name [dict keys $partitions] {
+    lindex [box_um [[dict get $partitions $name] getBBox]] 0
+  }]]
+  set arm {}
+  set corner {}
+  foreach name [dict keys $partitions] {
+    lassign [box_um [[dict get $partitions $name] getBBox]] x0 y0
+    if {abs($x0 - $west_x) < 0.01} {
+      lappend arm [list $name $y0]
+    } else {
+      lappend corner $name
+    }
+  }
+  set arm [lmap entry [lsort -real -decreasing -index 1 $arm] { lindex $entry 0 }]
+  result [expr {[llength $arm] == 3 && [llength $corner] == 1}] "arm and corner" \
+    "arm from north [join $arm {, }], corner [join $corner {, }]"
+
+  # Arm channels beside their partitions, the corner channel level with
+  # the channel between the arm's two southern partitions
+  set spans [dict create]
+  foreach entry $channel_y { dict set spans [lindex $entry 0] [lrange $entry 1 2] }
+  foreach k [dict keys $spans] {
+    lassign [dict get $spans $k] low high
+    if {"u_channel$k" in $arm} {
       lassign [box_um [[dict get $partitions u_channel$k] getBBox]] x0 y0 x1 y1
       if {$low < $y0 || $high > $y1} {
         lappend wrong "channel $k pins at y [format %.0f-%.0f $low $high] beside u_channel$k [format %.0f-%.0f $y0 $y1]"
       }
+    } elseif {"u_channel$k" in $corner && [llength $arm] == 3} {
+      set gap_low  [lindex [box_um [[dict get $partitions [lindex $arm 2]] getBBox]] 3]
+      set gap_high [lindex [box_um [[dict get $partitions [lindex $arm 1]] getBBox]] 1]
+      set middle [expr {($gap_low + $gap_high) / 2.0}]
+      if {$low > $middle || $high < $middle} {
+        lappend wrong "channel $k pins at y [format %.0f-%.0f $low $high] not level with the channel at y [format %.0f $middle]"
+      }
+    } else {
+      lappend wrong "channel $k has no partition u_channel$k"
     }
   }
-  # Channels 0 to 2 from north to south; channel 3 between channels 1 and 2,
-  # level with the channel between u_channel1 and u_channel2
-  set order {0 1 3 2}
-  set spans [dict create]
-  foreach entry $channel_y { dict set spans [lindex $entry 0] [lrange $entry 1 2] }
-  for {set i 1} {$i < [llength $order]} {incr i} {
-    set a [lindex $order [expr {$i - 1}]]
-    set b [lindex $order $i]
-    if {![dict exists $spans $a] || ![dict exists $spans $b]} continue
-    if {[lindex [dict get $spans $b] 1] >= [lindex [dict get $spans $a] 0]} {
-      lappend wrong "channel $b pins not south of channel $a"
-    }
-  }
-  if {[dict exists $spans 3] && [dict exists $partitions u_channel1] && [dict exists $partitions u_channel2]} {
-    set gap_low  [lindex [box_um [[dict get $partitions u_channel2] getBBox]] 3]
-    set gap_high [lindex [box_um [[dict get $partitions u_channel1] getBBox]] 1]
-    set middle [expr {($gap_low + $gap_high) / 2.0}]
-    lassign [dict get $spans 3] low high
-    if {$low > $middle || $high < $middle} {
-      lappend wrong "channel 3 pins at y [format %.0f-%.0f $low $high] not level with the channel at y [format %.0f $middle]"
+
+  # Channel order on the west edge: 0 to 3 from north to south
+  for {set k 1} {$k < 4} {incr k} {
+    set a [expr {$k - 1}]
+    if {![dict exists $spans $a] || ![dict exists $spans $k]} continue
+    if {[lindex [dict get $spans $k] 1] >= [lindex [dict get $spans $a] 0]} {
+      lappend wrong "channel $k pins not south of channel $a"
     }
   }
   foreach bterm [signal_bterms $block] {

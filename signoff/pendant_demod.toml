@@ -90,10 +90,11 @@ sdc  = ["constraints/pendant_demod_shift.sdc"]
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
-# Each partition draws the power of its own sign-off run (run 002), so that
-# the drop on the top's grid counts the current into the partitions.
+# Each partition draws the power of its own sign-off run (run 022, the
+# routed partition frozen since run 015), so that the drop on the top's grid
+# counts the current into the partitions.
 [power]
-macro_mw.demod_channel = 37.99
+macro_mw.demod_channel = 36.75
 
 # ----------------------------------------------------------------------------
 # Structure

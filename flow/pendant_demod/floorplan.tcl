@@ -27,10 +27,10 @@ proc dbu       {value}      { expr {round($value * $::dbu)} }
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The die is the bounding box of an L. Its west arm holds u_channel0 to
-# u_channel2 from north to south, with a channel between each pair and one
+# The die is the bounding box of an L. Its west arm holds the partitions of
+# floorplan_arm from north to south, with a channel between each pair and one
 # more along the south edge for the scan clock's east trunk. The south-east
-# quarter holds u_channel3 over the top logic, and the north-east quarter
+# quarter holds floorplan_corner over the top logic, and the north-east quarter
 # (the notch) is closed to cells and wires on every layer.
 #
 #   x: strip + partition + channel + partition + 2 channels
@@ -104,13 +104,13 @@ foreach layer [$tech getLayers] {
     odb::dbObstruction_create $block $layer {*}[lmap v $notch { dbu $v }]
 }
 
-# The top row of the gap east of u_channel3 has its supply rail on the
+# The top row of the gap east of the corner partition has its supply rail on the
 # notch's edge, where the blockage cuts its vias, so it takes no cells.
 create_blockage -region [list [expr {$corner_x + $part_w}] [expr {$notch_y0 - $kit_row_height}] $die_w $notch_y0]
 
 # Channel beside the top logic
 # Every net between the arm and the top logic passes the vertical channel
-# between u_channel2 and u_channel3, or its foot. That stretch takes no
+# between the arm's southern partition and the corner one, or its foot. That stretch takes no
 # cells, so it has no rails and no supply vias in its way, and the cells
 # that would stand there are legalized in the region or further up.
 set foot_top [expr {min($arm_y(2) + $part_h, $notch_y0)}]
@@ -132,7 +132,7 @@ if {[info exists ::env(SCAN_SWAP)] && $::env(SCAN_SWAP) ne ""} {
 # ----------------------------------------------------------------------------
 # Top logic region
 # ----------------------------------------------------------------------------
-# The synthesized cells stay in the south-east quarter under u_channel3.
+# The synthesized cells stay in the south-east quarter under the corner partition.
 # The strip and the channels keep room for port buffers, clock muxes and the
 # repeaters that repair adds, which belong to no group. The group is made
 # after the scan swap, which replaces every flip-flop by a new instance.

@@ -36,28 +36,40 @@ proc pin_centre {name} {
 # ----------------------------------------------------------------------------
 # ADC samples and channel clocks
 # ----------------------------------------------------------------------------
-# Each channel's pins enter the west edge beside its partition's own west
-# pins. Channel 3's enter level with the channel between u_channel1 and
-# u_channel2, which carries them east straight to u_channel3's west pins at
-# the same height. (Carried along the south channel and north through the
-# vertical channel, as first planned, they crossed the outputs of
-# u_channel0 and u_channel1 there: 164 nets passed one row of the 40 um
-# vertical channel, and global routing overflowed by 1,909 tracks.)
+# The west edge carries the channels in order, 0 to 3 from north to south.
+# The arm holds u_channel0, u_channel1 and u_channel3 from north to south,
+# and each of these takes its pins on the west edge beside its own west
+# pins. u_channel2 stands under the notch: its pins enter level with the
+# channel between the arm's second and third partitions, which carries them
+# east straight to its west pins at the same height. (Carried along the
+# south channel and north through the vertical channel, as first planned,
+# they crossed the arm's outputs there: 164 nets passed one row of the
+# 40 um vertical channel, and global routing overflowed by 1,909 tracks.)
+# Slots are found from floorplan_arm and floorplan_corner, not assumed.
 lassign [partition_pin_span {ch_clk adc_i* adc_q*}] west_low west_high
 set west_mid [expr {($west_low + $west_high) / 2}]
+
+for {set slot 0} {$slot < [llength $floorplan_arm]} {incr slot} {
+    set arm_slot([lindex $floorplan_arm $slot]) $slot
+}
+proc channel_of {partition} {
+    if {![regexp {^u_channel([0-9]+)$} $partition -> k]} { error "pins: partition name $partition" }
+    return $k
+}
 
 set placed {}
 for {set k 0} {$k < 4} {incr k} {
     set pins [port_names [list ch_clk$k adc${k}_i* adc${k}_q*]]
     set reach [expr {([llength $pins] + 6) * $floorplan_pin_spacing}]
-    if {$k < 3} {
-        set y0 [expr {$arm_y($k) + $west_mid - $reach / 2}]
-        set y1 [expr {$arm_y($k) + $west_mid + $reach / 2}]
-    } else {
+    if {[info exists arm_slot(u_channel$k)]} {
+        set level [expr {$arm_y($arm_slot(u_channel$k)) + $west_mid}]
+    } elseif {"u_channel$k" eq $floorplan_corner} {
         set level [expr {($arm_y(2) + $part_h + $arm_y(1)) / 2}]
-        set y0 [expr {$level - $reach / 2}]
-        set y1 [expr {$level + $reach / 2}]
+    } else {
+        error "pins: u_channel$k is in no slot"
     }
+    set y0 [expr {$level - $reach / 2}]
+    set y1 [expr {$level + $reach / 2}]
     set_io_pin_constraint -pin_names $pins -region [format "left:%.2f-%.2f" $y0 $y1]
     lappend placed {*}$pins
 }
@@ -65,12 +77,13 @@ for {set k 0} {$k < 4} {incr k} {
 # ----------------------------------------------------------------------------
 # Front-end pins on the notch
 # ----------------------------------------------------------------------------
-# The front-end controller in the notch drives fe0 to fe2 across its west
-# edge and fe3 across its south edge. The pin placer keeps pins on the die's
-# outline, so these pins are placed on the notch edges one by one: fe0 and
-# fe1 level with their partitions' east pins, fe2 at the foot of the west
-# edge (the vertical channel takes it south), fe3 over the gap east of
-# u_channel3.
+# The front-end controller in the notch drives the arm's channels across its
+# west edge and the channel under it across its south edge. The pin placer
+# keeps pins on the die's outline, so these pins are placed on the notch
+# edges one by one: the two northern arm channels level with their
+# partitions' east pins, the southern one at the foot of the west edge (the
+# vertical channel takes it south), and the channel under the notch over the
+# gap east of its partition.
 lassign [partition_pin_span {fe_marker fe_freq*}] east_low east_high
 set pin_depth 1.0
 
@@ -82,8 +95,9 @@ set gap_v [um [[$tech findLayer $floorplan_pin_layer_v] getSpacing]]
 # West edge of the notch, from south to north: each group at its partition's
 # east pins where the notch reaches them, else just above the group below.
 set next_y [expr {$notch_y0 + $floorplan_channel / 2}]
-foreach k {2 1 0} {
-    set y [expr {$k < 2 ? max($arm_y($k) + $east_low, $next_y) : $next_y}]
+foreach slot {2 1 0} {
+    set k [channel_of [lindex $floorplan_arm $slot]]
+    set y [expr {$slot < 2 ? max($arm_y($slot) + $east_low, $next_y) : $next_y}]
     foreach pin [port_names [list fe${k}_marker fe${k}_freq*]] {
         place_pin -pin_name $pin -layer $floorplan_pin_layer_h -pin_size [list $pin_depth 0.3] \
             -location [list [expr {$notch_x0 - $gap_h - $pin_depth / 2}] [snap $y $kit_track_y_pitch]]
@@ -92,9 +106,10 @@ foreach k {2 1 0} {
     set next_y [expr {$y + $floorplan_channel / 2}]
 }
 
-# South edge of the notch, over the gap east of u_channel3
+# South edge of the notch, over the gap east of the partition under it
+set k [channel_of $floorplan_corner]
 set x [expr {$corner_x + $part_w + $floorplan_channel}]
-foreach pin [port_names {fe3_marker fe3_freq*}] {
+foreach pin [port_names [list fe${k}_marker fe${k}_freq*]] {
     place_pin -pin_name $pin -layer $floorplan_pin_layer_v -pin_size [list 0.3 $pin_depth] \
         -location [list [snap $x $kit_track_x_pitch] [expr {$notch_y0 - $gap_v - $pin_depth / 2}]]
     set x [expr {$x + $floorplan_pin_pitch}]

@@ -35,8 +35,8 @@ set floorplan_channel     40.0
 set floorplan_strip       40.0
 set floorplan_north_edge  20.0
 set floorplan_logic_h     530.0
-set floorplan_arm         {u_channel0 u_channel1 u_channel2}
-set floorplan_corner      u_channel3
+set floorplan_arm         {u_channel0 u_channel1 u_channel3}
+set floorplan_corner      u_channel2
 set floorplan_clock_muxes {u_clock_mux_ch0 u_clock_mux_ch1 u_clock_mux_ch2 u_clock_mux_ch3}
 set floorplan_fab_mux     u_clock_mux_fab
 set floorplan_pin_layer_h Metal3
@@ -78,16 +78,18 @@ set cts_shift_hold_margin 0.0
 set cts_leg_spacing       400.0
 
 # Extracted less estimated arrival (ns) of each tree's top registers and of
-# each scan_clk leg, as measured on a routed layout of this floorplan: the
-# flat timing of run 011 against its clock tree stage's estimates. They hold
-# only for trees like run 011's (run 015's came out 0.85 ns shorter), and
-# the ECO stage's leg trim corrects what they miss in shift.
-set cts_latency_offsets   {ch_clk0 -0.05 ch_clk1 0.30 ch_clk2 -0.04 ch_clk3 0.05 fab_clk 0.04}
-set cts_leg_offsets       {u_clock_mux_ch0 -0.26 u_clock_mux_ch1 -0.20 u_clock_mux_ch2 -0.14 u_clock_mux_ch3 -0.17 u_clock_mux_fab -0.13}
+# each scan_clk leg, as measured on a routed layout: the flat timing of run
+# 011 against its clock tree stage's estimates, taken by slot when channels
+# 2 and 3 changed places (the slot under the notch, then channel 3's, now
+# channel 2's). They hold only for trees like run 011's (run 015's came out
+# 0.85 ns shorter), and the ECO stage's leg trim corrects what they miss in
+# shift.
+set cts_latency_offsets   {ch_clk0 -0.05 ch_clk1 0.30 ch_clk2 0.05 ch_clk3 -0.04 fab_clk 0.04}
+set cts_leg_offsets       {u_clock_mux_ch0 -0.26 u_clock_mux_ch1 -0.20 u_clock_mux_ch2 -0.17 u_clock_mux_ch3 -0.14 u_clock_mux_fab -0.13}
 # How far each partition's registers arrived ahead of the top registers of
-# its tree (ns), from the same run; u_channel1's arrived 0.05 ns after them
-# and take no pad
-set cts_partition_lag     {u_channel0 0.20 u_channel2 0.19 u_channel3 0.18}
+# its tree (ns), from the same run and taken by slot; u_channel1's arrived
+# 0.05 ns after them and take no pad
+set cts_partition_lag     {u_channel0 0.20 u_channel2 0.18 u_channel3 0.19}
 
 # ----------------------------------------------------------------------------
 # Global route
