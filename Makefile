@@ -254,6 +254,18 @@ check-reset-x: $(CB)/synth.v $(TB)/synth.v
 	scripts/check_reset_x.sh rtl
 	scripts/check_reset_x.sh netlist $(TB)/synth.v $(CB)/synth.v
 
+# Failing input: the routed top with channels 2 and 3 exchanging their
+# west-edge pins, which breaks the channel order
+check-floorplan-top-selftest: $(TB)/final.odb
+	@mkdir -p build/checks
+	python3 tests/faults/swap_channel_pins.py $(TB)/final.def 2 3 build/checks/floorplan_top_swapped.def
+	@if $(call floorplan_check,build/checks/floorplan_top_swapped.def,flow/$(TOP)/settings.tcl,$(CB)/reports/scan_chains.txt $(TB)/reports/scan_chains.txt,$(CHANNEL_VIEW_DIR)/$(CHANNEL).lef) \
+	    > build/checks/floorplan_top_selftest.log 2>&1; then \
+	    echo "check_floorplan passed a west edge out of channel order"; exit 1; \
+	elif grep -q 'FAIL  pin sides .*channel 3 pins not south of channel 2' build/checks/floorplan_top_selftest.log; then \
+	    echo "check_floorplan fails on a west edge out of channel order, as it must"; \
+	else tail -5 build/checks/floorplan_top_selftest.log; echo "check_floorplan failed for another reason"; exit 1; fi
+
 # Failing inputs: one chain of the routed partition cut in the middle, and
 # the stream's valid register cleared to an unknown value.
 check-scan-selftest: $(CB)/final.odb
@@ -330,6 +342,28 @@ check-flat-timing-selftest:
 	    echo "flat_timing fails on a slow ch_clk1 port net, as it must"; \
 	else tail -12 build/checks/flat_timing_selftest.log; echo "flat_timing failed for another reason"; exit 1; fi
 
+# Failing input of the reset release through the partitions: the output
+# net of channel 1's reset synchronizer with its capacitance multiplied by
+# 20,000, judged in func at slow; the recovery into u_channel1 must fail.
+# (The nets that cross into a partition carry no parasitics in flat timing,
+# so the fault is planted on the top's own net ahead of them.)
+FLAT_RESET_BAD = build/checks/flat_reset_bad/$(TOP)
+FLAT_RESET_NET = u_clock_reset\.g_channel_reset\[1\]\.u_channel_reset\.stage\[1\]
+
+check-flat-reset-selftest:
+	@rm -rf $(FLAT_RESET_BAD) && mkdir -p $(FLAT_RESET_BAD)/layout $(FLAT_RESET_BAD)/parasitics
+	test -s build/signoff/$(TOP)/layout/final.v
+	ln -s $(abspath build/signoff/$(TOP)/layout/final.v) $(FLAT_RESET_BAD)/layout/final.v
+	python3 tests/faults/slow_clock_net.py build/signoff/$(TOP)/parasitics/slow_1p08V_125C.spef '$(FLAT_RESET_NET)' 20000 \
+	    $(FLAT_RESET_BAD)/parasitics/slow_1p08V_125C.spef
+	@if FLAT_TIMING_SESSIONS="func slow" FLAT_TIMING_DIR=build/scan_checks/flat_reset_bad TOP_SIGNOFF_DIR=$(FLAT_RESET_BAD) \
+	    $(OPENROAD_RUN) scripts/flat_timing.tcl > build/checks/flat_reset_selftest.log 2>&1; then \
+	    echo "flat_timing passed a slow reset synchronizer output for u_channel1"; exit 1; \
+	elif grep -Eq '^func +slow +recovery .*u_channel1/rst_n +FAIL$$' build/checks/flat_reset_selftest.log; then \
+	    grep -E '^func +slow +recovery .*u_channel1/rst_n' build/checks/flat_reset_selftest.log; \
+	    echo "flat_timing fails on a slow reset synchronizer output for u_channel1, as it must"; \
+	else tail -20 build/checks/flat_reset_selftest.log; echo "flat_timing failed for another reason"; exit 1; fi
+
 long-stops-selftest: $(CB)/final.odb $(TB)/final.odb
 	@mkdir -p build/checks
 	python3 tests/faults/stick_clock_present.py $(TB)/final.v 1 build/checks/long_stops_present.v
@@ -349,11 +383,48 @@ long-stops-selftest: $(CB)/final.odb $(TB)/final.odb
 # whole before the top, whose levels check needs its verdict.
 SIGNOFF_FLAGS ?=
 
+# Every level and every own check runs even when one fails; the target
+# then fails unless each level gave SIGNOFF PASS, or OPEN with only the rows
+# of its pending file, and every own check passed.
+SIGNOFF_LOGS = build/checks/signoff_logs
+
 signoff: channel top
-	-signoff run signoff/$(CHANNEL).toml $(SIGNOFF_FLAGS)
-	-signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	signoff run signoff/$(CHANNEL).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/$(CHANNEL).log; \
+	    echo $$? > $(SIGNOFF_LOGS)/$(CHANNEL).status
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/$(TOP).log; \
+	    echo $$? > $(SIGNOFF_LOGS)/$(TOP).status
 	$(MAKE) -k check-floorplan-channel check-floorplan-top check-scan check-reset-x check-flat-timing long-stops \
-	    check-antenna check-scan-selftest check-reset-x-selftest check-flat-timing-selftest long-stops-selftest
+	    check-antenna check-scan-selftest check-reset-x-selftest check-flat-timing-selftest long-stops-selftest \
+	    check-floorplan-top-selftest check-flat-reset-selftest; echo $$? > $(SIGNOFF_LOGS)/own_checks.status
+	@scripts/signoff_verdict.sh $(SIGNOFF_LOGS) $(CHANNEL) $(TOP)
+
+# Failing input of the verdict: a level whose last line is SIGNOFF FAIL,
+# beside one that passed and own checks that passed
+signoff-verdict-selftest:
+	@rm -rf build/checks/verdict_bad && mkdir -p build/checks/verdict_bad
+	@printf 'PASS  lock\nSIGNOFF PASS level_a: 1 passed\n' > build/checks/verdict_bad/level_a.log
+	@echo 0 > build/checks/verdict_bad/level_a.status
+	@printf 'FAIL  timing\nSIGNOFF FAIL level_b: 1 failed\n' > build/checks/verdict_bad/level_b.log
+	@echo 1 > build/checks/verdict_bad/level_b.status
+	@echo 0 > build/checks/verdict_bad/own_checks.status
+	@if scripts/signoff_verdict.sh build/checks/verdict_bad level_a level_b > build/checks/verdict_selftest.log 2>&1; then \
+	    echo "signoff_verdict passed a level that gave SIGNOFF FAIL"; exit 1; \
+	elif grep -q 'verdict: level_b FAIL (SIGNOFF FAIL' build/checks/verdict_selftest.log; then \
+	    echo "signoff_verdict fails on a level that gave SIGNOFF FAIL, as it must"; \
+	else cat build/checks/verdict_selftest.log; echo "signoff_verdict failed for another reason"; exit 1; fi
+
+# The top's deck with the kit's extra rules, which the release sign-off of
+# the top leaves out (decks.extra_rules = false) because they take over an
+# hour on a die of this size. The configuration is the top's own with that
+# one key turned on; the run has a folder of its own.
+DRC_EXTRA = build/signoff_drc_extra
+
+drc-extra-top: top
+	@mkdir -p build/checks
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(TOP).toml > build/checks/$(TOP)_extra_rules.toml
+	@! cmp -s signoff/$(TOP).toml build/checks/$(TOP)_extra_rules.toml || { echo "extra_rules not turned on"; exit 1; }
+	signoff run build/checks/$(TOP)_extra_rules.toml --only drc --out $(DRC_EXTRA)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -361,7 +432,7 @@ signoff: channel top
 # The function checks, the partition through placement with its own checks,
 # equivalence of that netlist, and the constraints of both levels.
 ci: ci-function check-dither check-dither-selftest ci-channel ci-channel-selftest equiv-channel equiv-channel-selftest ci-early gds-merge-selftest ci-floorplan \
-    ci-floorplan-selftest check-antenna-selftest check-reset-x-selftest
+    ci-floorplan-selftest check-antenna-selftest check-reset-x-selftest signoff-verdict-selftest
 
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/ci/function

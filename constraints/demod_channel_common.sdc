@@ -101,8 +101,13 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_ports {cfg_avg_shift[*] cfg_
 set_false_path -hold -from [get_ports {cfg_avg_shift[*] cfg_loop_shift[*]}]
 
 # Channel reset
-# rst_n asserts asynchronously and is released through the partition's reset
-# synchronizer, so it is bounded like any asynchronous input.
+# rst_n comes from the top's reset synchronizer in ch_clk and takes each
+# region's retiming flop on its asynchronous clear. The partition alone
+# bounds it without clock latency and drops its removal check, because the
+# synchronizer's arrival is known only at the top. Flat timing of the routed
+# top times that path from the synchronizer through rst_n to the regional
+# flops in recovery at the slow corner and in removal at both corners, and
+# fails on a negative slack or a missing path (run record "Channel-ordered
+# top floorplan", section on the reset release).
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
-# No hold or removal check on rst_n: the synchronizer takes its release.
 set_false_path -hold -from [get_ports rst_n]

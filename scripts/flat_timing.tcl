@@ -120,6 +120,36 @@ proc ::flat_timing::session {mode corner out} {
     report_checks -path_delay max -group_path_count 5 -digits 3 > $out/$mode.$corner.setup.rpt
   }
 
+  # Channel reset release
+  # The partitions take rst_n as an asynchronous input, bounded but without a
+  # hold check, although the top's synchronizer releases it in step with
+  # ch_clk. The same-clock path from that synchronizer through each
+  # partition's rst_n pin to its regional reset flops is timed here instead:
+  # those flops take it on their asynchronous clear, so the setup and hold
+  # checks found are recovery and removal.
+  if {$mode eq "func"} {
+    set reset_report [open $out/$mode.$corner.reset.rpt w]
+    close $reset_report
+    foreach partition $partitions {
+      set pin [get_pins $partition/rst_n]
+      set line "reset\t$partition"
+      foreach {check delay} {setup max hold min} {
+        if {$check eq "setup" && $corner ne "slow"} {
+          append line "\t-"
+          continue
+        }
+        set paths [find_timing_paths -through $pin -path_delay $delay -group_path_count 1 -sort_by_slack]
+        if {[llength $paths] == 0} {
+          append line "\tnone"
+          continue
+        }
+        append line "\t[format %.3f [get_property [lindex $paths 0] slack]]"
+        report_checks -through $pin -path_delay $delay -digits 3 >> $out/$mode.$corner.reset.rpt
+      }
+      puts $results $line
+    }
+  }
+
   # Clock arrival at every flip-flop and macro clock pin
   set pins [concat [all_registers -edge_triggered -clock_pins] [get_pins -hierarchical */A_CLK]]
   set unclocked 0
@@ -187,6 +217,7 @@ proc ::flat_timing::judge {out} {
     close $channel
     set values [dict create]
     set found [dict create]
+    set resets [dict create]
     foreach line $lines {
       set fields [split $line "\t"]
       switch [lindex $fields 0] {
@@ -195,6 +226,9 @@ proc ::flat_timing::judge {out} {
         }
         domain {
           dict set found [lindex $fields 1] [lrange $fields 2 end]
+        }
+        reset {
+          dict set resets [lindex $fields 1] [lrange $fields 2 end]
         }
         default {
           puts "FAIL $mode $corner: unparsed line '$line'"
@@ -225,6 +259,33 @@ proc ::flat_timing::judge {out} {
         incr problems
       }
     }
+    # Reset release through every partition's rst_n pin, in func
+    if {$mode eq "func"} {
+      foreach partition $::flat_timing::partitions {
+        if {![dict exists $resets $partition]} {
+          puts "FAIL $mode $corner: no reset path result for $partition"
+          incr problems
+          continue
+        }
+        lassign [dict get $resets $partition] setup hold
+        foreach check {setup hold} slack [list $setup $hold] {
+          if {$slack eq "-"} continue
+          if {![string is double -strict $slack]} {
+            puts "FAIL $mode $corner: reset $check through $partition/rst_n: no path ($slack)"
+            incr problems
+            continue
+          }
+          set verdict [expr {$slack >= 0 ? "" : "  FAIL"}]
+          set item [dict get {setup recovery hold removal} $check]
+          puts [format "%-6s %-5s %-10s %9.3f %9s %9s %7s  %s%s" $mode $corner $item $slack "" "" "" \
+                  $partition/rst_n $verdict]
+          if {$slack < 0} {
+            incr problems
+          }
+        }
+      }
+    }
+
     if {[dict get $values unclocked] != 0} {
       puts "FAIL $mode $corner: [dict get $values unclocked] register or macro clock pins without a clock"
       incr problems
