@@ -47,6 +47,32 @@ proc ::flat_timing::need_file {path} {
   return $path
 }
 
+# Leaf pins inside a partition on the nets of its pins that match patterns
+proc ::flat_timing::boundary_pins {patterns} {
+  variable boundary
+  set pins {}
+  foreach pattern $patterns {
+    set names [dict keys $boundary $pattern]
+    if {[llength $names] == 0} {
+      error "flat_timing: no partition pin matches $pattern"
+    }
+    foreach name $names {
+      set partition [lindex [split $name /] 0]
+      set inside {}
+      foreach pin [get_pins -quiet -of_objects [get_nets -quiet [dict get $boundary $name]]] {
+        if {[string match $partition/* [get_full_name $pin]]} {
+          lappend inside $pin
+        }
+      }
+      if {[llength $inside] == 0} {
+        error "flat_timing: no leaf pin inside $partition on the net of $name"
+      }
+      lappend pins {*}$inside
+    }
+  }
+  return $pins
+}
+
 # ============================================================================
 # One session: a mode at a corner
 # ============================================================================
@@ -77,16 +103,59 @@ proc ::flat_timing::session {mode corner out} {
   read_liberty [need_file $libs/[dict get $views macro].lib]
   read_verilog [need_file $channel_out/layout/final.v]
   read_verilog [need_file $top_out/layout/final.v]
-  # Keep the partitions as instances, so each copy takes its own SPEF
-  if {[info commands ::ord::get_db] ne ""} {
-    link_design -hier pendant_demod
-  } else {
-    link_design pendant_demod
+  # Linked flat with one stitched SPEF: a net that crosses into a partition
+  # takes no parasitics from two SPEFs read per level, and flat it is one net.
+  link_design pendant_demod
+  exec python3 $root/scripts/stitch_spef.py [need_file $top_out/parasitics/$spef] \
+    [need_file $channel_out/parasitics/$spef] $out/$mode.$corner.spef $out/$mode.$corner.pins \
+    {*}$partitions >@ stdout 2>@ stderr
+  read_spef [need_file $out/$mode.$corner.spef]
+  variable boundary [dict create]
+  set pins_file [open [need_file $out/$mode.$corner.pins]]
+  foreach line [split [string trim [read $pins_file]] "\n"] {
+    if {[llength $line] != 2} {
+      error "flat_timing: unparsed line '$line' in $out/$mode.$corner.pins"
+    }
+    dict set boundary {*}$line
   }
-  read_spef [need_file $top_out/parasitics/$spef]
-  foreach partition $partitions {
-    read_spef -path $partition [need_file $channel_out/parasitics/$spef]
+  close $pins_file
+
+  # Drivers without parasitics, of which only those with no load may remain
+  report_parasitic_annotation -report_unannotated > $out/$mode.$corner.annotation.rpt
+  set annotation [open $out/$mode.$corner.annotation.rpt]
+  set section ""
+  set loaded 0
+  set partial 0
+  foreach line [split [read $annotation] "\n"] {
+    if {[regexp {^Found \d+ (partially )?unannotated drivers} $line -> partially]} {
+      set section [expr {$partially eq "" ? "unannotated" : "partial"}]
+      continue
+    }
+    set name [string trim $line]
+    if {$name eq ""} continue
+    if {$section eq ""} {
+      error "flat_timing: unparsed line '$line' in $out/$mode.$corner.annotation.rpt"
+    }
+    if {$section eq "partial"} {
+      incr partial
+      continue
+    }
+    # A port's net carries the port's name
+    if {[llength [get_pins -quiet $name]] == 1} {
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+    } elseif {[llength [get_ports -quiet $name]] == 1} {
+      set net [get_nets -quiet $name]
+    } else {
+      error "flat_timing: unannotated driver $name not found"
+    }
+    if {[llength $net] == 0} continue
+    set ends [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
+    if {$ends > 1} {
+      puts "flat_timing: driver $name has loads but no parasitics"
+      incr loaded
+    }
   }
+  close $annotation
 
   # Constraints of the mode, with the tree built
   set ::clock_tree_built 1
@@ -94,23 +163,27 @@ proc ::flat_timing::session {mode corner out} {
   set_propagated_clock [all_clocks]
 
   # Exceptions that end on a partition's pins end on leaf pins where the top
-  # reads the partition as a block, but here those pins are hierarchical and
-  # end no path, so each such exception of the mode's constraints is applied
-  # again through them.
+  # reads the partition as a block, but flat those pins do not exist and the
+  # exception is dropped, so each such exception of the mode's constraints is
+  # applied again through the partition's leaf pins on the same net.
   set through 0
   set sdc [open $root/constraints/pendant_demod_$mode.sdc]
   foreach line [split [read $sdc] "\n"] {
-    if {![regexp {^\s*(set_max_delay|set_false_path|set_multicycle_path)\s} $line]} continue
-    if {![regexp -- {-to \[get_pins \{u_channel[^\}]*\}\]} $line]} continue
-    set partition_line [regsub -- {-to (\[get_pins \{u_channel)} $line {-through \1}]
-    eval $partition_line
-    puts "flat_timing: applied through partition pins: $partition_line"
+    if {![regexp {get_pins \{u_channel} $line]} continue
+    if {![regexp -- {^\s*((?:set_max_delay|set_false_path|set_multicycle_path)\s.*)-to \[get_pins \{(u_channel[^\}]*)\}\](.*)$} \
+            $line -> head patterns tail]} {
+      error "flat_timing: no flat form for '$line'"
+    }
+    set pins [boundary_pins $patterns]
+    eval $head [list -through $pins] $tail
+    puts "flat_timing: applied through [llength $pins] partition leaf pins: $line"
     incr through
   }
   close $sdc
 
   set results [open $out/$mode.$corner.tsv w]
   puts $results "through\t$through"
+  puts $results "unannotated\t$loaded\t$partial"
 
   # Slack
   puts $results "hold\t[format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
@@ -131,7 +204,7 @@ proc ::flat_timing::session {mode corner out} {
     set reset_report [open $out/$mode.$corner.reset.rpt w]
     close $reset_report
     foreach partition $partitions {
-      set pin [get_pins $partition/rst_n]
+      set pin [boundary_pins $partition/rst_n]
       set line "reset\t$partition"
       foreach {check delay} {setup max hold min} {
         if {$check eq "setup" && $corner ne "slow"} {
@@ -224,6 +297,9 @@ proc ::flat_timing::judge {out} {
         setup - hold - clock_pins - unclocked - end - through {
           dict set values [lindex $fields 0] [lindex $fields 1]
         }
+        unannotated {
+          dict set values unannotated [lrange $fields 1 end]
+        }
         domain {
           dict set found [lindex $fields 1] [lrange $fields 2 end]
         }
@@ -283,6 +359,17 @@ proc ::flat_timing::judge {out} {
             incr problems
           }
         }
+      }
+    }
+
+    if {![dict exists $values unannotated]} {
+      puts "FAIL $mode $corner: no parasitic annotation result"
+      incr problems
+    } else {
+      lassign [dict get $values unannotated] loaded partial
+      if {$loaded != 0 || $partial != 0} {
+        puts "FAIL $mode $corner: $loaded loaded drivers without parasitics, $partial partially annotated"
+        incr problems
       }
     }
 
