@@ -342,27 +342,48 @@ check-flat-timing-selftest:
 	    echo "flat_timing fails on a slow ch_clk1 port net, as it must"; \
 	else tail -12 build/checks/flat_timing_selftest.log; echo "flat_timing failed for another reason"; exit 1; fi
 
-# Failing input of the reset release through the partitions: the output
-# net of channel 1's reset synchronizer with its capacitance multiplied by
-# 20,000, judged in func at slow; the recovery into u_channel1 must fail.
-# (The nets that cross into a partition carry no parasitics in flat timing,
-# so the fault is planted on the top's own net ahead of them.)
+# Failing input of the reset release through the partitions: the top's net
+# into u_channel1/rst_n with its capacitance multiplied by 20,000, judged in
+# func at slow; the recovery into u_channel1 must fail. The net crosses into
+# the partition, so the failure also shows that flat timing's stitched SPEF
+# carries the top's wire on such nets.
 FLAT_RESET_BAD = build/checks/flat_reset_bad/$(TOP)
-FLAT_RESET_NET = u_clock_reset\.g_channel_reset\[1\]\.u_channel_reset\.stage\[1\]
 
 check-flat-reset-selftest:
 	@rm -rf $(FLAT_RESET_BAD) && mkdir -p $(FLAT_RESET_BAD)/layout $(FLAT_RESET_BAD)/parasitics
 	test -s build/signoff/$(TOP)/layout/final.v
 	ln -s $(abspath build/signoff/$(TOP)/layout/final.v) $(FLAT_RESET_BAD)/layout/final.v
-	python3 tests/faults/slow_clock_net.py build/signoff/$(TOP)/parasitics/slow_1p08V_125C.spef '$(FLAT_RESET_NET)' 20000 \
+	net=$$(awk '/ u_channel1 \(/ { inside = 1 } inside && /\.rst_n\(/ { sub(/.*\.rst_n\(/, ""); sub(/\).*/, ""); print; exit }' \
+	    build/signoff/$(TOP)/layout/final.v); test -n "$$net"; echo "top net into u_channel1/rst_n: $$net"; \
+	    python3 tests/faults/slow_clock_net.py build/signoff/$(TOP)/parasitics/slow_1p08V_125C.spef "$$net" 20000 \
 	    $(FLAT_RESET_BAD)/parasitics/slow_1p08V_125C.spef
 	@if FLAT_TIMING_SESSIONS="func slow" FLAT_TIMING_DIR=build/scan_checks/flat_reset_bad TOP_SIGNOFF_DIR=$(FLAT_RESET_BAD) \
 	    $(OPENROAD_RUN) scripts/flat_timing.tcl > build/checks/flat_reset_selftest.log 2>&1; then \
-	    echo "flat_timing passed a slow reset synchronizer output for u_channel1"; exit 1; \
+	    echo "flat_timing passed a slow reset net into u_channel1"; exit 1; \
 	elif grep -Eq '^func +slow +recovery .*u_channel1/rst_n +FAIL$$' build/checks/flat_reset_selftest.log; then \
 	    grep -E '^func +slow +recovery .*u_channel1/rst_n' build/checks/flat_reset_selftest.log; \
-	    echo "flat_timing fails on a slow reset synchronizer output for u_channel1, as it must"; \
+	    echo "flat_timing fails on a slow reset net into u_channel1, as it must"; \
 	else tail -20 build/checks/flat_reset_selftest.log; echo "flat_timing failed for another reason"; exit 1; fi
+
+# Failing input of flat timing's parasitic guard: the top's SPEF without the
+# output net of channel 1's reset synchronizer, judged in func at slow; the
+# driver of that net must be reported without parasitics.
+FLAT_PARASITICS_BAD = build/checks/flat_parasitics_bad/$(TOP)
+FLAT_DROPPED_NET    = u_clock_reset\.g_channel_reset\[1\]\.u_channel_reset\.stage\[1\]
+
+check-flat-parasitics-selftest:
+	@rm -rf $(FLAT_PARASITICS_BAD) && mkdir -p $(FLAT_PARASITICS_BAD)/layout $(FLAT_PARASITICS_BAD)/parasitics
+	test -s build/signoff/$(TOP)/layout/final.v
+	ln -s $(abspath build/signoff/$(TOP)/layout/final.v) $(FLAT_PARASITICS_BAD)/layout/final.v
+	python3 tests/faults/drop_spef_net.py build/signoff/$(TOP)/parasitics/slow_1p08V_125C.spef '$(FLAT_DROPPED_NET)' \
+	    $(FLAT_PARASITICS_BAD)/parasitics/slow_1p08V_125C.spef
+	@if FLAT_TIMING_SESSIONS="func slow" FLAT_TIMING_DIR=build/scan_checks/flat_parasitics_bad TOP_SIGNOFF_DIR=$(FLAT_PARASITICS_BAD) \
+	    $(OPENROAD_RUN) scripts/flat_timing.tcl > build/checks/flat_parasitics_selftest.log 2>&1; then \
+	    echo "flat_timing passed a net without parasitics"; exit 1; \
+	elif grep -q 'FAIL func slow: 1 loaded drivers without parasitics' build/checks/flat_parasitics_selftest.log; then \
+	    grep -E 'has loads but no parasitics|loaded drivers without' build/checks/flat_parasitics_selftest.log; \
+	    echo "flat_timing fails on a net without parasitics, as it must"; \
+	else tail -20 build/checks/flat_parasitics_selftest.log; echo "flat_timing failed for another reason"; exit 1; fi
 
 long-stops-selftest: $(CB)/final.odb $(TB)/final.odb
 	@mkdir -p build/checks
@@ -396,7 +417,7 @@ signoff: channel top
 	    echo $$? > $(SIGNOFF_LOGS)/$(TOP).status
 	$(MAKE) -k check-floorplan-channel check-floorplan-top check-scan check-reset-x check-flat-timing long-stops \
 	    check-antenna check-scan-selftest check-reset-x-selftest check-flat-timing-selftest long-stops-selftest \
-	    check-floorplan-top-selftest check-flat-reset-selftest; echo $$? > $(SIGNOFF_LOGS)/own_checks.status
+	    check-floorplan-top-selftest check-flat-reset-selftest check-flat-parasitics-selftest; echo $$? > $(SIGNOFF_LOGS)/own_checks.status
 	@scripts/signoff_verdict.sh $(SIGNOFF_LOGS) $(CHANNEL) $(TOP)
 
 # Failing input of the verdict: a level whose last line is SIGNOFF FAIL,
@@ -471,11 +492,4 @@ layout-picture: $(TB)/pictures/final.png
 # ----------------------------------------------------------------------------
 HANDOFF = build/handoff
 
-handoff: channel top long-stops
-	mkdir -p $(HANDOFF)/$(CHANNEL) $(HANDOFF)/$(TOP)
-	cp $(CB)/final.gds $(CB)/final.v $(CB)/final.spef $(HANDOFF)/$(CHANNEL)/
-	cp $(CB)/views/*.lef $(CB)/views/*.lib $(HANDOFF)/$(CHANNEL)/
-	cp constraints/$(CHANNEL)_*.sdc $(HANDOFF)/$(CHANNEL)/
-	cp $(TB)/final.gds $(TB)/final.v $(TB)/final.spef $(HANDOFF)/$(TOP)/
-	cp constraints/$(TOP)_*.sdc $(HANDOFF)/$(TOP)/
-	test -s $(HANDOFF)/long_stops.log
+-include flow/handoff.mk
