@@ -262,11 +262,13 @@ form.
        crossed one of its rows and global routing overflowed by 1,909
        tracks.
      - serious
-     - Channel 3's pins enter the west edge level with the channel between
-       ``u_channel1`` and ``u_channel2``, which leads straight to
-       ``u_channel3``'s west pins (specification, floorplan), and buffers
-       that serve only the top logic stay in its region.
-     - Global routing with no overflow; the floorplan check holds the pin
+     - Channel 3's pins entered the west edge level with the channel
+       between ``u_channel1`` and ``u_channel2``, which leads straight to
+       the west pins of the partition under the notch (specification,
+       floorplan), and buffers that serve only the top logic stay in its
+       region. Since the slot reassignment (section 6) the partition under
+       the notch is ``u_channel2``, and channel 2's pins take this route.
+     - Global routing with no overflow. The floorplan check holds the pin
        order.
    * - 20
      - With the trees built to one mean and the scan legs matched, the
@@ -323,3 +325,38 @@ catches the mutant.
        (interface specification, section 8).
      - Capture run with ``rst_n`` released after a falling edge and every
        channel's first marker on the next rising edge.
+
+6 Review of the slot reassignment
+=================================
+
+In the first layouts the west edge carried the channels in the order 0, 1,
+3, 2 (No. 19), against the required channel order. The plan was revised so
+that ``u_channel3`` stands at the foot of the west arm and ``u_channel2``
+under the notch. The revision was reviewed from the requirements and the
+revised plan, with the figures of the earlier layouts, in the same way as
+the architecture. No serious fault was found, because each slot keeps its
+routes, its multiplexer site and its ``scan_clk`` leg, and only the channel
+that uses it changes. One minor finding is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 23
+     - The plan's insertion budget allowed functional trees of
+       (2.8 + 2.0) x 1.05 = 5.04 ns from the port. In ``shift`` the
+       ``scan_clk`` leg and the multiplexer add about 1.2 ns (4.304 ns in
+       ``shift`` against 3.105 ns in ``func``, flat, on the layout of run
+       015), so a tree built to that budget reaches about 6.2 ns against the
+       5.1 ns limit.
+     - minor
+     - No change. The specification already budgets the leg at 1.2 ns and
+       holds the functional trees to 3.4 ns from the port,
+       (1.2 + 3.4) x 1.05 = 4.83 ns (section 7.1).
+     - Flat insertion and skew check in ``shift`` at the slow corner, on
+       each layout after a floorplan change.

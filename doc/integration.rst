@@ -11,110 +11,136 @@ Pendant-DEMOD integration notes
 
 Pendant-DEMOD is a hard block of IHP SG13G2. It demodulates four ADC channels
 and sends their phase on one 128-bit stream, with an AHB-Lite slave for
-control. Its outline is an L inside a bounding box of 4,960 by about 3,260 um.
-The northeast part of that box, the notch, is left free for the optical
-front-end controller. Signals use Metal1 to Metal5 and the supply uses
-TopMetal1 and TopMetal2 over the whole L. No chip wiring may cross the block.
-The ports and registers are specified in the Pendant-DEMOD interface
-specification, and the floorplan in the Pendant-DEMOD design specification
-(section 5).
+control. The top ``pendant_demod`` holds four copies of the hardened channel
+partition ``demod_channel`` (``u_channel0`` to ``u_channel3``), each with five
+SRAM macros ``RM_IHPSG13_1P_1024x64_c2_bm_bist``. Signals use Metal1 to
+Metal5, and the supply uses TopMetal1 and TopMetal2. The ports and registers
+are specified in the Pendant-DEMOD interface specification, and the floorplan
+in the Pendant-DEMOD design specification (section 5).
 
-2 Hand-off views
-================
+The outline is an L. The block's figures below are taken from the routed
+layout of run 023.
 
-The Makefile builds the views from a clean checkout, under ``build/``. None is
-committed. The views handed over are listed below.
+=================== ========================================= ====================
+Figure              Value                                     Size (um)
+=================== ========================================= ====================
+Bounding box        (0, 0) to (4,966.56, 2,778.30)            4,966.56 x 2,778.30
+Notch               (2,483.04, 1,409.94) to the north-east    2,483.52 x 1,368.36
+                    corner of the bounding box
+Partition           ``demod_channel``, placed in R0           2,403.36 x 880.74
+=================== ========================================= ====================
 
-==================== ============================================================ ==============================
-View                 Content                                                      Corners or modes
-==================== ============================================================ ==============================
-GDS                  merged layout of the top, the four partitions and the 20
-                     SRAM macros
-LEF                  abstract of the top: outline, pins, obstructions, supply
-                     pins on TopMetal2
-Liberty              timing model of the top, each corner written in a session    ``slow_1p08V_125C``,
-                     of its own, from constraints without a driving cell          ``typ_1p20V_25C``,
-                                                                                  ``fast_1p32V_m40C``
-Netlist              final Verilog of ``pendant_demod`` and ``demod_channel``
-SPEF                 parasitics of each level, for flat timing                    slow, typical, fast
-SDC                  constraints of each level and mode, in ``constraints/``      ``func``, ``shift``
-Simulation log       the 40,000-cycle netlist run with sixteen channel stops
-Sign-off reports     the report of the sign-off command for each level
-==================== ============================================================ ==============================
+The notch is left free for the optical front-end controller. The block places
+no cell, wire or pin inside it and blocks it for placement and routing on
+every layer. No chip wiring may cross the L.
 
-The netlist instantiates ``demod_channel`` four times and the SRAM macro
-``RM_IHPSG13_1P_1024x64_c2_bm_bist`` five times in each partition. Chip LVS
-uses the netlists of the cells and the macro from the kit. The README states
-whether the delivered database has passed sign-off, and the run records
-(``runs/``) hold its figures.
+2 Pins
+======
 
-3 Outline and pins
-==================
+The pins lie on the west edge, on the two edges of the notch and on the south
+edge, as listed below. Pins on the west edge and on the notch's west edge are
+on Metal3, and pins on the south edges on Metal4.
 
-The pins of the block lie on three sides, as listed below. Within the west edge
-the pins of channels 0 to 2 lie beside their partitions, from channel 0 in the
-north, and those of channel 3 between channels 1 and 2, level with the channel
-between those partitions.
+============================ ================================================================ =============================
+Side                         Pins                                                             Connects to
+============================ ================================================================ =============================
+West edge, from north        ``ch_clk{k}``, ``adc{k}_i``, ``adc{k}_q`` of channels 0, 1, 2    ADC pads
+                             and 3 in that order
+Notch, west edge, from south ``fe3_*`` and ``fe1_*`` at the foot of the edge, ``fe0_*``        front-end controller
+                             further north
+Notch, south edge, east end  ``fe2_*``                                                        front-end controller
+South edge, west end         ``scan_clk``                                                     test control
+South edge, east half        ``fab_clk`` at the west end, ``st_*``, ``ahb_*``, ``rst_n``,     stream sink, AHB-Lite bus,
+                             ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``            clock, reset and test control
+============================ ================================================================ =============================
 
-========================== ================================================================ ==============================
-Side                       Pins                                                             Connects to
-========================== ================================================================ ==============================
-West edge                  ``ch_clk{k}``, ``adc{k}_i``, ``adc{k}_q``                        ADC pads
-Notch, west edge           ``fe0_*``, ``fe1_*``, ``fe2_*``                                  front-end controller
-Notch, south edge,         ``fe3_*``                                                        front-end controller
-east end
-South edge, east half      ``st_*``, ``ahb_*``, ``fab_clk``, ``rst_n``, ``scan_clk``,       stream sink, AHB-Lite bus,
-                           ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``            clock, reset and test control
-========================== ================================================================ ==============================
+Each channel's 25 west-edge pins form one group, and the groups do not
+interleave. The pin positions are in the LEF and in the Pendant-DEMOD
+design specification (section 5.2).
 
-The notch is about 2,480 by 1,690 um. The block places no cell, wire or pin
-inside it, and the block floorplan holds a placement and routing blockage there
-on all layers. The size in the LEF is the bounding box, and the chip placement
-must therefore allow the front-end controller to overlap that box in the notch.
+3 Supply
+========
+
+The block has one supply, ``VDD`` and ``VSS``, at 1.2 V. Its supply pins are
+the horizontal TopMetal2 straps of its grid, 4 um wide, with ``VSS`` and
+``VDD`` alternating 20 um apart from y = 13.78 um (``VSS``) and 33.78 um
+(``VDD``). Below the notch the straps run across the whole width. Above it
+they run from the west edge to the notch. The straps cross the partitions'
+TopMetal1 supply pins and the top's TopMetal1 straps, and TopVia2 joins
+them there.
+
+TopMetal2 is the top metal of the stack, and the block uses it over the whole
+L. The chip grid therefore joins the straps at their ends, on TopMetal2, along
+the west edge, along the east edge below the notch and along the notch's west
+edge. The specification allows a static drop of 3% per rail from these pins
+to the cells, shared as 1.0% in the top level and 2.0% in the partitions. The
+drop of the chip grid up to the block's pins is outside that share and belongs
+to the chip budget.
 
 4 Clocks and port timing
 ========================
 
-The block has six clock inputs, all asynchronous to each other. Each of the
-five functional clocks passes a test multiplexer at its port, and ``scan_clk``
+The block has six clock inputs, all mutually asynchronous. Each of the five
+functional clocks passes a test multiplexer at its port, and ``scan_clk``
 replaces them all while ``test_mode`` is 1.
 
-========================== ========= ======================================================
+========================== ========= =======================================================
 Clock                      Frequency Source
-========================== ========= ======================================================
+========================== ========= =======================================================
 ``ch_clk0`` to ``ch_clk3`` 100 MHz   forwarded by ADC k through a pad, may stop at any time
 ``fab_clk``                100 MHz   the fabric clock of the chip
 ``scan_clk``               25 MHz    the test controller of the chip, in scan shift only
-========================== ========= ======================================================
+========================== ========= =======================================================
 
-The ADC data window is stated at the pins of the block, against ``ch_clk{k}``
-at its pin (interface specification, section 2.2). The block absorbs its clock
-insertion inside. The chip routes from the ADC pads to the west edge must
-therefore keep the clock and its data matched, because any skew between them is
-taken from the timing of the ADC and not from that of the block.
+The ADC samples must be valid 5.0 ns after the rising edge of ``ch_clk{k}``
+and held 0.4 ns after it, both at the block's pins. The block absorbs its
+clock insertion inside. The chip routes from the ADC pads to the west edge
+must therefore keep each clock and its data matched, because any skew between
+them is taken from the timing of the ADC and not from that of the block.
 
-The budgets of all other ports count from the mean arrival of the clock at the
-registers of the block, which lies up to 5.1 ns after the clock pin. The
-Liberty view carries this insertion in its arcs, and the chip closes these
-paths with the views. The front-end controller launches ``fe{k}_*`` on
-``ch_clk{k}``, and the stream sink and the AHB-Lite master run on a ``fab_clk``
-tree balanced to the insertion of the block. The port budgets assume a driver
-no weaker than ``sg13g2_buf_4`` at each input and a load of at most 10 fF at
-each output.
+The budgets of all other ports are given in the interface specification
+(section 2.2). They count from the mean arrival of the clock at the block's
+registers, which lies up to 5.1 ns after the clock pin. The Liberty views
+carry this insertion in their arcs. The front-end controller launches
+``fe{k}_*`` on ``ch_clk{k}``, and the stream sink and the AHB-Lite master run
+on a ``fab_clk`` tree balanced to the insertion of the block. The budgets
+assume a driver no weaker than ``sg13g2_buf_4`` at each input and a load of
+at most 10 fF at each output.
 
-A channel clock may stop and restart at any time, but it must do so without
-runt pulses, because each high and low phase must meet the minimum pulse widths
-of the cells and macros that the Liberty views state. The front-end controller
-needs each ``ch_clk{k}`` from the same source as the block.
+A channel clock may stop and restart at any time, but without runt pulses,
+because each high and low phase must meet the minimum pulse widths that the
+Liberty views state. The front-end controller needs each ``ch_clk{k}`` from
+the same source as the block.
 
-5 Reset and enable sequence
-===========================
+5 Reset and test pins
+=====================
 
-``rst_n`` is asynchronous and active low. A low pulse resets the whole block
-whether or not the clocks run. It may rise at any time, and each domain
-releases it through a synchronizer of its own. The channels leave reset held,
-because the enable bits of ``CTRL`` reset to 0. Software brings the block up
-over AHB-Lite in the steps below.
+``rst_n`` is asynchronous and active low. It may be asserted at any time,
+whether or not the clocks run, and resets the whole block. It may be released
+at any time, and each domain releases it through a synchronizer of its own.
+``test_mode`` and ``scan_en`` are static in each mode, with the values below.
+
+========= ============= =========== =================================================================
+Mode      ``test_mode`` ``scan_en`` Use
+========= ============= =========== =================================================================
+``func``  0             0           functional operation
+``shift`` 1             1           scan shift on ``scan_clk`` at up to 25 MHz, ``rst_n`` held high,
+                                    channel clocks may be idle
+Capture   1             0           one ``scan_clk`` cycle between shifts, not timed in the hand-off
+========= ============= =========== =================================================================
+
+While ``test_mode`` is 1, ``rst_n`` clears the registers directly, without
+the synchronizers, so it stays high through shift and capture. The block has
+13 scan chains, each within one clock domain, and chain n runs from
+``scan_in[n]`` to ``scan_out[n]`` (design specification, section 10). The
+chain lengths are in the scan report of the layout run. No test patterns are
+part of the hand-off.
+
+6 Software sequence
+===================
+
+The channels leave reset held, because the enable bits of ``CTRL`` reset to
+0. Software brings the block up over AHB-Lite in the steps below.
 
 === =========================================================================
 No. Step
@@ -131,53 +157,101 @@ No. Step
 
 To change the configuration of channel k, clear its bit in ``CTRL``, write
 ``CFGk`` and set the bit again. Clearing the bit cuts the running trace, and
-its words that have not reached the stream's output register are dropped. When
-an ADC clock stops, the block resets that channel by itself and restarts it
-within 64 cycles of the clock returning, and no write is needed. ``STATUS``
-shows whether each clock is present.
+its words that have not reached the stream's output register are dropped.
 
-6 Power
-=======
+With all clocks at 10 ns, the clock-activity detector always reports a stop
+of ``ch_clk{k}`` for 120 ns or more. The block then holds the channel in reset
+by itself and releases it when the clock returns, with no write. A stop of
+40 ns or less is never reported, and one in between may or may not be. A stop
+that is not reported pauses the running trace instead of resetting it, and
+the channel ignores markers until that trace's 2,048 bins have passed.
+Before any stop that may be shorter than 120 ns, software therefore clears bit
+k of ``CTRL``, and it sets the bit again after the stop or while the clock is
+still stopped. In both cases the channel accepts a marker within 64 of its
+clock cycles, counted from the later of the write and the clock's first edge
+back (interface specification, sections 6.3 and 6.4).
 
-The block has one supply, ``VDD`` and ``VSS``, at 1.2 V. Its supply pins are
-horizontal TopMetal2 straps over the whole L, and each strap must be joined to
-the chip grid. The specification allows a static drop of 3% per rail from these
-pins to all cells, shared as 1.0% in the top level and 2.0% in the partitions.
-The drop of the chip grid up to the block pins is outside that share and
-belongs to the chip budget. The power and drop of the block with the activity
-of the workload run at the typical corner are in the run records.
+7 Hand-off views
+================
 
-7 Scan
-======
+``make handoff`` builds both levels from a clean checkout and collects the
+views below under ``build/handoff``, one folder per level, with a SHA-256
+manifest (``SHA256SUMS``) of all files. None of them is committed. Whether
+the delivered database has passed sign-off is stated in the README, and its
+figures are in the run records.
 
-The block has 13 scan chains, each within one clock domain (Pendant-DEMOD
-design specification, section 10). Chain n runs from ``scan_in[n]`` to
-``scan_out[n]``. Shift uses ``test_mode`` and ``scan_en`` at 1 and ``scan_clk``
-at up to 25 MHz, with ``rst_n`` held high, since in test mode ``rst_n`` clears
-all registers directly. The channel clocks may be idle. The scan ports are
-timed in the mode ``shift`` of the block constraints, and the chain lengths are
-in the scan report of the layout run. Scan shift is verified by simulation
-through all chains. No capture mode and no test patterns are part of the
-hand-off. In functional operation ``test_mode`` and ``scan_en`` must be 0.
+============== =============================================== ============================================== =======================
+View           ``demod_channel``                               ``pendant_demod``                              Corners or modes
+============== =============================================== ============================================== =======================
+GDS            layout with its five SRAM macros                layout with the four partitions and their 20
+                                                               SRAM macros merged
+LEF            abstract of the partition                       abstract of the L: outline on the OVERLAP
+                                                               layer, notch obstructed on every routing and
+                                                               cut layer, signal pins, supply pins on
+                                                               TopMetal2 only
+Liberty        timing model, one session per corner, without   the same, timed on the top's extracted         ``slow_1p08V_125C``,
+               port drivers                                    parasitics of each corner                      ``typ_1p20V_25C``,
+                                                                                                              ``fast_1p32V_m40C``
+Netlist        final Verilog                                   final Verilog, with four ``demod_channel``
+                                                               instances
+SPEF           maximum RC at the slow corner, minimum RC at    the same, for the top level alone              ``slow_1p08V_125C``,
+               the fast corner                                                                                ``fast_1p32V_m40C``
+SDC            written from the final database, with the port  the same                                       ``func`` and ``shift``,
+               budgets resolved to numbers                                                                    each at both SPEF
+                                                                                                              corners
+Simulation log                                                 the 40,000-cycle run of the routed netlists
+                                                               with sixteen channel clock stops
+============== =============================================== ============================================== =======================
 
-8 Tasks of the chip integrator
-==============================
+Each file is named after its level and, where it has one, its mode and corner
+(for example ``pendant_demod.func.slow_1p08V_125C.sdc``). The netlists
+instantiate the SRAM macro five times in each partition, and chip LVS uses the
+netlists of the cells and the macro from the kit.
 
-The chip integrator is expected to do the following:
+8 Chip-level timing
+===================
 
-* place the block with the front-end controller in the notch, the ADC pads
-  to the west and the stream sink and bus to the south,
-* route each ``ch_clk{k}`` and its ADC data from the pads with matched delay,
-  and give the front-end controller the same ``ch_clk{k}``,
-* time ``fe{k}_*``, ``st_*`` and ``ahb_*`` at chip level with the block's
-  Liberty views, or flat with its netlists and SPEF, at the slow and fast
-  corners,
-* balance the chip ``fab_clk`` tree to the insertion of the block,
-* join each TopMetal2 supply strap to the chip grid, within the drop budget
-  of the chip,
-* route no chip signal over the block,
-* connect ``rst_n``, the test pins and the 13 scan chains to the reset and test
-  control of the chip, with ``test_mode`` and ``scan_en`` at 0 in functional
-  operation,
-* read the sign-off reports of the block and the netlist simulation log that
-  come with the views.
+The chip times the block either through the top's Liberty views or flat,
+through both netlists and their SPEFs, with the partition's SPEF read once for
+each of ``u_channel0`` to ``u_channel3``. Setup is checked at the slow corner
+and hold at the fast one, with the views paired as below. Flat, the block's
+SDC of the mode and corner gives its clocks, case analysis and exceptions.
+
+====== ===================== ============================================== ==========================================
+Check  Liberty views         Flat                                           SDC
+====== ===================== ============================================== ==========================================
+Setup  ``slow_1p08V_125C``   netlists, ``slow_1p08V_125C`` SPEFs, cells and ``func`` and ``shift`` of the slow corner
+                             SRAMs at ``slow_1p08V_125C``
+Hold   ``fast_1p32V_m40C``   netlists, ``fast_1p32V_m40C`` SPEFs, cells at  ``func`` and ``shift`` of the fast corner
+                             ``fast_1p32V_m40C``, SRAMs at
+                             ``fast_1p32V_m55C``
+====== ===================== ============================================== ==========================================
+
+The Liberty views model the ``func`` mode with ``scan_en`` left free, so that
+both arms of the scan multiplexers are in their arcs. ``shift`` is therefore
+timed flat at chip level. The SDC carries the 5% early and late derates of the
+block's sign-off. The typical Liberty view serves power estimates and has no
+SPEF in the hand-off.
+
+9 Limits of the hand-off
+========================
+
+The power and the static IR drop of the top are estimates, because each
+partition enters the top's analysis with the power of its Liberty view.
+The SPEFs are the sign-off's scaling of the kit's one nominal extraction
+model (capacitance times 1.12 at slow and 0.88 at fast). Read with each
+level's SPEF on its own, the nets that cross a partition's edge were left
+without parasitics in the project's flat timing, so a chip flow that times
+the block flat must join the two levels' parasitics on those nets, as the
+project's flat timing now does (run record "Channel-ordered top
+floorplan"). The top's Liberty agrees with flat timing within 10 ps on the
+stream and AHB-Lite ports, but not on the ADC and front-end ports, where its
+setup and hold window lies up to 110 ps earlier at slow and 44 ps at fast.
+Its hold is therefore optimistic by that much on those ports, and the cause
+is not established. Flat timing of the layout meets hold on every path.
+The fast corner uses the kit's SRAM view at -55 C, while the cells are at
+-40 C. The capture cycle is not timed, and no chip-level placement of the
+abstract with the front-end controller in the notch has been tried. The
+abstract obstructs the notch on every layer, as the block's layout does, so a
+chip flow that routes the front-end controller's pins must take the notch
+from the OVERLAP outline and not from these obstructions.

@@ -401,7 +401,8 @@ flops, port buffers, clock tree and repair that layout adds (calibrated on the
 routed partition), and the band is never made narrower than 150 um. The first
 synthesis gave 14,953 cells of 223,413 um², 15 um² each on average and half the
 planning figure, so the band is 193 um and the partition is 2,403.36 by
-880.74 um. The routed partition fills 52.9% of its rows.
+880.74 um. The floorplan check measured the routed partition at 52.2% of its
+rows in run 015 (run record *The scan clock's flat skew closed in shift*).
 
 Data flows from west to east, and the logic is placed in that order: input and
 framer at the west end of the band, the reference logic and the multiplier in
@@ -422,64 +423,123 @@ Signals route on Metal1 to Metal5, and TopMetal1 carries only the supply.
 5.2 Top
 -------
 
-The outline of the top is an L. The die is its bounding box, and the northeast
-quarter is a placement and routing blockage on every layer, where the optical
-front-end controller sits beside its pads. With a partition of width Wp and
-height Hp, the die is 40 + Wp + 40 + Wp + 2 x 40 wide (strip, arm, vertical
-channel, partition 3, east strip) and 40 + 3 Hp + 2 x 40 + 20 high (south
-channel, three partitions, two channels, north edge). For the planned 2,400 by
-1,040 um partition this is 40 + 2,400 + 40 + 2,480 = 4,960 um by 3,260 um. Each
-um of partition height adds 3 um to the die. The floorplan takes Wp and Hp from
-the partition's LEF, and the die used is recorded in the run records. The
-regions are listed below for the planned partition. All partitions are placed
-in R0.
+The outline of the top is an L. The die is its bounding box, and its
+north-east quarter, the notch, is a placement and routing blockage on every
+layer, where the optical front-end controller sits beside its pads. Three
+partitions stand one above the other in the west arm, and the fourth stands
+under the notch, over the top logic. With the width Wp and the height Hp of
+the partition's LEF, the die is::
 
-================ ============== =========== ============================================================
-Region           x (um)         Height (um) Content
-================ ============== =========== ============================================================
-Top strip        0 to 40        3,240       ADC and clock port buffers, ``u_clock_mux_ch0`` to ``_ch3``
-West arm         40 to 2,440    3,200       ``u_channel0`` to ``u_channel2`` from north to south, 40 um
-                                            channels between them
-South channel    40 to 2,440    40          ``scan_clk`` trunk east to ``u_clock_mux_fab``, under ``u_channel2``
-Vertical channel 2,440 to 2,480 3,240       routes between the arm, the notch and ``u_channel3``
-Partition 3      2,480 to 4,880 1,040       ``u_channel3``, its north edge on the notch's south edge
-East strip       4,880 to 4,960 1,040       front-end routes of channel 3
-Top logic        2,480 to 4,960 530         top units and ``u_clock_mux_fab``, above the south pins
-Notch            2,480 to 4,960 about 1,690 blockage for the front-end controller
-================ ============== =========== ============================================================
+    width  = strip + Wp + channel + Wp + 2 x channel
+    height = channel + 3 x Hp + 2 x channel + north edge
 
-The plan brought ``ch_clk3`` and the ADC 3 samples in at the south end of the
-west edge, east along the south channel and north through the vertical
-channel. At full size the outputs of ``u_channel0`` and ``u_channel1`` already
-fill the vertical channel (its two vertical layers give about 166 tracks), and
-with channel 3's 25 nets added, 164 nets crossed one of its rows and global
-routing overflowed. Channel 3's pins therefore enter the west edge level with
-the channel between ``u_channel1`` and ``u_channel2``, which runs straight east
-to ``u_channel3``'s west pins at the same height, and ``u_clock_mux_ch3``
-stands in the strip beside them.
+The strip and the channels are 40 um and the north edge is 20 um. Partition
+corners snap to the site width in x and to the row height in y, and the snap
+does not widen a channel between partitions. For the 2,403.36 by
+880.74 um partition, the routed layout of run 023 gives::
 
-The top logic region is 2,480 x 530 um, 1.31 mm². The 10,000 estimated cells at
-30 um² fill 23% of it, which leaves room for the FIFO storage and for the
-buffers of long routes. The pins of the top are placed by edge as follows.
+    width  = 39.84 + 2,403.36 + 39.84 + 2,403.36 + 80.16 = 4,966.56 um
+    height = 37.80 + 3 x 880.74 + 2 x 37.80 + 22.68 = 2,778.30 um
+
+Each um of partition height adds 3 um to the die. The regions of that layout
+are listed below, in um from the south-west corner of the die. All partitions
+are placed in R0.
+
+================ ==================== ==================== =====================================================
+Region           x (um)               y (um)               Content
+================ ==================== ==================== =====================================================
+West strip       0 to 39.84           0 to 2,778.30        ADC and clock port buffers, ``u_clock_mux_ch0`` to
+                                                           ``_ch3``, ``scan_clk`` trunk north
+``u_channel0``   39.84 to 2,443.20    1,874.88 to 2,755.62 arm, north
+Channel          39.84 to 2,443.20    1,837.08 to 1,874.88 outputs of ``u_channel0``
+``u_channel1``   39.84 to 2,443.20    956.34 to 1,837.08   arm, middle
+Channel          39.84 to 2,443.20    918.54 to 956.34     outputs of ``u_channel1``, ``ch_clk2`` and ADC 2
+                                                           east to ``u_channel2``
+``u_channel3``   39.84 to 2,443.20    37.80 to 918.54      arm, south
+South channel    39.84 to 2,443.20    0 to 37.80           outputs of ``u_channel3``, ``scan_clk`` trunk east
+                                                           to ``u_clock_mux_fab``
+Vertical channel 2,443.20 to 2,483.04 0 to 2,778.30        routes between the arm, the notch, ``u_channel2``
+                                                           and the top logic, no cells below y = 918.54
+``u_channel2``   2,483.04 to 4,886.40 529.20 to 1,409.94   its north edge on the notch's south edge
+East gap         4,886.40 to 4,966.56 529.20 to 1,409.94   front-end routes of channel 2
+Top logic        2,483.04 to 4,966.56 0 to 529.20          top units and ``u_clock_mux_fab``, above the south
+                                                           pins
+Notch            2,483.04 to 4,966.56 1,409.94 to 2,778.30 blockage for the front-end controller
+================ ==================== ==================== =====================================================
+
+The first layouts held ``u_channel0`` to ``u_channel2`` in the arm and
+``u_channel3`` under the notch. The plan brought channel 3's clock and samples
+in at the south end of the west edge, east along the south channel and north
+through the vertical channel. At full size the outputs of the two northern
+partitions already fill the vertical channel (its two vertical layers give
+about 166 tracks), and with channel 3's 25 nets added, 164 nets crossed one of
+its rows and global routing overflowed. Channel 3's pins were then moved up
+to the channel between the second and third partitions of the arm, which runs
+straight east to the west pins of the partition under the notch at the same
+height. The west edge then ran 0, 1, 3, 2, against the required channel
+order. The slots were therefore reassigned: ``u_channel3`` stands at the foot
+of the arm and ``u_channel2`` under the notch, where it takes the level route.
+Each slot kept its routes and its multiplexer site. The floorplan and pin
+scripts take the slots from the settings ``floorplan_arm`` and
+``floorplan_corner``.
+
+The top logic region is 2,483.52 by 529.20 um, 1.31 mm². The 10,000
+estimated cells at 30 um² fill 23% of it, which leaves room for the FIFO
+storage and for the buffers of long routes. The pins of the top are placed by
+edge as follows. Pins on the west edge and on the notch's west edge are on
+Metal3, and those on the south edges on Metal4.
 
 ============================= ============================================================ =====
 Edge                          Pins                                                         Count
 ============================= ============================================================ =====
-West, from north              ``ch_clk{k}``, ``adc{k}_*`` beside partition k, channel 3    100
-                              level with the channel between partitions 1 and 2
-Notch, west edge              ``fe0_*``, ``fe1_*``, ``fe2_*``                              9
-Notch, south edge, east end   ``fe3_*``                                                    3
+West, from north              ``ch_clk{k}``, ``adc{k}_i``, ``adc{k}_q`` of channels 0, 1,  100
+                              2 and 3 in that order
+Notch, west edge, from south  ``fe3_*`` and ``fe1_*`` at the foot, ``fe0_*`` level with    9
+                              the east pins of ``u_channel0``
+Notch, south edge, east end   ``fe2_*``, over the gap east of ``u_channel2``               3
 South, foot of the strip      ``scan_clk``                                                 1
 South, under the top logic    ``fab_clk`` at the west end, ``st_*``, ``ahb_*``, ``rst_n``, 256
                               ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 ============================= ============================================================ =====
 
-The long routes are ``ch_clk3`` with ADC 3, about 3.4 mm along the south and
-vertical channels, the output stream of ``u_channel0``, up to about 5 mm to its
-gather, and the top branch of ``ch_clk0``, about 6 mm from its multiplexer to
-the top logic. They are buffered and timed like any other path. Channels
-between partitions are 40 um, the specification's limit, and signals route on
-Metal1 to Metal5.
+Each channel's west-edge pins and its clock multiplexer lie as listed below,
+in the routed layout of run 023. The pins of channels 0, 1 and 3 lie beside
+their partitions' west pins. Those of channel 2 straddle the channel between
+``u_channel1`` and ``u_channel3`` (y = 918.54 to 956.34 um), level with the
+west pins of ``u_channel2``. Each multiplexer stands in the strip, in the row
+nearest its clock pin.
+
+======= ==================== ===================== ======================= ===========================
+Channel Pins, y (um)         ``ch_clk{k}``, y (um) Multiplexer row, y (um) Partition west pins, y (um)
+======= ==================== ===================== ======================= ===========================
+0       2,177.28 to 2,412.48 2,177.28              2,173.50                2,259.60 to 2,341.08
+1       1,261.68 to 1,496.88 1,261.68              1,258.74                1,341.06 to 1,422.54
+2       824.88 to 1,060.08   824.88                824.04                  913.92 to 995.40
+3       346.08 to 572.88     346.08                343.98                  422.52 to 504.00
+======= ==================== ===================== ======================= ===========================
+
+The front-end pins lie on the notch's edges as listed below. The east pins of
+``u_channel1`` (y = 1,374.66 to 1,425.06 um) lie mostly below the notch's
+corner, so ``fe1_*`` stand at the foot of its west edge, just above ``fe3_*``.
+The vertical channel takes the ``fe3_*`` routes south to ``u_channel3``.
+
+============ ============================ ===================================
+Pins         Edge of the notch            Position (um)
+============ ============================ ===================================
+``fe3_*``    west, x = 2,483.04           y = 1,430.10 to 1,435.14
+``fe1_*``    west                         y = 1,457.40 to 1,462.44
+``fe0_*``    west                         y = 2,293.20 to 2,298.24
+``fe2_*``    south, y = 1,409.94          x = 4,926.24 to 4,931.52
+============ ============================ ===================================
+
+The long routes are ``ch_clk2`` with ADC 2, about 2.5 mm east along the
+channel between ``u_channel1`` and ``u_channel3``, the outputs of
+``u_channel0``, up to about 4 mm to its gather, and the top branch of
+``ch_clk0``, up to about 6.4 mm from its multiplexer to the top logic. These
+are Manhattan distances between pins and cells in the routed layout of run
+023. The long routes are buffered and timed like any other path. The channels
+between partitions are 37.80 um high and 39.84 um wide, within the
+specification's 40 um, and signals route on Metal1 to Metal5.
 
 6 Power grid
 ============
@@ -516,8 +576,9 @@ the workload run, and the measured drops are in the run records.
 -----------------------
 
 Each functional clock passes one ``clock_mux`` at its port, which selects
-``scan_clk`` in ``shift``. The four channel multiplexers sit in the top strip
-beside their ports, and ``u_clock_mux_fab`` beside the ``fab_clk`` port. The
+``scan_clk`` in ``shift``. Each channel multiplexer stands in the strip, in
+the row nearest its ``ch_clk{k}`` pin (section 5.2), and ``u_clock_mux_fab``
+stands over the ``fab_clk`` pin. The
 partition's ``ch_clk`` pin and the branch to the channel's logic in the top
 region leave from the same multiplexer. The insertion delay from a clock port
 to any flop or macro clock pin is budgeted at 2.8 ns for the top, from the port

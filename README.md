@@ -16,89 +16,74 @@ from the optical front-end controller.
 
 ## Status
 
-Generated picture: `make layout-picture` copies the top's final layout as
-the flow draws it; the one above is of run 015's layout (commit 201d9c3).
+**Release 1.0:** not yet made. The release run (`make signoff
+SIGNOFF_FLAGS=--release` and `make handoff` from a clean checkout) follows
+this commit, and its record will name the commit.
 
-**Signed off:** run 022 (commit a2547fc) judged both levels with the
-release bars, which compare every recorded figure with `runs/signoff.csv`,
-and with five planted faults, each caught (`runs/022_faults.rst`). The
-channel partition `demod_channel` (30 checks) and the top `pendant_demod`
-(32 checks) each gave SIGNOFF PASS, and every own check passed on the same
-layouts. Run 021 (commit 8f190d0) had rebuilt both levels on a new machine
-from an empty `build/` and given the same verdicts
-(`runs/021_new_machine.rst`). The layouts are those of run 015 (commit
-201d9c3), the first in which both levels and all own checks passed
-(`runs/015_shift_skew.rst`); runs 017 and 021 rebuilt them byte for byte
-from clean checkouts. Runs 016, 018 and 019 changed only the bench and the
-specification: stops inside the detector's band, capture-run checks under a
-defined slot alignment, which raised the top's mutants from 90% to 96.7%
-(`runs/018_capture_checks.rst`), and stops with the enable set again during
-the stop (`runs/019_release_stops.rst`). Continuous integration (`.ci/run`,
-7 to 9 minutes, from a clean clone with an empty home folder) passed on
-commits 8f190d0 and 267d7f3 and on 65030af, the commit of run 022's record. `signoff/pending` has no rows.
+**Current layout** (run 023, commits b99ad09 and 52a4ff8,
+`runs/023_channel_order.rst`): the west edge carries the channels in order,
+0 to 3 from north to south, with `u_channel0`, `u_channel1` and
+`u_channel3` in the arm and `u_channel2` under the notch. The picture above
+is this layout. The top's sign-off on it passed every check but the record,
+whose figures were then recorded. Every own check passed on it. The
+partition is unchanged since run 015 and was rebuilt byte for byte equal.
+Run 022 (commit a2547fc) was the last release-bar sign-off of both levels,
+on run 015's layout with the pins out of channel order.
 
-**RTL freeze:** the RTL is frozen at commit a95f342 (partition 14,926 cells,
-228,217 um² of standard cells at synthesis; top 9,785 cells; partition
-2,403.36 x 880.74 um and die 4,966.56 x 2,778.30 um at 53% utilization).
-Since then an RTL change needs a reason from a report, a review or a failing
-test (`runs/013_rtl_freeze.rst`). The RTL has not changed since; the top's
-synthesis gave 9,809 cells in run 015 on the partition's new views.
+**Closed in run 023:** flat timing had left every net across a
+partition's edge without parasitics since it was first written. It now
+reads one SPEF stitched from both levels and fails if a driver with a load
+has none. The partition's `rst_n` constraint has its proof: flat timing
+times the reset release from the top's synchronizers into the regional
+flops in recovery and removal. `make signoff` fails when a level fails.
 
-**Closed in run 015:** the scan clock's flat skew in `shift`, open since
-run 009, is 0.438 ns against 0.7 ns, with an insertion of 4.304 ns against
-5.1 ns. The SRAMs' clock lead over their read registers is held to 0.12 ns,
-and the routed top's scan clock legs are trimmed so that the five trees'
-windows end together (`runs/015_shift_skew.rst`).
+**Open:**
 
-**Open** (none of them is a sign-off or project-check failure):
+- `make check-top-liberty` fails: on the 432 arcs of ADC and front-end
+  ports, which enter a partition, the top's Liberty puts the setup and hold
+  window 90 to 110 ps earlier than flat timing at slow and 37 to 44 ps at
+  fast, so its hold there is optimistic by that much. The stream and
+  AHB-Lite arcs agree within 10 ps. The cause is not established (run 023).
+  Flat timing of the same layout meets hold on every path.
+- The top's release sign-off runs without the kit's extra DRC rules
+  (`decks.extra_rules = false`), which take over an hour on this die.
+  `make drc-extra-top` runs them on their own; its result goes into the
+  release record.
+- Surviving mutants: 4 of 30 at the partition and 1 of 30 at the top, which
+  no check at the top's ports can see (`runs/014_mutant_tests.rst`).
+- Weaknesses of the tests: inside the detector's 40 to 120 ns band, which
+  side a stop falls on is logged and not checked, as the specification
+  allows both. The scan capture check captures one cycle only. The bench
+  stops at its first failure.
+- Thin hold margin: 0.034 ns at the fast corner in the top's sign-off and
+  in flat timing, between two top registers (`u_gather1` to `u_fifo1`);
+  no path across a partition's edge is among the five worst.
 
-- Surviving mutants: 4 of 30 at the partition (runs 015 to 019, the same
-  four as in run 011) and 1 of 30 at the top (runs 018 and 019; 3 in runs
-  014 to 017). No check at the top's ports can see them, for the reasons given in
-  `runs/014_mutant_tests.rst`, so they stay listed as weaknesses of the
-  benches.
-- Weaknesses of the tests:
-  - The unit bench `make check-dither` checks the reference dither's
-    convergence on weak bins. Without the dither, the partition bench
-    failed 4 of its 15 items (the sign-off's faults check, run 022).
-  - Inside the detector's 40 to 120 ns band, stops of 50, 60, 80 and
-    90 ns are run, two reported and two not. Which side a stop falls on is
-    logged and not checked, as the specification allows both, and a stop
-    inside the band cuts a trace only on the reported side.
-  - The scan capture check loads the regional reset flops but captures one
-    cycle only.
-  - The bench stops at its first failure, and a trace that never starts
-    is found only by a later comparison.
-  - The flat timing check's failing input (run 021) trips its insertion
-    limit only; its skew and hold verdicts failed on real layouts in runs
-    008 to 011, and its setup and unclocked-pin verdicts have not been seen
-    to fail.
-- Thin margins: hold in `shift` at the fast corner is 0.013 ns in flat
-  timing, on the D pin of channel 3's frequency input register, which the
-  scan enable deselects in `shift`; between registers it is 0.043 ns, as
-  in the top's sign-off.
+Targets against measured results follow. Each row names its run; run 023
+is commit 52a4ff8's layout, and the partition's figures have stood since
+run 015 (commit 201d9c3), rebuilt unchanged in runs 017 to 023.
 
-Targets against measured results follow, all from run 015 on commit
-201d9c3 (both sign-offs and the own checks on the same layouts) except
-where a row names another run. Runs 016 to 022 gave the same figures.
-
-| Target | Limit | Partition | Top |
-|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | PASS |
-| Setup slack, all modes and corners | >= 0 ns | +0.906 ns | +1.799 ns |
-| Hold slack, slow and fast corners | >= 0 ns | +0.075 ns | +0.043 ns |
-| Clock insertion, port to register (flat, own check) | 5.1 ns | | 3.105 ns func; 4.304 ns shift |
-| Skew per domain (flat, own check) | 0.7 ns | | 0.405 ns func (worst domain); 0.438 ns shift |
-| Static IR drop | 2.0% / 1.0% | 0.125% | 0.079% |
-| Standard-cell utilization | 53% | 52.2% of rows (own check) | n/a |
-| Plain channels between partitions | <= 40 um | n/a | 39.84 um (own check) |
-| Cells (synthesized) | | 14,926 | 9,809 |
-| Phase throughput (`bench_phase_gbps`) | >= 6.4 Gb/s | 6.4 | 6.4 |
-| Router and DRC violations | 0 | 0 | 0 |
-| Mutants caught (all / control) | 85% / 70% | 86.7% / 95% | 96.7% / 100% (runs 018, 019) |
-| Line / branch coverage | 90% | 100% / 97.9% | 100% / 98.4% |
-| Power at the workload | estimate | 36.7 mW | 161.2 mW with partitions |
-| Die | | 2,403.36 x 880.74 um | 4,966.56 x 2,778.30 um |
+| Target | Limit | Partition | Top | Run |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS (release bars) | all checks but the record PASS | 022 / 023 |
+| Setup slack, all modes and corners | >= 0 ns | +0.906 ns | +1.347 ns | 022 / 023 |
+| Hold slack, slow and fast corners | >= 0 ns | +0.075 ns | +0.034 ns | 022 / 023 |
+| Clock insertion, port to register (flat, own check) | 5.1 ns | | 3.365 ns func; 4.519 ns shift | 023 |
+| Skew per domain (flat, own check) | 0.7 ns | | 0.390 ns func; 0.396 ns shift | 023 |
+| Reset release into the partitions (flat) | >= 0 ns | | recovery 5.613 ns, removal 0.812 ns | 023 |
+| Static IR drop | 2.0% / 1.0% | 0.125% | 0.079% | 015 / 015 |
+| Standard-cell utilization | 53% | 52.2% of rows (own check) | n/a | 015 |
+| Plain channels between partitions | <= 40 um | n/a | 39.84 um (own check) | 023 |
+| West-edge pin order | 0, 1, 2, 3 | n/a | 0, 1, 2, 3 (own check) | 023 |
+| Cells, synthesized | | 14,926 | 9,809 | 015 |
+| Standard cells placed, without fill and decap | | 18,682 and 5 SRAMs | 21,700 and 4 partitions | 023 |
+| Standard cells placed in the block | | | 96,428 (4 x 18,682 + 21,700), 20 SRAMs | 023 |
+| Phase throughput (`bench_phase_gbps`) | >= 6.4 Gb/s | 6.4 | 6.4 | 022 / 023 |
+| Router and DRC violations | 0 | 0 | 0 | 022 / 023 |
+| Mutants caught (all / control) | 85% / 70% | 86.7% / 95% | 96.7% / 100% | 019 |
+| Line / branch coverage | 90% | 100% / 97.9% | 100% / 98.4% | 019 |
+| Power at the workload | estimate | 36.7 mW | 161.7 mW with partitions | 022 / 023 |
+| Die | <= 2,117,000 / 13,800,000 um² | 2,403.36 x 880.74 um | 4,966.56 x 2,778.30 um | 023 |
 
 The power and IR figures of the top rest on the partition's Liberty power
 and are estimates. Each run's record is in `runs/`, and the table of runs in
@@ -116,10 +101,12 @@ named in [tools/README.rst](tools/README.rst).
 |---|---|
 | `make channel` | partition from RTL to GDS, LEF and Liberty views |
 | `make top` | top level to GDS on the partition's views |
-| `make signoff` | every level rebuilt and judged, then the project's own checks; `SIGNOFF_FLAGS=--release` adds the release bars |
+| `make signoff` | every level rebuilt and judged, then the project's own checks; fails unless every level gave SIGNOFF PASS and every own check passed; `SIGNOFF_FLAGS=--release` adds the release bars |
 | `make ci` | the test command of continuous integration (`.ci/run`) |
 | `make layout-picture` | the README picture, `doc/layout.png`, from the top's final layout |
-| `make handoff` | GDS, netlist, SPEF and SDC of both levels, the partition's LEF and Liberty, and the 40,000-cycle run's log, in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty (three corners), netlist, SPEF (slow and fast) and plain SDC (`func` and `shift` at slow and fast) of both levels, the 40,000-cycle run's log and a SHA-256 manifest, in `build/handoff/`, after `make signoff` |
+| `make check-handoff-sdc`, `make check-top-liberty` | the hand-off SDC read back against the sign-off's slack; the top's Liberty against flat timing |
+| `make drc-extra-top` | the top's deck with the kit's extra rules, in `build/signoff_drc_extra/` |
 
 Stages write `build/<design>/<stage>.odb` and are redone only when the
 content of their inputs changes. `make ci` runs the function checks with
