@@ -22,7 +22,7 @@ pendant_demod,exceptions,22
 pendant_demod,hold_slack_ns,0.034104
 pendant_demod,max_delays_ns,10
 pendant_demod,period_ns,10
-pendant_demod,power_mw,161.662
+pendant_demod,power_mw,156.7
 pendant_demod,setup_slack_ns,1.34666
 pendant_demod,synth_cells,9809
 pendant_demod,timed_endpoints,22881
