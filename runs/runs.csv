@@ -22,3 +22,4 @@ run,commit,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 021,8f190d0,2026-12-23,pendant_demod,signoff,1.799,0.000,0.043,0,0,525150,new machine: clean build byte for byte equal to runs 015 to 019; both levels SIGNOFF PASS with the release bars; every own check PASS; CI passed; failing inputs of flat timing and the long-stops run scripted (230f398)
 022,a2547fc,2026-12-23,pendant_demod,signoff,1.799,0.000,0.043,0,0,525150,five planted faults in the sign-off (dither unit bench and partition bench; cut chain; unknown st_valid; unreported stop) each caught; both levels SIGNOFF PASS with the release bars (30 and 32 checks); every own check and failing input as it must
 023,52a4ff8,2026-12-23,pendant_demod,signoff,1.347,0.000,0.034,0,0,529698,west edge in channel order (u_channel3 in the arm and u_channel2 under the notch); top sign-off passes all but the record (figures then recorded); own checks PASS; flat timing times the reset release; boundary nets unannotated in flat timing (finding); hand-off SDC check PASS; top Liberty check FAIL on 404 partition-port arcs
+024,24722b7,2026-12-23,pendant_demod,release,1.347,0.000,0.034,0,0,529698,release 1.0 (tag v1.0): clean build at df06589 (equal to run 023), partition SIGNOFF PASS with release bars; top SIGNOFF PASS with release bars at 24722b7 (record power corrected); every own check PASS but check-top-liberty (432 arcs); hand-off built; extra DRC rules 0 violations at both levels; CI passed on df06589

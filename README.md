@@ -16,16 +16,26 @@ from the optical front-end controller.
 
 ## Status
 
-**Release 1.0:** not yet made. The release run (`make signoff
-SIGNOFF_FLAGS=--release` and `make handoff` from a clean checkout) follows
-this commit, and its record will name the commit.
+**Release 1.0** is commit 24722b7 (tag `v1.0`, `runs/024_release_1_0.rst`).
+Both levels gave SIGNOFF PASS with the release bars on it: the partition
+`demod_channel` with 31 checks and the top `pendant_demod` with 32. The
+layouts were built from a clean checkout of df06589, which differs from
+24722b7 only in one recorded figure (the top's power in
+`runs/signoff.csv`), and `make signoff`, `make handoff` and the view checks
+ran there. Every own check passed except `make check-top-liberty` (open,
+below). The release sign-off leaves out the kit's extra DRC rules, which it
+skips for a release of over 10,000 cells, and density. `make drc-extra-top`
+and the same run on the partition found 0 violations of the 862 rules with
+the extra rules on. The partitions stand in the top's DRC and LVS as black
+boxes, each checked in its own sign-off, and the SRAMs as the kit's.
 
 **Current layout** (run 023, commits b99ad09 and 52a4ff8,
 `runs/023_channel_order.rst`): the west edge carries the channels in order,
 0 to 3 from north to south, with `u_channel0`, `u_channel1` and
 `u_channel3` in the arm and `u_channel2` under the notch. The picture above
 is this layout. The top's sign-off on it passed every check but the record,
-whose figures were then recorded. Every own check passed on it. The
+whose figures were then recorded (the power figure was corrected in
+24722b7). Every own check passed on it. The
 partition is unchanged since run 015 and was rebuilt byte for byte equal.
 Run 022 (commit a2547fc) was the last release-bar sign-off of both levels,
 on run 015's layout with the pins out of channel order.
@@ -45,10 +55,9 @@ flops in recovery and removal. `make signoff` fails when a level fails.
   fast, so its hold there is optimistic by that much. The stream and
   AHB-Lite arcs agree within 10 ps. The cause is not established (run 023).
   Flat timing of the same layout meets hold on every path.
-- The top's release sign-off runs without the kit's extra DRC rules
-  (`decks.extra_rules = false`), which take over an hour on this die.
-  `make drc-extra-top` runs them on their own; its result goes into the
-  release record.
+- The release sequence did not run whole on 24722b7 from an empty folder:
+  the build, the own checks and the hand-off ran on df06589, and only the
+  top's release sign-off was repeated on 24722b7 (run 024).
 - Surviving mutants: 4 of 30 at the partition and 1 of 30 at the top, which
   no check at the top's ports can see (`runs/014_mutant_tests.rst`).
 - Weaknesses of the tests: inside the detector's 40 to 120 ns band, which
@@ -59,19 +68,20 @@ flops in recovery and removal. `make signoff` fails when a level fails.
   in flat timing, between two top registers (`u_gather1` to `u_fifo1`);
   no path across a partition's edge is among the five worst.
 
-Targets against measured results follow. Each row names its run; run 023
-is commit 52a4ff8's layout, and the partition's figures have stood since
-run 015 (commit 201d9c3), rebuilt unchanged in runs 017 to 023.
+Targets against measured results follow. Each row names its run. Runs 023
+and 024 are one layout (commit 52a4ff8's, rebuilt in run 024 from a clean
+checkout of df06589), and the partition's layout has stood since run 015
+(commit 201d9c3), rebuilt unchanged in runs 017 to 024.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (release bars) | all checks but the record PASS | 022 / 023 |
-| Setup slack, all modes and corners | >= 0 ns | +0.906 ns | +1.347 ns | 022 / 023 |
-| Hold slack, slow and fast corners | >= 0 ns | +0.075 ns | +0.034 ns | 022 / 023 |
+| Sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | 024 |
+| Setup slack, all modes and corners | >= 0 ns | +0.906 ns | +1.347 ns | 024 |
+| Hold slack, slow and fast corners | >= 0 ns | +0.075 ns | +0.034 ns | 024 |
 | Clock insertion, port to register (flat, own check) | 5.1 ns | | 3.365 ns func; 4.519 ns shift | 023 |
 | Skew per domain (flat, own check) | 0.7 ns | | 0.390 ns func; 0.396 ns shift | 023 |
 | Reset release into the partitions (flat) | >= 0 ns | | recovery 5.613 ns, removal 0.812 ns | 023 |
-| Static IR drop | 2.0% / 1.0% | 0.125% | 0.079% | 015 / 015 |
+| Static IR drop | 2.0% / 1.0% | 0.125% | 0.088% | 024 |
 | Standard-cell utilization | 53% | 52.2% of rows (own check) | n/a | 015 |
 | Plain channels between partitions | <= 40 um | n/a | 39.84 um (own check) | 023 |
 | West-edge pin order | 0, 1, 2, 3 | n/a | 0, 1, 2, 3 (own check) | 023 |
@@ -79,10 +89,10 @@ run 015 (commit 201d9c3), rebuilt unchanged in runs 017 to 023.
 | Standard cells placed, without fill and decap | | 18,682 and 5 SRAMs | 21,700 and 4 partitions | 023 |
 | Standard cells placed in the block | | | 96,428 (4 x 18,682 + 21,700), 20 SRAMs | 023 |
 | Phase throughput (`bench_phase_gbps`) | >= 6.4 Gb/s | 6.4 | 6.4 | 022 / 023 |
-| Router and DRC violations | 0 | 0 | 0 | 022 / 023 |
+| Router and DRC violations (extra rules too) | 0 | 0 | 0 | 024 |
 | Mutants caught (all / control) | 85% / 70% | 86.7% / 95% | 96.7% / 100% | 019 |
 | Line / branch coverage | 90% | 100% / 97.9% | 100% / 98.4% | 019 |
-| Power at the workload | estimate | 36.7 mW | 161.7 mW with partitions | 022 / 023 |
+| Power at the workload | estimate | 36.7 mW | 156.7 mW with partitions | 024 |
 | Die | <= 2,117,000 / 13,800,000 um² | 2,403.36 x 880.74 um | 4,966.56 x 2,778.30 um | 023 |
 
 The power and IR figures of the top rest on the partition's Liberty power
