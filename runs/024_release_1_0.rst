@@ -31,10 +31,12 @@ How the release was run
 3. A clean clone of 24722b7 took a copy of the step 1 build (both levels'
    layouts and the partition's sign-off) and ran ``signoff run
    signoff/pendant_demod.toml --release`` (18:59 to 19:30): SIGNOFF PASS.
+   The partition's ``signoff run signoff/demod_channel.toml --release`` on
+   the same clone then also gave SIGNOFF PASS (20:09 to 20:31, 31 checks).
 
 So the whole of ``make signoff`` and ``make handoff`` did not run on the
 release commit itself from an empty folder. It ran on df06589, whose build
-inputs are those of 24722b7, and the top's release sign-off was repeated on
+inputs are those of 24722b7, and both release sign-offs were repeated on
 24722b7. The build of step 1 also equals the development build of run 023:
 netlists, DEFs and Liberty views byte for byte, and both GDS record by
 record once the date fields of their library and structure headers are set

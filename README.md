@@ -56,8 +56,8 @@ flops in recovery and removal. `make signoff` fails when a level fails.
   AHB-Lite arcs agree within 10 ps. The cause is not established (run 023).
   Flat timing of the same layout meets hold on every path.
 - The release sequence did not run whole on 24722b7 from an empty folder:
-  the build, the own checks and the hand-off ran on df06589, and only the
-  top's release sign-off was repeated on 24722b7 (run 024).
+  the build, the own checks and the hand-off ran on df06589, and both
+  levels' release sign-offs were repeated on 24722b7 (run 024).
 - Surviving mutants: 4 of 30 at the partition and 1 of 30 at the top, which
   no check at the top's ports can see (`runs/014_mutant_tests.rst`).
 - Weaknesses of the tests: inside the detector's 40 to 120 ns band, which
