@@ -137,8 +137,30 @@ $(CB)/stamps/gds: $(CB)/final.odb $(SCRIPTS)/gds_merge.py FORCE
 	@$(STAMP) $@ $(CB)/final.def $(SCRIPTS)/gds_merge.py -s '$(KLAYOUT) $(CELL_GDS) $(MACRO_GDS) $(KLAYOUT_MAP)'
 
 # Views: the LEF, and Liberty for each corner in a session of its own
+# Each Liberty view is timed on the sign-off command's own extraction of
+# final.def at that corner (maximum RC at slow, minimum at fast), the
+# parasitics that flat timing and the hand-off read too. Its parasitics
+# check alone runs for them, in a folder of its own. The views were first
+# timed on the flow's extraction, whose cuts carry the platform's estimate
+# rather than the kit's resistance, and put the partition's clock 40 to
+# 110 ps early at the top (record of run 025).
 CHANNEL_CORNERS = slow typ fast
+corner_slow     = slow_1p08V_125C
+corner_typ      = typ_1p20V_25C
+corner_fast     = fast_1p32V_m40C
 CHANNEL_VIEWS   = $(CB)/views/$(CHANNEL).lef $(foreach c,$(CHANNEL_CORNERS),$(CB)/views/$(CHANNEL)_$(c).lib)
+CHANNEL_RC      = build/signoff_rc/$(CHANNEL)
+CHANNEL_RC_SPEFS = $(foreach c,$(CHANNEL_CORNERS),$(CHANNEL_RC)/parasitics/$(corner_$(c)).spef)
+
+$(CHANNEL_RC_SPEFS) &: $(CB)/stamps/views_rc
+	@mkdir -p $(CB)/logs
+	signoff run signoff/$(CHANNEL).toml --only parasitics --out $(CHANNEL_RC) > $(CB)/logs/views_rc.log 2>&1; \
+	    grep -q '^PASS  parasitics' $(CB)/logs/views_rc.log || { tail -20 $(CB)/logs/views_rc.log; exit 1; }
+	@for f in $(CHANNEL_RC_SPEFS); do test -s $$f || { echo "no $$f"; exit 1; }; done
+
+$(CB)/stamps/views_rc: $(CB)/final.odb signoff/$(CHANNEL).toml signoff/$(CHANNEL).limits.toml FORCE
+	@$(STAMP) $@ $(CB)/final.def signoff/$(CHANNEL).toml signoff/$(CHANNEL).limits.toml designs/$(CHANNEL).json \
+	    -s '$(KIT_VIEWS)'
 
 $(CB)/views/$(CHANNEL).lef: $(CB)/stamps/views_lef
 	@mkdir -p $(CB)/views
@@ -146,15 +168,22 @@ $(CB)/views/$(CHANNEL).lef: $(CB)/stamps/views_lef
 	    2>&1 | tee $(CB)/logs/views_lef.log > /dev/null || { tail -20 $(CB)/logs/views_lef.log; exit 1; }
 	@test -s $@
 
-$(CB)/views/$(CHANNEL)_%.lib: $(CB)/stamps/views_%
-	@mkdir -p $(CB)/views
-	$(call layout_env,$(CHANNEL),$(CB)) VIEW=$* $(PNR_RUN) $(SCRIPTS)/views.tcl \
-	    2>&1 | tee $(CB)/logs/views_$*.log > /dev/null || { tail -20 $(CB)/logs/views_$*.log; exit 1; }
-	@test -s $@
-
-$(CB)/stamps/views_%: $(CB)/final.odb $(SCRIPTS)/views.tcl $(call LAYOUT_COMMON,$(CHANNEL)) FORCE
+$(CB)/stamps/views_lef: $(CB)/final.odb $(SCRIPTS)/views.tcl $(call LAYOUT_COMMON,$(CHANNEL)) FORCE
 	@$(STAMP) $@ $(CB)/final.odb $(SCRIPTS)/views.tcl $(call LAYOUT_COMMON,$(CHANNEL)) \
 	    -s '$(PNR_RUN) $(KIT_VIEWS)'
+
+$(CB)/views/$(CHANNEL)_%.lib: $(CB)/stamps/views_%
+	@mkdir -p $(CB)/views
+	$(call layout_env,$(CHANNEL),$(CB)) VIEW=$* VIEW_SPEF=$(CHANNEL_RC)/parasitics/$(corner_$*).spef \
+	    $(PNR_RUN) $(SCRIPTS)/views.tcl 2>&1 | tee $(CB)/logs/views_$*.log > /dev/null || \
+	    { tail -20 $(CB)/logs/views_$*.log; exit 1; }
+	@test -s $@
+
+# The SPEF's date line is left out of the stamp, so that a repeated
+# extraction of the same layout does not redo the views
+$(CB)/stamps/views_%: $(CB)/final.odb $(SCRIPTS)/views.tcl $(call LAYOUT_COMMON,$(CHANNEL)) $(CHANNEL_RC_SPEFS) FORCE
+	@$(STAMP) $@ $(CB)/final.odb $(SCRIPTS)/views.tcl $(call LAYOUT_COMMON,$(CHANNEL)) \
+	    -l $(CHANNEL_RC)/parasitics/$(corner_$*).spef '^([^*]|\*[^D]|\*D[^A])' -s '$(PNR_RUN) $(KIT_VIEWS)'
 
 # Pictures, drawn by OpenROAD from the DEF
 $(CB)/pictures/%.png: $(CB)/stamps/picture_%

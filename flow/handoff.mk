@@ -10,9 +10,7 @@ LONG_STOPS_LOG  ?= build/handoff/long_stops.log
 HANDOFF_CHECKS  ?= build/checks
 HANDOFF_RUNS    ?= build/scan_checks
 
-corner_slow     = slow_1p08V_125C
-corner_typ      = typ_1p20V_25C
-corner_fast     = fast_1p32V_m40C
+# corner_slow, corner_typ and corner_fast: the Makefile's
 HANDOFF_MODES   = func shift
 SPEF_CORNERS    = slow fast
 

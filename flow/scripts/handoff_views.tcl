@@ -8,10 +8,11 @@ set view $::env(VIEW)
 # ============================================================================
 # Liberty
 # ============================================================================
-# As views.tcl writes the partition's, one corner a session and without port
-# drivers, but on the hand-off parasitics of the corner: the kit's extraction
-# rules hold one nominal model, and a view written on it missed flat timing
-# on the sign-off's maximum RC by 0.1 to 0.3 ns on the stream outputs.
+# As views.tcl writes the partition's: one corner a session, without port
+# drivers, on the hand-off parasitics of the corner, which are the sign-off's.
+# The kit's extraction rules hold one nominal model, and a view written on it
+# missed flat timing on the sign-off's maximum RC by 0.1 to 0.3 ns on the
+# stream outputs.
 
 if {$view ne "lef"} {
     set corner $view
