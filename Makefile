@@ -137,18 +137,23 @@ $(CB)/stamps/gds: $(CB)/final.odb $(SCRIPTS)/gds_merge.py FORCE
 	@$(STAMP) $@ $(CB)/final.def $(SCRIPTS)/gds_merge.py -s '$(KLAYOUT) $(CELL_GDS) $(MACRO_GDS) $(KLAYOUT_MAP)'
 
 # Views: the LEF, and Liberty for each corner in a session of its own
-# Each Liberty view is timed on the sign-off command's own extraction of
-# final.def at that corner (maximum RC at slow, minimum at fast), the
-# parasitics that flat timing and the hand-off read too. Its parasitics
-# check alone runs for them, in a folder of its own. The views were first
-# timed on the flow's extraction, whose cuts carry the platform's estimate
-# rather than the kit's resistance, and put the partition's clock 40 to
-# 110 ps early at the top (record of run 025).
+# The timing views, in views/, are timed on the sign-off command's own
+# extraction of final.def at that corner (maximum RC at slow, minimum at
+# fast), the parasitics that flat timing and the hand-off read too; its
+# parasitics check alone runs for them, in a folder of its own. They serve
+# the top's sign-off and hand-off. The layout views, in layout_views/, are
+# timed on the flow's own extraction, whose cuts carry the platform's
+# estimate rather than the kit's resistance; the top's layout stages read
+# them, since its clock-tree offsets were calibrated by flat timing on a
+# top built with them. Timing views on that extraction put the partition's
+# clock 40 to 110 ps early at the top, and a top built on the timing views
+# grew its trees by 1 ns (record of run 025).
 CHANNEL_CORNERS = slow typ fast
 corner_slow     = slow_1p08V_125C
 corner_typ      = typ_1p20V_25C
 corner_fast     = fast_1p32V_m40C
 CHANNEL_VIEWS   = $(CB)/views/$(CHANNEL).lef $(foreach c,$(CHANNEL_CORNERS),$(CB)/views/$(CHANNEL)_$(c).lib)
+CHANNEL_LAYOUT_VIEWS = $(foreach c,$(CHANNEL_CORNERS),$(CB)/layout_views/$(CHANNEL)_$(c).lib)
 CHANNEL_RC      = build/signoff_rc/$(CHANNEL)
 CHANNEL_RC_SPEFS = $(foreach c,$(CHANNEL_CORNERS),$(CHANNEL_RC)/parasitics/$(corner_$(c)).spef)
 
@@ -161,6 +166,16 @@ $(CHANNEL_RC_SPEFS) &: $(CB)/stamps/views_rc
 $(CB)/stamps/views_rc: $(CB)/final.odb signoff/$(CHANNEL).toml signoff/$(CHANNEL).limits.toml FORCE
 	@$(STAMP) $@ $(CB)/final.def signoff/$(CHANNEL).toml signoff/$(CHANNEL).limits.toml designs/$(CHANNEL).json \
 	    -s '$(KIT_VIEWS)'
+
+$(CB)/layout_views/$(CHANNEL)_%.lib: $(CB)/stamps/layout_views_%
+	@mkdir -p $(CB)/layout_views
+	$(call layout_env,$(CHANNEL),$(CB)) VIEW=$* VIEW_DIR=$(CB)/layout_views $(PNR_RUN) $(SCRIPTS)/views.tcl \
+	    2>&1 | tee $(CB)/logs/layout_views_$*.log > /dev/null || { tail -20 $(CB)/logs/layout_views_$*.log; exit 1; }
+	@test -s $@
+
+$(CB)/stamps/layout_views_%: $(CB)/final.odb $(SCRIPTS)/views.tcl $(call LAYOUT_COMMON,$(CHANNEL)) FORCE
+	@$(STAMP) $@ $(CB)/final.odb $(SCRIPTS)/views.tcl $(call LAYOUT_COMMON,$(CHANNEL)) \
+	    -s '$(PNR_RUN) $(KIT_VIEWS)'
 
 $(CB)/views/$(CHANNEL).lef: $(CB)/stamps/views_lef
 	@mkdir -p $(CB)/views
@@ -205,7 +220,7 @@ gds-merge-selftest: $(CB)/final.odb
 	    echo "gds_merge stops on a macro without its LEF, as it must"; \
 	else tail -5 build/checks/gds_merge_selftest.log; echo "gds_merge failed for another reason"; exit 1; fi
 
-.PRECIOUS: $(CB)/stamps/views_% $(CB)/stamps/picture_%
+.PRECIOUS: $(CB)/stamps/views_% $(CB)/stamps/layout_views_% $(CB)/stamps/picture_%
 $(CB)/stamps/picture_%: $(CB)/%.odb $(SCRIPTS)/picture.tcl FORCE
 	@$(STAMP) $@ $(CB)/$*.def $(SCRIPTS)/picture.tcl
 
@@ -223,7 +238,7 @@ groute:    $(CB)/groute.odb
 route:     $(CB)/route.odb
 eco:       $(CB)/eco.odb
 finish:    $(CB)/final.odb $(CB)/final.gds
-views:     $(CHANNEL_VIEWS)
+views:     $(CHANNEL_VIEWS) $(CHANNEL_LAYOUT_VIEWS)
 picture:   $(foreach s,floorplan place final,$(CB)/pictures/$(s).png)
 channel:   finish views
 

@@ -32,23 +32,24 @@ $(TOP_LEF_VIEW): $(TB)/stamps/handoff_view_lef
 
 $(TOP_VIEW_DIR)/$(TOP)_%.lib: $(TB)/stamps/handoff_view_%
 	@mkdir -p $(TOP_VIEW_DIR)
-	$(call layout_env,$(TOP),$(TB)) VIEW=$* VIEW_SPEF=$(TOP_SIGNOFF)/parasitics/$(corner_$*).spef LIB_OUT=$@ \
+	$(call layout_env,$(TOP),$(TB)) $(TOP_TIMING_VIEWS_ENV) VIEW=$* VIEW_SPEF=$(TOP_SIGNOFF)/parasitics/$(corner_$*).spef LIB_OUT=$@ \
 	    $(PNR_RUN) $(SCRIPTS)/handoff_views.tcl 2>&1 | tee $(TB)/logs/handoff_$*.log > /dev/null || \
 	    { tail -20 $(TB)/logs/handoff_$*.log; exit 1; }
 	@test -s $@
 
 $(TB)/stamps/handoff_view_%: $(TB)/final.odb $(SCRIPTS)/handoff_views.tcl $(call LAYOUT_COMMON,$(TOP)) FORCE
 	@$(STAMP) $@ $(TB)/final.odb $(SCRIPTS)/handoff_views.tcl $(call LAYOUT_COMMON,$(TOP)) \
-	    $(wildcard $(TOP_SIGNOFF)/parasitics/*.spef) -s '$(PNR_RUN) $(KIT_VIEWS)'
+	    $(wildcard $(TOP_SIGNOFF)/parasitics/*.spef) $(filter %.lib,$(CHANNEL_VIEWS)) -s '$(PNR_RUN) $(KIT_VIEWS)'
 
 # ----------------------------------------------------------------------------
 # Plain SDC of each level, mode and corner
 # ----------------------------------------------------------------------------
-# $(call mode_sdc_rules,DESIGN,BUILD,SIGNOFF): BUILD/views/DESIGN.MODE.CORNER.sdc
+# $(call mode_sdc_rules,DESIGN,BUILD,SIGNOFF,ENV): BUILD/views/DESIGN.MODE.CORNER.sdc,
+# with ENV added to the session's environment
 define mode_sdc_rules
 $(2)/views/$(1).%.sdc: $(2)/stamps/handoff_sdc_%
 	@mkdir -p $(2)/views
-	$$(call layout_env,$(1),$(2)) MODE=$$(word 1,$$(subst ., ,$$*)) CORNER=$$(word 2,$$(subst ., ,$$*)) \
+	$$(call layout_env,$(1),$(2)) $(4) MODE=$$(word 1,$$(subst ., ,$$*)) CORNER=$$(word 2,$$(subst ., ,$$*)) \
 	    SPEF=$(3)/parasitics/$$(corner_$$(word 2,$$(subst ., ,$$*))).spef SDC_OUT=$$@ \
 	    $$(PNR_RUN) $$(SCRIPTS)/write_mode_sdc.tcl 2>&1 | tee $(2)/logs/handoff_sdc_$$*.log > /dev/null || \
 	    { tail -20 $(2)/logs/handoff_sdc_$$*.log; exit 1; }
@@ -56,11 +57,11 @@ $(2)/views/$(1).%.sdc: $(2)/stamps/handoff_sdc_%
 
 $(2)/stamps/handoff_sdc_%: $(2)/final.odb $$(SCRIPTS)/write_mode_sdc.tcl $$(call LAYOUT_COMMON,$(1)) FORCE
 	@$$(STAMP) $$@ $(2)/final.odb $$(SCRIPTS)/write_mode_sdc.tcl $$(call LAYOUT_COMMON,$(1)) \
-	    $$(wildcard $(3)/parasitics/*.spef) -s '$$(PNR_RUN) $$(KIT_VIEWS)'
+	    $$(wildcard $(3)/parasitics/*.spef) $$(filter %.lib,$$(CHANNEL_VIEWS)) -s '$$(PNR_RUN) $$(KIT_VIEWS)'
 endef
 
 $(eval $(call mode_sdc_rules,$(CHANNEL),$(CB),$(CHANNEL_SIGNOFF)))
-$(eval $(call mode_sdc_rules,$(TOP),$(TB),$(TOP_SIGNOFF)))
+$(eval $(call mode_sdc_rules,$(TOP),$(TB),$(TOP_SIGNOFF),$(TOP_TIMING_VIEWS_ENV)))
 
 mode_sdcs = $(foreach m,$(HANDOFF_MODES),$(foreach c,$(SPEF_CORNERS),$(2)/views/$(1).$(m).$(c).sdc))
 
