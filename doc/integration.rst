@@ -190,8 +190,8 @@ LEF            abstract of the partition                       abstract of the L
                                                                cut layer, signal pins, supply pins on
                                                                TopMetal2 only
 Liberty        timing model, one session per corner, without   the same, timed on the top's extracted         ``slow_1p08V_125C``,
-               port drivers                                    parasitics of each corner                      ``typ_1p20V_25C``,
-                                                                                                              ``fast_1p32V_m40C``
+               port drivers, timed on the partition's          parasitics of each corner                      ``typ_1p20V_25C``,
+               extracted parasitics of each corner                                                            ``fast_1p32V_m40C``
 Netlist        final Verilog                                   final Verilog, with four ``demod_channel``
                                                                instances
 SPEF           maximum RC at the slow corner, minimum RC at    the same, for the top level alone              ``slow_1p08V_125C``,
@@ -244,11 +244,17 @@ level's SPEF on its own, the nets that cross a partition's edge were left
 without parasitics in the project's flat timing, so a chip flow that times
 the block flat must join the two levels' parasitics on those nets, as the
 project's flat timing now does (run record "Channel-ordered top
-floorplan"). The top's Liberty agrees with flat timing within 10 ps on the
-stream and AHB-Lite ports, but not on the ADC and front-end ports, where its
-setup and hold window lies up to 110 ps earlier at slow and 44 ps at fast.
-Its hold is therefore optimistic by that much on those ports, and the cause
-is not established. Flat timing of the layout meets hold on every path.
+floorplan"). The partition's Liberty views are timed on the sign-off's
+parasitics of their corner, as the top's are. On the ADC and front-end
+ports, which enter a partition, the top's Liberty places the setup and hold
+window up to 9.1 ps later than flat timing at slow and 5.5 ps at fast, so
+its setup there is optimistic and its hold pessimistic by that much; on the
+stream and AHB-Lite ports the two agree within 6.5 ps at slow and 4.0 ps at
+fast (run record "Partition views on the sign-off parasitics"). A Liberty
+pin carries the partition's clock input as one lumped capacitance, where
+flat timing sees the resistance of the 640 um wire from the pin to the
+partition's first clock buffer: on the one path examined, from
+``adc1_i[0]`` at slow, 4.6 of the 7.6 ps lay in the top's clock driver.
 The fast corner uses the kit's SRAM view at -55 C, while the cells are at
 -40 C. The capture cycle is not timed, and no chip-level placement of the
 abstract with the front-end controller in the notch has been tried. The

@@ -22,42 +22,43 @@ Both levels gave SIGNOFF PASS with the release bars on it: the partition
 layouts were built from a clean checkout of df06589, which differs from
 24722b7 only in one recorded figure (the top's power in
 `runs/signoff.csv`), and `make signoff`, `make handoff` and the view checks
-ran there. Every own check passed except `make check-top-liberty` (open,
-below). The release sign-off leaves out the kit's extra DRC rules, which it
+ran there. Every own check passed except `make check-top-liberty`, which
+passes since run 025 (below). The release sign-off leaves out the kit's extra DRC rules, which it
 skips for a release of over 10,000 cells, and density. `make drc-extra-top`
 and the same run on the partition found 0 violations of the 862 rules with
 the extra rules on. The partitions stand in the top's DRC and LVS as black
 boxes, each checked in its own sign-off, and the SRAMs as the kit's.
 
-**Current layout** (run 023, commits b99ad09 and 52a4ff8,
-`runs/023_channel_order.rst`): the west edge carries the channels in order,
-0 to 3 from north to south, with `u_channel0`, `u_channel1` and
-`u_channel3` in the arm and `u_channel2` under the notch. The picture above
-is this layout. The top's sign-off on it passed every check but the record,
-whose figures were then recorded (the power figure was corrected in
-24722b7). Every own check passed on it. The
-partition is unchanged since run 015 and was rebuilt byte for byte equal.
-Run 022 (commit a2547fc) was the last release-bar sign-off of both levels,
-on run 015's layout with the pins out of channel order.
-
-**Closed in run 023:** flat timing had left every net across a
-partition's edge without parasitics since it was first written. It now
-reads one SPEF stitched from both levels and fails if a driver with a load
-has none. The partition's `rst_n` constraint has its proof: flat timing
-times the reset release from the top's synchronizers into the regional
-flops in recovery and removal. `make signoff` fails when a level fails.
+**Since release 1.0** (run 025, commits f7d5f1a and 6b7667f,
+`runs/025_timing_views.rst`): the partition's Liberty views that the top's
+sign-off and hand-off read are timed on the sign-off's parasitics of their
+corner. Their earlier extraction carried the platform's cut resistance
+(0.002 ohm, against the kit's 20) and nominal capacitance, which put the
+partitions' clocks up to 110 ps early in the top's Liberty. `make
+check-top-liberty` now passes: 600 arcs at each of slow and fast, worst
+9.1 ps at slow against its 10 ps limit. The layout is release 1.0's
+(commit 52a4ff8's, run 023), rebuilt equal; on it, with the new views, the
+top's sign-off with the release bars gave SIGNOFF PASS (32 checks) with
+the same figures, and `make check-handoff-sdc` passed (within 0.01 ps).
 
 **Open:**
 
-- `make check-top-liberty` fails: on the 432 arcs of ADC and front-end
-  ports, which enter a partition, the top's Liberty puts the setup and hold
-  window 90 to 110 ps earlier than flat timing at slow and 37 to 44 ps at
-  fast, so its hold there is optimistic by that much. The stream and
-  AHB-Lite arcs agree within 10 ps. The cause is not established (run 023).
-  Flat timing of the same layout meets hold on every path.
-- The release sequence did not run whole on 24722b7 from an empty folder:
-  the build, the own checks and the hand-off ran on df06589, and both
-  levels' release sign-offs were repeated on 24722b7 (run 024).
+- The top's layout stages still read partition views on the flow's own
+  extraction (`layout_views/`): a top rebuilt on the new views grew every
+  clock tree by about 1 ns and failed the shift mode's 5.1 ns insertion
+  limit (5.594 ns) and its hold at fast (-0.051 ns), because the top's
+  clock offsets were calibrated by flat timing on the old views (run 025).
+  Calibrating the top's tree on the new views is open.
+- The flow's own extraction (routing, ECO and final stage reports) uses the
+  platform's cut resistance, so the flow's slack is optimistic: the
+  partition's final stage reads 1.011 ns setup and 0.098 ns hold, where
+  its sign-off reads 0.906 and 0.075 ns.
+- The top's Liberty has 0.9 ps of margin on its 10 ps limit at slow; the
+  partition's clock pin, seen as one lumped capacitance, is about half of
+  the difference (integration notes, section 9).
+- The release sequence has not yet run whole on one commit from an empty
+  folder: release 1.0's build, own checks and hand-off ran on df06589, and
+  both levels' release sign-offs were repeated on 24722b7 (run 024).
 - Surviving mutants: 4 of 30 at the partition and 1 of 30 at the top, which
   no check at the top's ports can see (`runs/014_mutant_tests.rst`).
 - Weaknesses of the tests: inside the detector's 40 to 120 ns band, which
@@ -90,6 +91,8 @@ checkout of df06589), and the partition's layout has stood since run 015
 | Standard cells placed in the block | | | 96,428 (4 x 18,682 + 21,700), 20 SRAMs | 023 |
 | Phase throughput (`bench_phase_gbps`) | >= 6.4 Gb/s | 6.4 | 6.4 | 022 / 023 |
 | Router and DRC violations (extra rules too) | 0 | 0 | 0 | 024 |
+| Top Liberty against flat timing (own check) | 2% or 10 ps | | 9.1 ps slow, 5.5 ps fast, 1,200 arcs | 025 |
+| Hand-off SDC slack against sign-off (own check) | 1 ps | 0.00 ps | 0.01 ps | 025 |
 | Mutants caught (all / control) | 85% / 70% | 86.7% / 95% | 96.7% / 100% | 019 |
 | Line / branch coverage | 90% | 100% / 97.9% | 100% / 98.4% | 019 |
 | Power at the workload | estimate | 36.7 mW | 156.7 mW with partitions | 024 |
@@ -109,7 +112,7 @@ named in [tools/README.rst](tools/README.rst).
 
 | Command | Result |
 |---|---|
-| `make channel` | partition from RTL to GDS, LEF and Liberty views |
+| `make channel` | partition from RTL to GDS, LEF and Liberty views: timing views on the sign-off command's extraction (its parasitics check alone, in `build/signoff_rc/`), layout views on the flow's own |
 | `make top` | top level to GDS on the partition's views |
 | `make signoff` | every level rebuilt and judged, then the project's own checks; fails unless every level gave SIGNOFF PASS and every own check passed; `SIGNOFF_FLAGS=--release` adds the release bars |
 | `make ci` | the test command of continuous integration (`.ci/run`) |
