@@ -89,9 +89,23 @@ on the same hold::
     shift  slow  scan_clk                 5.594     0.514   13720  u_fifo2.g_entry[0].value[39]$_DFF_P_/CLK  FAIL
     shift  fast  hold          -0.051                              FAIL
 
-The top's clock offsets (``cts_latency_offsets``, ``cts_partition_lag``)
-were calibrated by flat timing on a top built with the old views, so the
-partition now writes two sets (commit 6b7667f): timing views in
+The tree step was then repeated in a scratch folder from the same
+placement, once with each set of views (no other difference). The tree
+builder's own report shows where the growth starts: ch_clk1's tree alone
+came out deeper, the others within 0.13 ns of the old ones::
+
+    old views  ch_clk1  Latency 1177.0 - 2577.1 ps, skew 1400.1 ps
+    new views  ch_clk1  Latency 2562.8 - 3504.5 ps, skew 941.7 ps
+
+and the project's balancing, which raises every tree to the latest mean
+arrival, took the others up with it (insertion target 3.068 ns with the
+old views, 3.918 ns with the new). The partition's clock insertion in the
+views differs by 0.09 ns (``max_clock_tree_path`` 1.339 and 1.432 ns at
+zero slew, slow) and its clock pin by 5 fF (69.2 and 74.5 fF), so the
+builder's answer on ch_clk1 is far more sensitive to them than the change
+itself. The top's clock offsets (``cts_latency_offsets``,
+``cts_partition_lag``) were calibrated by flat timing on a top built with
+the old views, so the partition now writes two sets (commit 6b7667f): timing views in
 ``views/``, on the sign-off parasitics, which the top's sign-off, its
 hand-off Liberty and SDC read; and layout views in ``layout_views/``, on
 the flow's own extraction as before, which the top's layout stages read.

@@ -46,9 +46,10 @@ the same figures, and `make check-handoff-sdc` passed (within 0.01 ps).
 - The top's layout stages still read partition views on the flow's own
   extraction (`layout_views/`): a top rebuilt on the new views grew every
   clock tree by about 1 ns and failed the shift mode's 5.1 ns insertion
-  limit (5.594 ns) and its hold at fast (-0.051 ns), because the top's
-  clock offsets were calibrated by flat timing on the old views (run 025).
-  Calibrating the top's tree on the new views is open.
+  limit (5.594 ns) and its hold at fast (-0.051 ns): the tree builder made
+  ch_clk1's tree alone 1.0 to 1.4 ns deeper, and the balancing raised the
+  other trees to it (run 025). Calibrating the top's tree on the new views
+  is open.
 - The flow's own extraction (routing, ECO and final stage reports) uses the
   platform's cut resistance, so the flow's slack is optimistic: the
   partition's final stage reads 1.011 ns setup and 0.098 ns hold, where
