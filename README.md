@@ -16,30 +16,28 @@ from the optical front-end controller.
 
 ## Status
 
-**Release 1.0** is commit 24722b7 (tag `v1.0`, `runs/024_release_1_0.rst`).
-Both levels gave SIGNOFF PASS with the release bars on it: the partition
-`demod_channel` with 31 checks and the top `pendant_demod` with 32. The
-layouts were built from a clean checkout of df06589, which differs from
-24722b7 only in one recorded figure (the top's power in
-`runs/signoff.csv`), and `make signoff`, `make handoff` and the view checks
-ran there. Every own check passed except `make check-top-liberty`, which
-passes since run 025 (below). The release sign-off leaves out the kit's extra DRC rules, which it
-skips for a release of over 10,000 cells, and density. `make drc-extra-top`
-and the same run on the partition found 0 violations of the 862 rules with
-the extra rules on. The partitions stand in the top's DRC and LVS as black
-boxes, each checked in its own sign-off, and the SRAMs as the kit's.
+**Release 1.1** is commit 2cf56a9 (tag `v1.1`, `runs/026_release_1_1.rst`).
+Its whole sequence ran on that commit, from a clean clone with an empty
+build folder: `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at
+both levels (the partition `demod_channel` with 31 checks, the top
+`pendant_demod` with 32) and passed every own check and failing input;
+`make handoff` built every view; `make check-top-liberty` and `make
+check-handoff-sdc` passed and their failing inputs failed as they must. CI
+passed on the same commit. The release sign-off leaves out the kit's extra
+DRC rules, which it skips for a release of over 10,000 cells, and density;
+with them on, `make drc-extra-top` and the same run on the partition found
+0 violations of 862 rules. The partitions stand in the top's DRC and LVS as black boxes,
+each checked in its own sign-off, and the SRAMs as the kit's.
 
-**Since release 1.0** (run 025, commits f7d5f1a and 6b7667f,
+Release 1.1 has release 1.0's layout (commit 24722b7, tag `v1.0`,
+`runs/024_release_1_0.rst`; built in run 023) with one change (run 025,
 `runs/025_timing_views.rst`): the partition's Liberty views that the top's
 sign-off and hand-off read are timed on the sign-off's parasitics of their
 corner. Their earlier extraction carried the platform's cut resistance
 (0.002 ohm, against the kit's 20) and nominal capacitance, which put the
-partitions' clocks up to 110 ps early in the top's Liberty. `make
-check-top-liberty` now passes: 600 arcs at each of slow and fast, worst
-9.1 ps at slow against its 10 ps limit. The layout is release 1.0's
-(commit 52a4ff8's, run 023), rebuilt equal; on it, with the new views, the
-top's sign-off with the release bars gave SIGNOFF PASS (32 checks) with
-the same figures, and `make check-handoff-sdc` passed (within 0.01 ps).
+partitions' clocks up to 110 ps early in the top's Liberty and failed the
+top Liberty check on 432 arcs. It now passes on 600 arcs at each of slow
+and fast, worst 9.1 ps at slow against its 10 ps limit.
 
 **Open:**
 
@@ -57,9 +55,6 @@ the same figures, and `make check-handoff-sdc` passed (within 0.01 ps).
 - The top's Liberty has 0.9 ps of margin on its 10 ps limit at slow; the
   partition's clock pin, seen as one lumped capacitance, is about half of
   the difference (integration notes, section 9).
-- The release sequence has not yet run whole on one commit from an empty
-  folder: release 1.0's build, own checks and hand-off ran on df06589, and
-  both levels' release sign-offs were repeated on 24722b7 (run 024).
 - Surviving mutants: 4 of 30 at the partition and 1 of 30 at the top, which
   no check at the top's ports can see (`runs/014_mutant_tests.rst`).
 - Weaknesses of the tests: inside the detector's 40 to 120 ns band, which
@@ -71,19 +66,19 @@ the same figures, and `make check-handoff-sdc` passed (within 0.01 ps).
   no path across a partition's edge is among the five worst.
 
 Targets against measured results follow. Each row names its run. Runs 023
-and 024 are one layout (commit 52a4ff8's, rebuilt in run 024 from a clean
-checkout of df06589), and the partition's layout has stood since run 015
-(commit 201d9c3), rebuilt unchanged in runs 017 to 024.
+to 026 are one layout (commit 52a4ff8's, rebuilt in run 026 from a clean
+checkout of 2cf56a9), and the partition's layout has stood since run 015
+(commit 201d9c3), rebuilt unchanged in runs 017 to 026.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | 024 |
-| Setup slack, all modes and corners | >= 0 ns | +0.906 ns | +1.347 ns | 024 |
-| Hold slack, slow and fast corners | >= 0 ns | +0.075 ns | +0.034 ns | 024 |
-| Clock insertion, port to register (flat, own check) | 5.1 ns | | 3.365 ns func; 4.519 ns shift | 023 |
+| Sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | 026 |
+| Setup slack, all modes and corners | >= 0 ns | +0.906 ns | +1.347 ns | 026 |
+| Hold slack, slow and fast corners | >= 0 ns | +0.075 ns | +0.034 ns | 026 |
+| Clock insertion, port to register (flat, own check) | 5.1 ns | | 3.365 ns func; 4.519 ns shift | 026 |
 | Skew per domain (flat, own check) | 0.7 ns | | 0.390 ns func; 0.396 ns shift | 023 |
-| Reset release into the partitions (flat) | >= 0 ns | | recovery 5.613 ns, removal 0.812 ns | 023 |
-| Static IR drop | 2.0% / 1.0% | 0.125% | 0.088% | 024 |
+| Reset release into the partitions (flat) | >= 0 ns | | recovery 5.613 ns, removal 0.812 ns | 026 |
+| Static IR drop | 2.0% / 1.0% | 0.125% | 0.088% | 026 |
 | Standard-cell utilization | 53% | 52.2% of rows (own check) | n/a | 015 |
 | Plain channels between partitions | <= 40 um | n/a | 39.84 um (own check) | 023 |
 | West-edge pin order | 0, 1, 2, 3 | n/a | 0, 1, 2, 3 (own check) | 023 |
@@ -92,11 +87,11 @@ checkout of df06589), and the partition's layout has stood since run 015
 | Standard cells placed in the block | | | 96,428 (4 x 18,682 + 21,700), 20 SRAMs | 023 |
 | Phase throughput (`bench_phase_gbps`) | >= 6.4 Gb/s | 6.4 | 6.4 | 022 / 023 |
 | Router and DRC violations (extra rules too) | 0 | 0 | 0 | 024 |
-| Top Liberty against flat timing (own check) | 2% or 10 ps | | 9.1 ps slow, 5.5 ps fast, 1,200 arcs | 025 |
-| Hand-off SDC slack against sign-off (own check) | 1 ps | 0.00 ps | 0.01 ps | 025 |
+| Top Liberty against flat timing (own check) | 2% or 10 ps | | 9.1 ps slow, 5.5 ps fast, 1,200 arcs | 026 |
+| Hand-off SDC slack against sign-off (own check) | 1 ps | 0.00 ps | 0.01 ps | 026 |
 | Mutants caught (all / control) | 85% / 70% | 86.7% / 95% | 96.7% / 100% | 019 |
 | Line / branch coverage | 90% | 100% / 97.9% | 100% / 98.4% | 019 |
-| Power at the workload | estimate | 36.7 mW | 156.7 mW with partitions | 024 |
+| Power at the workload | estimate | 36.7 mW | 156.7 mW with partitions | 026 |
 | Die | <= 2,117,000 / 13,800,000 um² | 2,403.36 x 880.74 um | 4,966.56 x 2,778.30 um | 023 |
 
 The power and IR figures of the top rest on the partition's Liberty power
