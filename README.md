@@ -26,8 +26,9 @@ check-handoff-sdc` passed and their failing inputs failed as they must. CI
 passed on the same commit. The release sign-off leaves out the kit's extra
 DRC rules, which it skips for a release of over 10,000 cells, and density;
 with them on, `make drc-extra-top` and the same run on the partition found
-0 violations of 862 rules. The partitions stand in the top's DRC and LVS as black boxes,
-each checked in its own sign-off, and the SRAMs as the kit's.
+0 violations of 862 rules. The partitions stand in the top's DRC and LVS
+as black boxes, each checked in its own sign-off, and the SRAMs as the
+kit's.
 
 Release 1.1 has release 1.0's layout (commit 24722b7, tag `v1.0`,
 `runs/024_release_1_0.rst`; built in run 023) with one change (run 025,
@@ -52,9 +53,10 @@ and fast, worst 9.1 ps at slow against its 10 ps limit.
   platform's cut resistance, so the flow's slack is optimistic: the
   partition's final stage reads 1.011 ns setup and 0.098 ns hold, where
   its sign-off reads 0.906 and 0.075 ns.
-- The top's Liberty has 0.9 ps of margin on its 10 ps limit at slow; the
-  partition's clock pin, seen as one lumped capacitance, is about half of
-  the difference (integration notes, section 9).
+- The top's Liberty differs from flat timing by up to 9.1 ps at slow, near
+  the check's 10 ps floor. The partition's clock pin, which a Liberty view
+  carries as one lumped capacitance, accounts for 4.6 of the 7.6 ps on the
+  one path examined (integration notes, section 9).
 - Surviving mutants: 4 of 30 at the partition and 1 of 30 at the top, which
   no check at the top's ports can see (`runs/014_mutant_tests.rst`).
 - Weaknesses of the tests: inside the detector's 40 to 120 ns band, which
