@@ -20,6 +20,38 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# Clock multiplexer selects
+# test_mode reaches the five clock multiplexers' selects over nets of up to
+# 0.9 pF, which arrive with 1.1 ns of transition at the slow corner. The
+# select is held in every mode, so it never moves the clock, yet the
+# sign-off timer still takes the transition of the select's arcs into the
+# multiplexer's output (0.067 ns on ch_clk3's, against 0.038 ns from the
+# clock input), and the layout tool's timer, which writes the timing views,
+# takes the clock input's alone. The top's Liberty then read the ADC
+# inputs' hold up to 16 ps better than flat timing (run 029). A buffer beside
+# each select gives it an edge under 0.1 ns, whose arcs stay below the clock
+# input's, so both timers read the same clock.
+set select_buffers 0
+foreach mux [concat $floorplan_clock_muxes $floorplan_fab_mux] {
+    set cell [$block findInst $mux.u_cell]
+    if {$cell eq "NULL"} {
+        error "eco: no clock multiplexer cell $mux.u_cell"
+    }
+    set select [$cell findITerm S]
+    set net [$select getNet]
+    if {$select eq "NULL" || $net eq "NULL"} {
+        error "eco: $mux.u_cell has no select net"
+    }
+    lassign [$cell getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    set new [insert_buffer -net [$net getName] -load_pins [list $mux.u_cell/S] \
+                 -buffer_cell $eco_select_buffer -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                 -buffer_name select_buffer_$mux -net_name select_net_$mux]
+    [$block findInst [get_full_name $new]] setDoNotTouch 1
+    incr select_buffers
+}
+puts "eco: $select_buffers clock multiplexer selects buffered"
+
 # Functional hold on the routed stage's parasitics
 read_extracted route
 report_worst_slack -min -digits 3 > $reports/eco.func_before.rpt

@@ -120,6 +120,9 @@ set eco_design_margin     0
 # and how far past it a pad may carry its tree (ns)
 set eco_trim_tolerance    0.05
 set eco_trim_overshoot    0.02
+# Buffer beside each clock multiplexer's select (eco.tcl): its output edge
+# into a select pin of a few fF stays under 0.1 ns at the slow corner
+set eco_select_buffer     sg13g2_buf_2
 
 # ----------------------------------------------------------------------------
 # Finish
