@@ -451,3 +451,88 @@ name.
      - minor
      - None needed. Sign-off's slack check includes pulse width.
      - Sign-off, slack check.
+
+8 Review of the clock multiplexer selects
+=========================================
+
+From release 1.2.1 a buffer beside each clock multiplexer drives its select
+(section 7.1). The change was reviewed from the requirements and the
+revised specification alone, by a reviewer who had no part in it. The
+reviewer found the buffers harmless to function and raised the findings
+below. Findings 33, 34 and 38 were rated serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 33
+     - ``test_mode`` changing while clocks run can cut a clock pulse at the
+       plain multiplexers, and leaving test with ``rst_n`` high keeps what
+       the chains shifted into the reset synchronizers.
+     - serious
+     - The integration notes (section 5) now say that ``test_mode``
+       changes only with ``rst_n`` low and the clocks stopped, and that
+       ``rst_n`` is released after ``test_mode`` returns to 0. The fault
+       predates the change.
+     - Not covered. No bench case switches ``test_mode``. Listed open.
+   * - 34
+     - A timer that reads the held select's edge must be missing the case
+       analysis, and would then also pass ``scan_clk`` into ``func``.
+     - serious
+     - No change. Every timing session reads the mode's case analysis, and
+       the open timer still takes a held select's transition into the
+       output's (run 029, where disabling the select's arcs alone brought
+       flat timing to the model within 0.5 ps).
+     - The top Liberty check against flat timing.
+   * - 35
+     - The same net drives the reset bypass multiplexers, 13 at the top and
+       3 in each partition, so reset timing could differ between views and
+       flat timing in the same way.
+     - minor
+     - No change. The merged transition only lengthens late paths there,
+       so flat timing and sign-off read recovery pessimistically, and
+       removal takes the smaller transition.
+     - Flat timing's reset rows.
+   * - 36
+     - Where the buffer is made and how it is kept is not stated, and
+       buffer removal could take it out.
+     - minor
+     - The top's ECO inserts it at the multiplexer's place, named
+       ``select_buffer_<multiplexer>``, and marks it do-not-touch before
+       any repair. The ECO stops with an error where a multiplexer or its
+       select net is missing.
+     - Not covered by a check of the final netlist. The top Liberty check
+       fails if a select is left slow again.
+   * - 37
+     - Nothing measures the 0.1 ns edge, since ``test_mode`` is constant in
+       both modes.
+     - minor
+     - Measured once at slow on the layout of run 029: 0.077 to 0.089 ns
+       at the five selects, and each output equal to its clock input's.
+     - The top Liberty check, which fails if the two timers read different
+       clocks again.
+   * - 38
+     - An integrator who leaves ``test_mode`` untimed sees a data path into
+       five clock roots.
+     - serious
+     - The hand-off SDC of each mode holds ``test_mode`` and ``scan_en`` by
+       case analysis, and the integration notes (section 5) say so now.
+     - The hand-off SDC check.
+   * - 39
+     - A select buffer stuck at 1 is not found by scan, as ``test_mode`` is
+       1 throughout.
+     - minor
+     - None needed. Its domain then runs on the idle ``scan_clk`` in
+       ``func``, which any functional test finds.
+     - Sign-off's fault check, on the final netlist.
+   * - 40
+     - The specification did not say which layout gave 0.9 pF, and ran its
+       facts into one sentence.
+     - minor
+     - Section 7.1 now cites run 028 and is written in short sentences.
+     - None needed.

@@ -129,6 +129,14 @@ Mode      ``test_mode`` ``scan_en`` Use
 Capture   1             0           one ``scan_clk`` cycle between shifts, not timed in the hand-off
 ========= ============= =========== =================================================================
 
+``test_mode`` must change only while ``rst_n`` is low and the clocks that
+the five clock multiplexers select between are stopped, because the
+multiplexers are plain cells and can cut a clock pulse short. On leaving
+test, ``rst_n`` is asserted before ``test_mode`` returns to 0 and released
+after it, because the reset synchronizers hold whatever the chains shifted
+into them until ``rst_n`` clears them. The hand-off SDC of each mode holds ``test_mode`` and ``scan_en`` at
+the mode's values by case analysis.
+
 While ``test_mode`` is 1, ``rst_n`` clears the registers directly, without
 the synchronizers, so it stays high through shift and capture. The block has
 13 scan chains, each within one clock domain, and chain n runs from

@@ -596,6 +596,13 @@ clock buffer beside the partition's ``ch_clk`` pin. The partition's
 insertion, which the tree builder would take as a sink delay, then decides
 only the pads of that leg and never where the tree of the top region starts.
 
+A buffer of its own drives each multiplexer's select, and stands beside
+the multiplexer. ``test_mode`` is static in each mode but reaches the five
+selects over nets that cross the block (up to 0.9 pF in run 028). The open
+timer reads a held select's transition into the multiplexer's output, and
+the timer that writes the views does not. With the buffer the select's
+edge stays under 0.1 ns at the slow corner, and both read the same clock.
+
 All five functional trees are built to one insertion target, the latest mean
 arrival at the top registers of a tree at the slow corner, by the placement
 estimate. The latency of the partition comes from its timing views, and the

@@ -16,18 +16,22 @@ from the optical front-end controller.
 
 ## Status
 
-**Release 1.2** is commit fb9e87f (tag `v1.2`, `runs/028_release_1_2.rst`),
-with one deviation. Its whole sequence ran on that commit, from a clean
-clone with an empty build folder: `make signoff SIGNOFF_FLAGS=--release`
-gave SIGNOFF PASS at both levels (the partition `demod_channel` with 31
-checks, the top `pendant_demod` with 32) and passed every own check and
-failing input; `make handoff` built every view; `make check-handoff-sdc`
-passed, and both view checks' failing inputs failed as they must. CI
-passed on the same commit, and the kit's extra DRC rules found 0
-violations of 862 at both levels. The deviation: `make check-top-liberty` fails at
-the slow corner, where the top's Liberty asks for up to 15.8 ps less hold
-than flat timing on 43 ADC inputs of channels 1 and 3 (limit 10 ps); at
-fast, which binds hold, every arc lies within 5.7 ps.
+**Release 1.2.1** is commit a24f0e2 (tag `v1.2.1`,
+`runs/029_release_1_2_1.rst`). Its whole sequence ran on that commit, from
+a clean clone with an empty build folder: `make signoff
+SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at both levels (the partition
+`demod_channel` with 31 checks, the top `pendant_demod` with 32) and passed
+every own check and failing input; `make handoff` built every view; `make
+check-top-liberty check-handoff-sdc` passed, and both failing inputs failed
+as they must. CI passed on the same commit. It closes release 1.2's
+deviation: the top's ECO puts a buffer beside each clock multiplexer's
+select, where `test_mode` had arrived with 1.1 ns of transition, which the
+sign-off timer read into the clocks of channels 1 and 3 and the views'
+writer did not. The top Liberty now lies within 2.2 ps of flat timing at
+slow and 5.7 ps at fast.
+
+Release 1.2 is commit fb9e87f (tag `v1.2`, `runs/028_release_1_2.rst`),
+whose top Liberty check failed at slow by up to 15.8 ps.
 
 Release 1.2 takes the layout flow to the parasitics that sign-off extracts
 (run 027, `runs/027_flow_parasitics.rst`):
@@ -59,8 +63,11 @@ Release 1.1 is commit 2cf56a9 (tag `v1.1`) and release 1.0 commit 24722b7
 
 **Open:**
 
-- The top Liberty check at slow (above). The two channels' clock legs hold
-  other pads than channels 0 and 2; the cause was not found.
+- The kit's extra DRC rules have not been run on release 1.2.1's top (run
+  stopped unfinished); the partition's layout equals release 1.2's, which
+  they passed.
+- No bench case switches `test_mode`; the rule for changing it stands in
+  the integration notes only (design review, No. 33).
 - The partition's shift-setup gap of 83 ps between the flow and sign-off
   (two extraction engines, one 199 fF net on a 7.3 ns path), and the scan
   outputs' budgets, which the flow reads up to 0.25 ns worse with both
@@ -75,36 +82,36 @@ Release 1.1 is commit 2cf56a9 (tag `v1.1`) and release 1.0 commit 24722b7
   allows both. The scan capture check captures one cycle only. The bench
   stops at its first failure.
 
-Targets against measured results follow. Each row names its run. Runs 027
-and 028 are one layout, built at b5f99e0 and rebuilt equal from a clean
-checkout of fb9e87f in run 028.
+Targets against measured results follow. Each row names its run. Run 029
+is release 1.2.1 at a24f0e2; its partition equals that of runs 027 and 028
+byte for byte, and its top differs from theirs by six cells.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | 028 |
-| Setup slack, all modes and corners | >= 0 ns | +1.180 ns | +1.711 ns | 028 |
-| Hold slack, slow and fast corners | >= 0 ns | +0.061 ns | +0.097 ns | 028 |
+| Sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | 029 |
+| Setup slack, all modes and corners | >= 0 ns | +1.180 ns | +1.719 ns | 029 |
+| Hold slack, slow and fast corners | >= 0 ns | +0.061 ns | +0.097 ns | 029 |
 | Flow against sign-off, worst slack (`make correlation`) | 20 ps (aim) | 17 ps func, 83 ps shift setup | 18 ps | 028 |
-| Clock insertion, port to register (flat, own check) | 5.1 ns | | 2.960 ns func; 4.062 ns shift | 028 |
-| Skew per domain (flat, own check) | 0.7 ns | | 0.292 ns func; 0.376 ns shift | 028 |
-| Hold, flat, at fast | >= 0 ns | | 0.061 ns func; 0.097 ns shift | 028 |
-| Reset release into the partitions (flat) | >= 0 ns | | recovery 6.351 ns, removal 0.783 ns | 028 |
-| Static IR drop | 2.0% / 1.0% | 0.114% | 0.093% | 028 |
+| Clock insertion, port to register (flat, own check) | 5.1 ns | | 2.945 ns func; 4.046 ns shift | 029 |
+| Skew per domain (flat, own check) | 0.7 ns | | 0.292 ns func; 0.363 ns shift | 029 |
+| Hold, flat, at fast | >= 0 ns | | 0.061 ns func; 0.097 ns shift | 029 |
+| Reset release into the partitions (flat) | >= 0 ns | | recovery 6.355 ns, removal 0.783 ns | 029 |
+| Static IR drop | 2.0% / 1.0% | 0.114% | 0.093% | 029 |
 | Standard-cell utilization | 53% | 51.6% of rows (own check) | n/a | 028 |
 | Plain channels between partitions | <= 40 um | n/a | 39.84 um (own check) | 028 |
 | West-edge pin order | 0, 1, 2, 3 | n/a | 0, 1, 2, 3 (own check) | 028 |
 | Cells, synthesized | | 14,926 | 9,823 | 028 |
-| Standard cells placed, without fill and decap | | 18,402 and 5 SRAMs | 17,122 and 4 partitions | 028 |
-| Standard cells placed in the block | | | 90,730 (4 x 18,402 + 17,122), 20 SRAMs | 028 |
-| Hold buffers in the block | | 348 each | 1,128; 2,520 in all | 028 |
+| Standard cells placed, without fill and decap | | 18,402 and 5 SRAMs | 17,128 and 4 partitions | 029 |
+| Standard cells placed in the block | | | 90,736 (4 x 18,402 + 17,128), 20 SRAMs | 029 |
+| Hold buffers in the block | | 348 each | 1,128; 2,520 in all | 029 |
 | Phase throughput (`bench_phase_gbps`) | >= 6.4 Gb/s | 6.4 | 6.4 | 028 |
 | Router and DRC violations | 0 | 0 | 0 | 028 |
 | Extra DRC rules of the kit (862 rules) | 0 | 0 | 0 | 028 |
-| Top Liberty against flat timing (own check) | 2% or 10 ps | | 15.8 ps slow (FAIL, 43 arcs), 5.7 ps fast | 028 |
+| Top Liberty against flat timing (own check) | 2% or 10 ps | | 2.2 ps slow, 5.7 ps fast | 029 |
 | Hand-off SDC slack against sign-off (own check) | 1 ps | 0.02 ps | 0.00 ps | 028 |
 | Mutants caught (all / control) | 85% / 70% | 86.7% / 95% | 96.7% / 100% | 019 |
 | Line / branch coverage | 90% | 100% / 97.9% | 100% / 98.4% | 019 |
-| Power at the workload | estimate | 36.0 mW | 157.0 mW with partitions | 028 |
+| Power at the workload | estimate | 36.0 mW | 157.0 mW with partitions | 029 |
 | Die | <= 2,117,000 / 13,800,000 um² | 2,403.36 x 880.74 um | 4,966.56 x 2,778.30 um | 023 |
 
 The power and IR figures of the top rest on the partition's Liberty power
