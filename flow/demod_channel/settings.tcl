@@ -86,6 +86,8 @@ set place_setup_margin    0.0
 # ----------------------------------------------------------------------------
 set cts_cluster_size      8
 set cts_cluster_diameter  60
+# Skew that the tree builder may spend on purpose, where the layout tool's
+# hook passes it on; OpenROAD's builder has no such bound
 set cts_max_skew          0.15
 set cts_setup_margin      0.05
 set cts_hold_margin       0.1

@@ -29,8 +29,8 @@ detach_partition_clocks
 drive_tree_roots
 detailed_placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter -max_skew $cts_max_skew \
-    -distance_between_buffers $cts_buffer_distance
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance {*}$cts_tool_options
 hang_partition_clocks
 set_propagated_clock [all_clocks]
 gather_region_cells

@@ -84,6 +84,8 @@ set place_setup_margin    0.0
 # ----------------------------------------------------------------------------
 set cts_cluster_size      8
 set cts_cluster_diameter  150
+# Skew that the tree builder may spend on purpose, where the layout tool's
+# hook passes it on; OpenROAD's builder has no such bound
 set cts_max_skew          0.3
 set cts_buffer_distance   500
 set cts_setup_margin      0.05

@@ -10,10 +10,9 @@ set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
 
 # Tree
 # IHP's Liberty limits fanout to 8, clock nets too, so clusters stay at 8.
-# A bound on skew keeps the builder from spending skew on data paths.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter -max_skew $cts_max_skew
+    -sink_clustering_max_diameter $cts_cluster_diameter {*}$cts_tool_options
 set_propagated_clock [all_clocks]
 
 source $::env(SCRIPTS_DIR)/macro_clock.tcl

@@ -11,6 +11,8 @@ source $flow_dir/settings.tcl
 set_thread_count $::env(NUM_THREADS)
 
 # Layout-tool hooks
+# A hook may add the layout tool's own options to the tree builder.
+set cts_tool_options {}
 foreach hook [expr {[info exists ::env(PNR_HOOK_LOAD)] ? $::env(PNR_HOOK_LOAD) : ""}] {
     source $hook
 }
