@@ -386,6 +386,40 @@ check-flat-timing-selftest:
 	    echo "flat_timing fails on a slow ch_clk1 port net, as it must"; \
 	else tail -12 build/checks/flat_timing_selftest.log; echo "flat_timing failed for another reason"; exit 1; fi
 
+# Coupling on channel 2's partition clock leg (design review, No. 31): flat
+# timing in func with each coupling capacitor on the leg's nets counted twice
+# at the leg (late) and not at all (early), beside the unchanged run of
+# check-flat-timing. A study on the signed-off layout, not a check.
+LEG_DIR    = build/checks/leg_coupling
+LEG_NETS   = part_branch_u_channel2 part_drive_u_channel2 part_pad_u_channel2
+LEG_SPEFS  = slow_1p08V_125C fast_1p32V_m40C
+
+leg-coupling:
+	@rm -rf $(LEG_DIR) && mkdir -p $(LEG_DIR)
+	@for spef in $(LEG_SPEFS); do \
+	    python3 scripts/leg_coupling.py build/signoff/$(TOP)/parasitics/$$spef.spef $(LEG_DIR)/$$spef $(LEG_NETS) \
+	        > $(LEG_DIR)/$$spef.nets.txt || exit 1; \
+	    echo "$$spef"; cat $(LEG_DIR)/$$spef.nets.txt; done
+	@for bound in late early; do \
+	    mkdir -p $(LEG_DIR)/$$bound/layout $(LEG_DIR)/$$bound/parasitics; \
+	    ln -s $(abspath build/signoff/$(TOP)/layout/final.v) $(LEG_DIR)/$$bound/layout/final.v; \
+	    for spef in $(LEG_SPEFS); do \
+	        ln -s $(abspath $(LEG_DIR))/$$spef.$$bound.spef $(LEG_DIR)/$$bound/parasitics/$$spef.spef; done; \
+	    FLAT_TIMING_SESSIONS="func slow func fast" FLAT_TIMING_DIR=$(LEG_DIR)/flat_$$bound TOP_SIGNOFF_DIR=$(LEG_DIR)/$$bound \
+	        $(OPENROAD_RUN) scripts/flat_timing.tcl > $(LEG_DIR)/flat_$$bound.log 2>&1 || \
+	        { tail -12 $(LEG_DIR)/flat_$$bound.log; exit 1; }; \
+	done
+	@echo "corner  coupling   ch_clk2 min  ch_clk2 max  worst hold"
+	@for corner in slow fast; do \
+	    for run in build/scan_checks/flat_timing:1 $(LEG_DIR)/flat_late:2 $(LEG_DIR)/flat_early:0; do \
+	        tsv=$${run%:*}/func.$$corner.tsv; \
+	        test -s $$tsv || { echo "no $$tsv"; exit 1; }; \
+	        clock=$$(awk -F'\t' '$$1 == "domain" && $$2 == "ch_clk2" {print $$4, $$5}' $$tsv); \
+	        hold=$$(awk -F'\t' '$$1 == "hold" {print $$2}' $$tsv); \
+	        test -n "$$clock" -a -n "$$hold" || { echo "unparsed $$tsv"; exit 1; }; \
+	        printf '%-7s x%-8s %-24s %s\n' $$corner $${run#*:} "$$clock" "$$hold"; \
+	    done; done | tee $(LEG_DIR)/summary.txt
+
 # Failing input of the reset release through the partitions: the top's net
 # into u_channel1/rst_n with its capacitance multiplied by 20,000, judged in
 # func at slow; the recovery into u_channel1 must fail. The net crosses into
