@@ -443,9 +443,10 @@ name.
      - Channel 2's leg runs 2.5 mm beside the outputs of ``u_channel1``,
        which switch in another clock, and no derate covers coupling.
      - minor
-     - None. The sign-off command times no coupling. The leg's delay is
-       judged at both corners in flat timing.
-     - Not covered. Listed open.
+     - None. The leg's coupling is 0.81 fF of 199 fF in the sign-off
+       extraction. At Miller factors of 2 and 0 it moves channel 2's
+       insertion by 3 ps at most and no worst hold (run 030).
+     - ``make leg-coupling``, a study on the signed-off layout.
    * - 32
      - Minimum pulse width at the macros behind eight more stages.
      - minor

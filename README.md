@@ -63,17 +63,13 @@ Release 1.1 is commit 2cf56a9 (tag `v1.1`) and release 1.0 commit 24722b7
 
 **Open:**
 
-- The kit's extra DRC rules have not been run on release 1.2.1's top (run
-  stopped unfinished); the partition's layout equals release 1.2's, which
-  they passed.
 - No bench case switches `test_mode`; the rule for changing it stands in
   the integration notes only (design review, No. 33).
-- The partition's shift-setup gap of 83 ps between the flow and sign-off
-  (two extraction engines, one 199 fF net on a 7.3 ns path), and the scan
-  outputs' budgets, which the flow reads up to 0.25 ns worse with both
-  corners in one session (run 027, section 4).
-- Coupling on channel 2's 2.6 mm clock leg is not judged (design review,
-  No. 31).
+- The flow against sign-off correlation misses its 20 ps aim at the
+  partition's shift setup (83 ps; two extraction engines, one 199 fF net on
+  a 7.3 ns path) and the top's func setup (25 ps, the flow the worse of the
+  two, run 030), and the flow reads the scan outputs' budgets up to 0.25 ns
+  worse with both corners in one session (run 027, section 4).
 - Synthesis still reads the platform's wire values.
 - Surviving mutants: 4 of 30 at the partition and 1 of 30 at the top, which
   no check at the top's ports can see (`runs/014_mutant_tests.rst`).
@@ -82,16 +78,23 @@ Release 1.1 is commit 2cf56a9 (tag `v1.1`) and release 1.0 commit 24722b7
   allows both. The scan capture check captures one cycle only. The bench
   stops at its first failure.
 
+Closed since release 1.2.1 on its build (run 030): the kit's extra DRC
+rules found 0 violations on the top; coupling on channel 2's clock leg
+moves its insertion by 3 ps at most (design review, No. 31); the tree
+stages pass the layout tool's own options only through its hook in
+`tools/`, and rebuilt both layouts byte for byte.
+
 Targets against measured results follow. Each row names its run. Run 029
-is release 1.2.1 at a24f0e2; its partition equals that of runs 027 and 028
-byte for byte, and its top differs from theirs by six cells.
+is release 1.2.1 at a24f0e2, whose partition equals that of runs 027 and
+028 byte for byte and whose top differs from theirs by six cells. Run 030
+ran on release 1.2.1's build. The picture above is release 1.2.1's top.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
 | Sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | 029 |
 | Setup slack, all modes and corners | >= 0 ns | +1.180 ns | +1.719 ns | 029 |
 | Hold slack, slow and fast corners | >= 0 ns | +0.061 ns | +0.097 ns | 029 |
-| Flow against sign-off, worst slack (`make correlation`) | 20 ps (aim) | 17 ps func, 83 ps shift setup | 18 ps | 028 |
+| Flow against sign-off, worst slack (`make correlation`) | 20 ps (aim) | 17 ps func, 83 ps shift setup | 25 ps func setup | 030 |
 | Clock insertion, port to register (flat, own check) | 5.1 ns | | 2.945 ns func; 4.046 ns shift | 029 |
 | Skew per domain (flat, own check) | 0.7 ns | | 0.292 ns func; 0.363 ns shift | 029 |
 | Hold, flat, at fast | >= 0 ns | | 0.061 ns func; 0.097 ns shift | 029 |
@@ -106,7 +109,7 @@ byte for byte, and its top differs from theirs by six cells.
 | Hold buffers in the block | | 348 each | 1,128; 2,520 in all | 029 |
 | Phase throughput (`bench_phase_gbps`) | >= 6.4 Gb/s | 6.4 | 6.4 | 028 |
 | Router and DRC violations | 0 | 0 | 0 | 028 |
-| Extra DRC rules of the kit (862 rules) | 0 | 0 | 0 | 028 |
+| Extra DRC rules of the kit (862 rules) | 0 | 0 (run 028, same layout) | 0 | 030 |
 | Top Liberty against flat timing (own check) | 2% or 10 ps | | 2.2 ps slow, 5.7 ps fast | 029 |
 | Hand-off SDC slack against sign-off (own check) | 1 ps | 0.02 ps | 0.00 ps | 028 |
 | Mutants caught (all / control) | 85% / 70% | 86.7% / 95% | 96.7% / 100% | 019 |
