@@ -130,11 +130,14 @@ Capture   1             0           one ``scan_clk`` cycle between shifts, not t
 ========= ============= =========== =================================================================
 
 ``test_mode`` must change only while ``rst_n`` is low and the clocks that
-the five clock multiplexers select between are stopped, because the
-multiplexers are plain cells and can cut a clock pulse short. On leaving
-test, ``rst_n`` is asserted before ``test_mode`` returns to 0 and released
-after it, because the reset synchronizers hold whatever the chains shifted
-into them until ``rst_n`` clears them. The hand-off SDC of each mode holds ``test_mode`` and ``scan_en`` at
+the five clock multiplexers select between (the four channel clocks,
+``fab_clk`` and ``scan_clk``) are stopped, because the multiplexers are
+plain cells and can cut a clock pulse short. ``scan_en`` is 1 only while
+``test_mode`` is 1. On leaving test, ``rst_n`` is asserted before
+``test_mode`` returns to 0, because the reset synchronizers hold whatever
+the chains shifted into them until ``rst_n`` clears them, and it is
+released after ``test_mode`` returns, so that the change falls inside the
+reset. The hand-off SDC of each mode holds ``test_mode`` and ``scan_en`` at
 the mode's values by case analysis.
 
 While ``test_mode`` is 1, ``rst_n`` clears the registers directly, without

@@ -32,6 +32,9 @@ module pendant_demod_tb;
 
   localparam int NO_GAP = 1000;
 
+  // longer than the longest scan chain of the release (1,214 flops)
+  localparam int SHIFT_CYCLES = 1300;
+
   // ==========================================================================
   // Records
   // ==========================================================================
@@ -191,6 +194,11 @@ module pendant_demod_tb;
   bit      ch_stopped [CHANNELS] = '{default: 1'b0};
   int      ch_pulses [CHANNELS] = '{default: 0};
   bit      clocks_started = 1'b0;
+  bit      fab_run = 1'b1;
+  bit      fab_stopped = 1'b0;
+  bit      scan_run = 1'b1;
+  bit      scan_stopped = 1'b0;
+  int      scan_pulses = 0;
   longint  fab_cycle;
 
   // model and scoreboard
@@ -470,22 +478,37 @@ module pendant_demod_tb;
     fab_clk = 1'b0;
     wait (clocks_started);
     #(1.0);
-    while (!test_mode) begin
-      fab_clk = 1'b1;
+    forever begin
+      while (test_mode || !fab_run) begin
+        fab_stopped = 1'b1;
+        wait (!test_mode && fab_run);
+      end
+      fab_stopped = 1'b0;
+      fab_clk     = 1'b1;
       #(FAB_PERIOD / 2.0);
-      fab_clk = 1'b0;
+      fab_clk     = 1'b0;
       #(FAB_PERIOD / 2.0);
     end
   end
 
+  // scan_clk runs free unless stopped, and a stopped scan_clk gives counted
+  // pulses
   initial begin
     scan_clk = 1'b0;
     wait (clocks_started);
     #(3.0);
     forever begin
-      scan_clk = 1'b1;
+      while (!scan_run && scan_pulses == 0) begin
+        scan_stopped = 1'b1;
+        wait (scan_run || scan_pulses > 0);
+      end
+      if (!scan_run) begin
+        scan_pulses--;
+      end
+      scan_stopped = 1'b0;
+      scan_clk     = 1'b1;
       #(SCAN_PERIOD / 2.0);
-      scan_clk = 1'b0;
+      scan_clk     = 1'b0;
       #(SCAN_PERIOD / 2.0);
     end
   end
@@ -1483,6 +1506,10 @@ module pendant_demod_tb;
   task automatic chip_reset_assert();
     @(posedge fab_tick);
     #5;
+    chip_reset_enter();
+  endtask
+
+  function automatic void chip_reset_enter();
     rst_n         = 1'b0;
     rst_fell      = 1'b1;
     chip_in_reset = 1'b1;
@@ -1495,7 +1522,7 @@ module pendant_demod_tb;
       update_held(k);
       status_change[k] = $realtime;
     end
-  endtask
+  endfunction
 
   // In test mode the next rising edge of scan_clk is edge 1 of every
   // channel (interface specification, section 3.5).
@@ -1874,7 +1901,9 @@ module pendant_demod_tb;
   // ==========================================================================
   // Run end
   // ==========================================================================
-  task automatic finish_run();
+  // Every record still waiting once the channels have drained must be one
+  // that the run allowed to be cut.
+  task automatic settle_traces();
     realtime start;
     bit      outstanding;
     wait_channels_idle();
@@ -1899,7 +1928,16 @@ module pendant_demod_tb;
         if (!expected[k][i].may_cut) begin
           fail($sformatf("channel %0d trace %0d lost: %0d of 256 words delivered", k,
                          expected[k][i].number, expected[k][i].delivered));
-        end else begin
+        end
+      end
+    end
+  endtask
+
+  task automatic finish_run();
+    settle_traces();
+    for (int k = 0; k < CHANNELS; k++) begin
+      for (int i = 0; i < expected[k].size(); i++) begin
+        if (expected[k][i].may_cut) begin
           traces_cut[k]++;
           cut_words[k] += expected[k][i].delivered;
         end
@@ -2226,6 +2264,9 @@ module pendant_demod_tb;
         queue_trace(k, hop_freq(k, n + 1), PAT_TONE);
       end
     end
+    settle_traces();
+
+    test_mode_excursion();
     finish_run();
   endtask
 
@@ -2751,6 +2792,145 @@ module pendant_demod_tb;
       end
       $display("channel %0d: odd gaps whose phases depend on d, into d = 0: %0d, into d = 1: %0d", k,
                delay_shown[k][0], delay_shown[k][1]);
+    end
+  endtask
+
+  // ==========================================================================
+  // Test mode between two functional runs
+  // ==========================================================================
+  task automatic stop_all_clocks();
+    for (int k = 0; k < CHANNELS; k++) begin
+      ch_run[k] = 1'b0;
+    end
+    fab_run  = 1'b0;
+    scan_run = 1'b0;
+    for (int k = 0; k < CHANNELS; k++) begin
+      wait (ch_stopped[k]);
+    end
+    wait (fab_stopped);
+    wait (scan_stopped);
+  endtask
+
+  task automatic start_all_clocks();
+    for (int k = 0; k < CHANNELS; k++) begin
+      ch_run[k] = 1'b1;
+    end
+    fab_run  = 1'b1;
+    scan_run = 1'b1;
+  endtask
+
+  // pulses of a stopped scan_clk, with new scan_in a quarter period after
+  // each rising edge
+  task automatic scan_clock_pulses(int count);
+    scan_pulses = count;
+    for (int c = 0; c < count; c++) begin
+      @(posedge scan_clk);
+      #(SCAN_PERIOD / 4.0);
+      scan_in = 13'(next_random(bench_state));
+    end
+    wait (scan_stopped && scan_pulses == 0);
+  endtask
+
+  // Functional traffic, then shift, capture and shift with random scan_in,
+  // then a power-up configuration and traffic again. test_mode changes only
+  // with rst_n low and the clocks of all five multiplexers stopped low, so
+  // no clock or bench tick sees an edge as the selects switch. The outputs
+  // are not judged in test mode, where the netlists shift junk through
+  // every output register.
+  //
+  // It starts where the chip-reset run ends, with every channel enabled and
+  // CFGk at their reset values, so a software restart first sets the
+  // configuration of the traffic before test mode.
+  task automatic test_mode_excursion();
+    int before_avg [CHANNELS]  = '{5, 2, 3, 7};
+    int before_loop [CHANNELS] = '{1, 4, 2, 0};
+    int avg [CHANNELS]  = '{6, 1, 4, 2};
+    int loop [CHANNELS] = '{2, 5, 0, 3};
+    int first [CHANNELS];
+    restart_channels(before_avg, before_loop);
+    for (int k = 0; k < CHANNELS; k++) begin
+      queue_sync(k, release_time[k] + 0.001, 64 + 4 * k);
+      for (int n = 0; n < 2; n++) begin
+        queue_trace(k, hop_freq(k, n), PAT_TONE);
+      end
+    end
+    wait_delivered();
+    repeat (20) @(posedge fab_tick);
+    read_counts();
+
+    // into test
+    chip_reset_assert();
+    repeat (4) @(posedge fab_tick);
+    stop_all_clocks();
+    #(SCAN_PERIOD / 4.0);
+    judge     = 1'b0;
+    test_mode = 1'b1;
+    scan_en   = 1'b1;
+    #(SCAN_PERIOD / 4.0);
+    rst_n     = 1'b1;
+    #(SCAN_PERIOD / 4.0);
+    $display("test mode entered at %0.1f ns", $realtime);
+
+    // shift, capture, shift
+    scan_clock_pulses(SHIFT_CYCLES);
+    scan_en = 1'b0;
+    #(SCAN_PERIOD / 4.0);
+    scan_clock_pulses(1);
+    scan_en = 1'b1;
+    #(SCAN_PERIOD / 4.0);
+    scan_clock_pulses(SHIFT_CYCLES);
+    $display("%0d shift cycles, one capture and %0d shift cycles by %0.1f ns", SHIFT_CYCLES, SHIFT_CYCLES,
+             $realtime);
+
+    // out of test
+    scan_en = 1'b0;
+    #(SCAN_PERIOD / 4.0);
+    chip_reset_enter();
+    #(SCAN_PERIOD / 4.0);
+    test_mode = 1'b0;
+    #(SCAN_PERIOD / 4.0);
+    start_all_clocks();
+    repeat (3) @(posedge fab_tick);
+    judge = 1'b1;
+    repeat (27) @(posedge fab_tick);
+    chip_reset_release();
+    // the stall watch restarts, as the stream has been idle since the traffic
+    last_progress = $realtime;
+    $display("test mode left, chip reset released at %0.1f ns", $realtime);
+
+    // registers at their reset values, then configuration
+    repeat (40) @(posedge fab_tick);
+    for (int a = 0; a <= 8'h44; a += 4) begin
+      ahb_ops.push_back(make_op(1'b0, 8'(a), 32'h0));
+    end
+    ahb_execute();
+    for (int k = 0; k < CHANNELS; k++) begin
+      ahb_ops.push_back(make_op(1'b1, 8'h10 + 8'(16 * k), {25'h0, 3'(loop[k]), 1'b0, 3'(avg[k])}));
+    end
+    ahb_ops.push_back(make_op(1'b1, 8'h04, 32'hF));
+    ahb_execute();
+
+    // Each channel starts on a frequency it used before test mode, twice,
+    // so that the first trace must ignore the memories and the second
+    // reads what the first wrote.
+    for (int k = 0; k < CHANNELS; k++) begin
+      first[k] = trace_count[k];
+      queue_sync(k, release_time[k] + 0.001, 64 + 3 * k);
+      queue_trace(k, hop_freq(k, 0), PAT_TONE);
+      queue_trace(k, hop_freq(k, 0), PAT_TONE);
+      queue_trace(k, hop_freq(k, 1), PAT_TONE);
+    end
+    wait_position(0, first[0] + 1, 1000);
+    ahb_read(8'h08);
+    read_counts();
+    wait_channels_idle();
+    repeat (60) @(posedge fab_tick);
+    ahb_read(8'h08);
+    read_counts();
+    for (int k = 0; k < CHANNELS; k++) begin
+      if (trace_count[k] - first[k] != 3) begin
+        plan_error($sformatf("channel %0d: %0d traces after test mode", k, trace_count[k] - first[k]));
+      end
     end
   endtask
 
