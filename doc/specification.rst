@@ -771,8 +771,8 @@ Each reset alone                ``rst_n``, an enable bit and a clock loss in mid
 Registers                       all registers, ERROR cases, back-to-back accesses
 Entering and leaving test       chip reset run (``+test=chip_reset``): after its resets, traffic,
                                 test entered by the integration notes' rule, 1,300 shift cycles
-                                of random ``scan_in``, a capture and 1,300 more, test left by
-                                the rule, every register at its reset value, traffic again
+                                of random ``scan_in``, a capture and 1,300 of all ones, test
+                                left by the rule, every register at its reset value, traffic
 Sixteen stops, 40,000 cycles    long run (``+test=long_stops``) on the routed netlists, log handed
                                 over (``scripts/run_long_stops.sh``)
 No unknown control output       four-state simulation after reset (``scripts/check_reset_x.sh``)

@@ -2819,24 +2819,24 @@ module pendant_demod_tb;
     scan_run = 1'b1;
   endtask
 
-  // pulses of a stopped scan_clk, with new scan_in a quarter period after
-  // each rising edge
-  task automatic scan_clock_pulses(int count);
+  // pulses of a stopped scan_clk, with new scan_in, random or all ones, a
+  // quarter period after each rising edge
+  task automatic scan_clock_pulses(int count, bit ones = 1'b0);
     scan_pulses = count;
     for (int c = 0; c < count; c++) begin
       @(posedge scan_clk);
       #(SCAN_PERIOD / 4.0);
-      scan_in = 13'(next_random(bench_state));
+      scan_in = ones ? '1 : 13'(next_random(bench_state));
     end
     wait (scan_stopped && scan_pulses == 0);
   endtask
 
-  // Functional traffic, then shift, capture and shift with random scan_in,
-  // then a power-up configuration and traffic again. test_mode changes only
-  // with rst_n low and the clocks of all five multiplexers stopped low, so
-  // no clock or bench tick sees an edge as the selects switch. The outputs
-  // are not judged in test mode, where the netlists shift junk through
-  // every output register.
+  // Functional traffic, then a shift with random scan_in, a capture and a
+  // shift of all ones, then a power-up configuration and traffic again.
+  // test_mode changes only with rst_n low and the clocks of all five
+  // multiplexers stopped low, so no clock or bench tick sees an edge as the
+  // selects switch. The outputs are not judged in test mode, where the
+  // netlists shift junk through every output register.
   //
   // It starts where the chip-reset run ends, with every channel enabled and
   // CFGk at their reset values, so a software restart first sets the
@@ -2876,9 +2876,13 @@ module pendant_demod_tb;
     scan_en = 1'b0;
     #(SCAN_PERIOD / 4.0);
     scan_clock_pulses(1);
+    // The second shift is all ones, so that every scan flip-flop, the reset
+    // synchronizers' stages included, holds 1 when test is left. A leave that
+    // skips the reset then starts every domain from junk, whatever the seed.
     scan_en = 1'b1;
+    scan_in = '1;
     #(SCAN_PERIOD / 4.0);
-    scan_clock_pulses(SHIFT_CYCLES);
+    scan_clock_pulses(SHIFT_CYCLES, 1'b1);
     $display("%0d shift cycles, one capture and %0d shift cycles by %0.1f ns", SHIFT_CYCLES, SHIFT_CYCLES,
              $realtime);
 
