@@ -480,7 +480,10 @@ below. Findings 33, 34 and 38 were rated serious.
        changes only with ``rst_n`` low and the clocks stopped, and that
        ``rst_n`` is released after ``test_mode`` returns to 0. The fault
        predates the change.
-     - Not covered. No bench case switches ``test_mode``. Listed open.
+     - The chip reset run enters and leaves test by the rule, with every
+       scan flop shifted full of random values on the netlists. The bench
+       has no delays, so a cut pulse cannot show, and no run breaks the
+       rule (run 031).
    * - 34
      - A timer that reads the held select's edge must be missing the case
        analysis, and would then also pass ``scan_clk`` into ``func``.

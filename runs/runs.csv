@@ -29,3 +29,4 @@ run,commit,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 028,fb9e87f,2026-12-24,pendant_demod,release,1.711,0.000,0.097,0,0,471036,release 1.2 (tag v1.2): whole sequence on fb9e87f from an empty build folder; both levels SIGNOFF PASS with release bars (31 and 32 checks); every own check and failing input as it must; hand-off built; check-handoff-sdc PASS; check-top-liberty FAIL at slow (43 ADC hold arcs of channels 1 and 3 up to 15.8 ps against 10 ps; fast within 5.7 ps) listed as the release deviation; CI passed; extra DRC rules 0 violations at both levels
 029,a24f0e2,2026-12-24,pendant_demod,release,1.719,0.000,0.097,0,0,471082,release 1.2.1 (tag v1.2.1): a buffer beside each clock multiplexer select (top ECO); whole sequence on a24f0e2 from an empty build folder; both levels SIGNOFF PASS with release bars (31 and 32 checks); every own check and failing input as it must; hand-off built; check-top-liberty PASS (2.2 ps slow, 5.7 ps fast); check-handoff-sdc PASS; CI passed; extra DRC rules not rerun
 030,c6a7181,2026-12-24,pendant_demod,checks,1.719,0.000,0.097,0,0,471082,on release 1.2.1 build (a24f0e2): extra DRC rules on the top 0 violations (862 rules); make correlation (top func setup 25 ps; partition shift setup 83 ps); make leg-coupling (channel 2 leg coupling 0.81 of 199 fF; insertion moves 3 ps at most at Miller 2 and 0; hold unchanged); tree options only through the tool hook (both final.def equal to release 1.2.1)
+031,9ca1a8a,2026-12-24,pendant_demod,release,1.719,0.000,0.097,0,0,471080,release 1.2.2 (tag v1.2.2): chip reset run enters and leaves test mode by the rule (last shift all ones; failing input leave without reset fails on the top final netlist); layouts equal release 1.2.1 (final.def byte for byte); whole sequence on 9ca1a8a from an empty build folder; both levels SIGNOFF PASS with release bars (31 and 32 checks); every own check and failing input as it must; hand-off built; check-top-liberty PASS (2.2 ps slow); check-handoff-sdc PASS; CI passed (821 s)

@@ -16,19 +16,25 @@ from the optical front-end controller.
 
 ## Status
 
-**Release 1.2.1** is commit a24f0e2 (tag `v1.2.1`,
-`runs/029_release_1_2_1.rst`). Its whole sequence ran on that commit, from
+**Release 1.2.2** is commit 9ca1a8a (tag `v1.2.2`,
+`runs/031_release_1_2_2.rst`). Its whole sequence ran on that commit, from
 a clean clone with an empty build folder: `make signoff
 SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at both levels (the partition
 `demod_channel` with 31 checks, the top `pendant_demod` with 32) and passed
 every own check and failing input; `make handoff` built every view; `make
 check-top-liberty check-handoff-sdc` passed, and both failing inputs failed
-as they must. CI passed on the same commit. It closes release 1.2's
-deviation: the top's ECO puts a buffer beside each clock multiplexer's
-select, where `test_mode` had arrived with 1.1 ns of transition, which the
-sign-off timer read into the clocks of channels 1 and 3 and the views'
-writer did not. The top Liberty now lies within 2.2 ps of flat timing at
-slow and 5.7 ps at fast.
+as they must. CI passed on the same commit. Its layouts equal release
+1.2.1's (both `final.def` files byte for byte). It adds a bench sequence
+that enters and leaves test mode by the integration notes' rule, in the
+chip reset run, with a failing input that leaves test without a reset, and
+the checks of run 030.
+
+Release 1.2.1 is commit a24f0e2 (tag `v1.2.1`, `runs/029_release_1_2_1.rst`).
+It closed release 1.2's deviation: the top's ECO puts a buffer beside each
+clock multiplexer's select, where `test_mode` had arrived with 1.1 ns of
+transition, which the sign-off timer read into the clocks of channels 1
+and 3 and the views' writer did not. The top Liberty now lies within 2.2 ps
+of flat timing at slow and 5.7 ps at fast.
 
 Release 1.2 is commit fb9e87f (tag `v1.2`, `runs/028_release_1_2.rst`),
 whose top Liberty check failed at slow by up to 15.8 ps.
@@ -63,8 +69,9 @@ Release 1.1 is commit 2cf56a9 (tag `v1.1`) and release 1.0 commit 24722b7
 
 **Open:**
 
-- No bench case switches `test_mode`; the rule for changing it stands in
-  the integration notes only (design review, No. 33).
+- The bench follows the rule for changing `test_mode` but never breaks it,
+  and it has no delays, so a clock pulse cut at a multiplexer cannot show
+  (design review, No. 33).
 - The flow against sign-off correlation misses its 20 ps aim at the
   partition's shift setup (83 ps; two extraction engines, one 199 fF net on
   a 7.3 ns path) and the top's func setup (25 ps, the flow the worse of the
@@ -84,16 +91,17 @@ moves its insertion by 3 ps at most (design review, No. 31); the tree
 stages pass the layout tool's own options only through its hook in
 `tools/`, and rebuilt both layouts byte for byte.
 
-Targets against measured results follow. Each row names its run. Run 029
-is release 1.2.1 at a24f0e2, whose partition equals that of runs 027 and
-028 byte for byte and whose top differs from theirs by six cells. Run 030
-ran on release 1.2.1's build. The picture above is release 1.2.1's top.
+Targets against measured results follow. Each row names its run. Run 031
+is release 1.2.2 at 9ca1a8a, whose layouts equal release 1.2.1's (run 029)
+byte for byte; the partition equals that of runs 027 and 028, and the top
+differs from theirs by six cells. Run 030 ran on release 1.2.1's build.
+The picture above is the top of releases 1.2.1 and 1.2.2.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | 029 |
-| Setup slack, all modes and corners | >= 0 ns | +1.180 ns | +1.719 ns | 029 |
-| Hold slack, slow and fast corners | >= 0 ns | +0.061 ns | +0.097 ns | 029 |
+| Sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | 031 |
+| Setup slack, all modes and corners | >= 0 ns | +1.180 ns | +1.719 ns | 031 |
+| Hold slack, slow and fast corners | >= 0 ns | +0.061 ns | +0.097 ns | 031 |
 | Flow against sign-off, worst slack (`make correlation`) | 20 ps (aim) | 17 ps func, 83 ps shift setup | 25 ps func setup | 030 |
 | Clock insertion, port to register (flat, own check) | 5.1 ns | | 2.945 ns func; 4.046 ns shift | 029 |
 | Skew per domain (flat, own check) | 0.7 ns | | 0.292 ns func; 0.363 ns shift | 029 |
@@ -112,8 +120,8 @@ ran on release 1.2.1's build. The picture above is release 1.2.1's top.
 | Extra DRC rules of the kit (862 rules) | 0 | 0 (run 028, same layout) | 0 | 030 |
 | Top Liberty against flat timing (own check) | 2% or 10 ps | | 2.2 ps slow, 5.7 ps fast | 029 |
 | Hand-off SDC slack against sign-off (own check) | 1 ps | 0.02 ps | 0.00 ps | 028 |
-| Mutants caught (all / control) | 85% / 70% | 86.7% / 95% | 96.7% / 100% | 019 |
-| Line / branch coverage | 90% | 100% / 97.9% | 100% / 98.4% | 019 |
+| Mutants caught (all / control) | 85% / 70% | 86.7% / 95% | 96.7% / 100% | 031 |
+| Line / branch coverage | 90% | 100% / 97.9% | 100% / 98.4% | 031 |
 | Power at the workload | estimate | 36.0 mW | 157.0 mW with partitions | 029 |
 | Die | <= 2,117,000 / 13,800,000 um² | 2,403.36 x 880.74 um | 4,966.56 x 2,778.30 um | 023 |
 
