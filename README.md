@@ -71,7 +71,10 @@ Release 1.1 is commit 2cf56a9 (tag `v1.1`) and release 1.0 commit 24722b7
 
 - The bench follows the rule for changing `test_mode` but never breaks it,
   and it has no delays, so a clock pulse cut at a multiplexer cannot show
-  (design review, No. 33).
+  (design review, No. 33). Its failing input that releases `rst_n` early
+  passes, as it must with every clock stopped. The all-ones shift before
+  leaving test relies on non-inverting chains of at most 1,300 flops,
+  traced once at the top and never in the partitions (run 031).
 - The flow against sign-off correlation misses its 20 ps aim at the
   partition's shift setup (83 ps; two extraction engines, one 199 fF net on
   a 7.3 ns path) and the top's func setup (25 ps, the flow the worse of the
