@@ -275,6 +275,9 @@ versions:
 TOP_FLOW_MK ?= flow/pendant_demod/flow.mk
 -include $(TOP_FLOW_MK)
 
+# The drop_flags ECO on the routed top
+-include flow/$(TOP)/drop_flags.mk
+
 # ----------------------------------------------------------------------------
 # Project checks beside the sign-off command
 # ----------------------------------------------------------------------------

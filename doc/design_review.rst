@@ -98,7 +98,7 @@ Pendant-DEMOD design specification unless another document is named.
      - serious
      - With ``test_mode`` at 1, each asynchronous clear comes from
        ``rst_n`` through a multiplexer after its last flop, and the enable
-       and detector terms are masked (section 4.5).
+       and detector terms are masked (section 4.6).
      - Scan shift simulation through all chains with a 0101 pattern and the
        channel clocks idle, and the crossings check in ``shift``.
    * - 7

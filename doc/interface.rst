@@ -358,7 +358,8 @@ The sink must keep ``st_ready`` to both of these rules:
   10.
 
 The channel clocks may run up to 1% faster than ``fab_clk``. Under these rules
-no word is lost. The FIFO depth of eight words, with its margin, is derived in
+no word is lost. A word that a channel cannot write because its FIFO is full
+is dropped, and from release 1.3 the drop is flagged in ``DROP`` (section 7.4). The FIFO depth of eight words, with its margin, is derived in
 the design specification.
 
 5.4 Throughput
@@ -451,10 +452,12 @@ writes, with an OKAY response.
 ======== ============ ===== ==================================================
 Address  Name         Type  Fields
 ======== ============ ===== ==================================================
-0x00     ``ID``       RO    [31:0] 0x50444D31
+0x00     ``ID``       RO    [31:0] 0x50444D32 (0x50444D31 up to release 1.2.2)
 0x04     ``CTRL``     RW    [3:0] channel enables, reset value 0
 0x08     ``STATUS``   RO    [3:0] clock present, [7:4] channel held in reset,
                             [11:8] trace running
+0x0C     ``DROP``     RW1C  [3:0] dropped-word flag of channels 0 to 3, reset
+                            value 0 (from release 1.3)
 0x10     ``CFG0``     RW    [2:0] ``avg_shift``, [6:4] ``loop_shift``
 0x14     ``COUNT0``   RO    [7:0] accepted traces, [15:8] ignored markers
 0x20     ``CFG1``     RW    as ``CFG0``, channel 1
@@ -484,11 +487,53 @@ A ``CTRL`` write that clears bit k of a running channel cuts its trace as in
 section 6.2. A read of ``STATUS`` or ``COUNTk`` in the same cycle as a change
 returns either the old or the new value.
 
+7.4 Dropped-word flags
+----------------------
+
+The ``DROP`` register was added in release 1.3, as an ECO on the routed top,
+together with the new ``ID`` value. Every other register, the stream and the
+port timing are those of release 1.2.2.
+
+Bit k of ``DROP`` is set when a word of channel k finds the channel's FIFO
+full and is dropped (section 5.3). This happens only when the sink breaks the
+sink rules. A word is offered to the FIFO at the 30th ``ch_clk{k}`` rising
+edge after the edge that samples bin 8j+7 of the word at the ports (the 31st
+in a trace that the alignment stage delays), and that edge is the drop edge
+of a dropped word. Bits [31:4] read 0 and ignore writes.
+
+============================================ =================================
+Event                                        Effect on bit k
+============================================ =================================
+Drop of a word of channel k                  set, at the latest from the fifth
+                                             ``fab_clk`` rising edge after the
+                                             drop edge
+Write with ``ahb_hwdata[k]`` = 1             cleared at the end of the data
+                                             phase
+Write with ``ahb_hwdata[k]`` = 0             none
+Set and clearing write in the same cycle     set
+``rst_n`` low                                cleared
+Reset of channel k by its enable or a lost   none
+clock
+============================================ =================================
+
+A set is counted from the drop edge only when ``ch_clk{k}`` gives one more
+rising edge after it before channel k's reset asserts. A drop whose channel
+reset asserts before that edge, such as one at the last edge before a clock
+stop that the detector reports, may be flagged or not; the word is lost either
+way. Drops come at least 8 channel cycles apart, and each is flagged even when
+firmware clears the bit between two of them. A read of ``DROP`` returns the
+value at the start of its data phase, as for every register, so a read whose
+data phase starts at the fifth ``fab_clk`` edge after a drop edge or later
+returns bit k set, unless a clearing write has taken effect since.
+
 8 Scan
 ======
 
 With ``test_mode`` and ``scan_en`` at 1, every register shifts on
-``scan_clk``, and no asynchronous clear acts unless ``rst_n`` is low. The
+``scan_clk``, and no asynchronous clear acts unless ``rst_n`` is low. The 25
+registers that release 1.3 adds for ``DROP`` are the exception: they are on no
+chain, run on ``scan_clk`` in test mode and hold unknown values after it until
+``rst_n`` resets them (design specification, section 10). The
 same holds in a capture cycle (``test_mode`` 1, ``scan_en`` 0): the regional
 reset flops of the partitions, which are on the chains, are bypassed by
 ``test_mode`` and clear nothing whatever they hold, so a capture result does

@@ -350,7 +350,73 @@ resets all domains. No port takes a transfer while the logic behind it is in
 reset: a held channel accepts no marker, its empty FIFO offers no word, and the
 AHB-Lite slave acts on no transfer before its reset ends (section 6.1).
 
-4.5 Test-mode bypass
+4.5 Dropped-word flags
+----------------------
+
+Release 1.3 adds the ``DROP`` register (interface specification, section 7.4)
+by an ECO on the routed top. Each channel's side of the flag lies in its FIFO's
+write domain, and the flag itself in ``fab_clk``.
+
+============================ ============= ===================================== ===========================
+Register                     Clock         Next value                            Cleared by
+============================ ============= ===================================== ===========================
+``u_fifo{k}.drop``           ``ch_clk{k}`` word offered while the FIFO is full   channel k reset
+``u_fifo{k}.wr_drop_toggle`` ``ch_clk{k}`` inverted when ``drop`` is 1           ``rst_n``, through the
+                                                                                 divider k ``reset_sync``
+``u_drop_sync`` (2 stages)   ``fab_clk``   the four toggles                      ``fab_clk`` domain reset
+``drop_seen``                ``fab_clk``   last synchronized toggles             ``fab_clk`` domain reset
+``drop_flags``               ``fab_clk``   set on a change of a synchronized     ``fab_clk`` domain reset
+                                           toggle, cleared by a write of 1
+``write_drop``               ``fab_clk``   data phase of a ``DROP`` write        ``fab_clk`` domain reset
+============================ ============= ===================================== ===========================
+
+The toggle, its synchronizer and the detecting copy are cleared by the chip
+reset alone, so a channel reset neither sets nor clears a flag. The toggle
+uses the reset of channel k's detector divider, which already follows
+``rst_n`` alone in ``ch_clk{k}`` (section 4.4). It is released while channel k
+is still held, since ``CTRL`` is 0 after the chip reset, so ``drop`` is 0 and
+the toggle holds at its release.
+
+The term that feeds the toggle is a register, never the Gray-pointer compare
+itself. When a channel reset asserts, the write pointer, the synchronized read
+pointer and ``word_valid`` clear at slightly different instants, and the
+combinational ``full`` can read 1 for a moment while ``word_valid`` is still 1.
+A flop that the channel reset does not clear could capture that as a drop, or
+go metastable. ``drop`` is cleared by the channel reset itself, so the
+reset's assertion can only lower it, and the toggle sees only values that
+``drop`` held over a whole channel cycle.
+
+A toggle, unlike a four-phase handshake, needs no acknowledge. A drop that
+comes while an earlier one is still crossing, or just after firmware has
+cleared the flag, inverts the toggle again and is seen as one more change.
+
+The set latency is derived below at the worst offset, with the channel clock
+1% fast (9.9 ns) against ``fab_clk`` at 10 ns, counted in ``fab_clk`` rising
+edges after the drop edge.
+
+========================================================= ======
+Step                                                      Edges
+========================================================= ======
+``drop`` is set at the drop edge, and the toggle one       1
+channel cycle later, which contains at most one
+``fab_clk`` edge
+A change just before a ``fab_clk`` edge may resolve one    1
+cycle late in the first stage
+First and second synchronizer stage                       2
+``drop_flags`` takes the change                           1
+Total                                                     5
+========================================================= ======
+
+The gather offers at most one word every 8 channel cycles (section 4.2), so
+drops come at least 79.2 ns apart, and each value of a toggle lasts at least
+that long. The synchronizer needs three ``fab_clk`` edges, 30 ns, to take a
+value, so no change is lost, and two drops cannot cancel before they are seen.
+A read returns ``drop_flags`` with the current cycle's set and clear applied,
+which is the value at the start of its data phase.
+
+The 25 new registers are out of the scan chains (section 10).
+
+4.6 Test-mode bypass
 --------------------
 
 With ``test_mode`` at 1, each asynchronous clear of the top comes from
@@ -743,6 +809,15 @@ Scan flops replace plain flops after the floorplan and are stitched by location
 after the first global placement, and the cell budgets include them. No chain
 ends on the first stage of a synchronizer, and no macro is in a chain. The
 chain lengths are in the scan report of each layout run.
+
+The 25 registers of the release 1.3 ECO (section 4.5) are plain flops on no
+chain, so that the chains, their lengths and the scan ports' timing stay those
+of release 1.2.2, and no routed scan net is cut. They run on ``scan_clk`` in
+test mode, capture their functional inputs and are neither loaded nor
+unloaded. Their faults are tested only through the functional ``DROP`` path,
+and their outputs, which reach ``ahb_hrdata`` bits 3:0 and the flags' own
+loops, are unknown to a scan pattern. The cost is stated with the ECO's
+figures in section 12.
 
 11 Verification
 ===============
