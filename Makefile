@@ -514,6 +514,36 @@ correlation: $(CORR_FILES)
 	python3 scripts/correlation.py $(CORR_DIR) $(CORR_SIGNOFF) 100 $(CORR_LEVELS) | tee $(CORR_DIR)/summary.txt
 
 # ----------------------------------------------------------------------------
+# Placed cells by class
+# ----------------------------------------------------------------------------
+# Each level's final layout against its synthesized netlist, as built; a
+# record that builds nothing. The ECO'd top is counted against the frozen
+# top's netlist, and its new registers, named as in the patched RTL's
+# netlist, count as ECO logic. The failing input is the partition's layout
+# with one synthesized cell renamed to a name that no step gives.
+CELL_CLASS_DIR = build/cell_classes
+
+.PHONY: cell-classes cell-classes-selftest
+
+cell-classes:
+	@mkdir -p $(CELL_CLASS_DIR)
+	python3 scripts/cell_classes.py $(CB)/final.def $(CB)/synth.v | tee $(CELL_CLASS_DIR)/$(CHANNEL).txt
+	python3 scripts/cell_classes.py $(TB)/final.def $(TB)/synth.v | tee $(CELL_CLASS_DIR)/$(TOP).txt
+	python3 scripts/cell_classes.py $(EB)/final.def $(TB)/synth.v $(EB)/synth.v | tee $(CELL_CLASS_DIR)/$(ECO_LEVEL).txt
+
+cell-classes-selftest:
+	@mkdir -p build/checks
+	sed '0,/^    - _[0-9]*_ /s//    - stray_cell_1 /' $(CB)/final.def > build/checks/cell_classes_bad.def
+	@grep -q '^    - stray_cell_1 ' build/checks/cell_classes_bad.def || { echo "no cell renamed"; exit 1; }
+	@python3 scripts/cell_classes.py build/checks/cell_classes_bad.def $(CB)/synth.v \
+	    > build/checks/cell_classes_selftest.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "cell_classes passed a cell of unknown name"; exit 1; \
+	elif [ $$status -eq 1 ] && grep -q '^UNCLASSIFIED stray_cell_1 ' build/checks/cell_classes_selftest.log; then \
+	    grep -E '^UNCLASSIFIED|FAIL' build/checks/cell_classes_selftest.log; \
+	    echo "cell_classes fails on a cell of unknown name, as it must"; \
+	else tail -5 build/checks/cell_classes_selftest.log; echo "cell_classes failed for another reason"; exit 1; fi
+
+# ----------------------------------------------------------------------------
 # Sign-off of every level, then the project's own checks
 # ----------------------------------------------------------------------------
 # Every level is rebuilt from the committed files; the partition is judged

@@ -219,6 +219,10 @@ Each file is named after its level and, where it has one, its mode and corner
 instantiate the SRAM macro five times in each partition, and chip LVS uses the
 netlists of the cells and the macro from the kit.
 
+The SPEF files are the sign-off's extraction with the header's date left
+empty (``*DATE ""``), so that an unchanged layout gives an unchanged
+checksum.
+
 8 Chip-level timing
 ===================
 

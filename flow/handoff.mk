@@ -69,8 +69,9 @@ mode_sdcs = $(foreach m,$(HANDOFF_MODES),$(foreach c,$(SPEF_CORNERS),$(2)/views/
 # ----------------------------------------------------------------------------
 # Hand-off folder
 # ----------------------------------------------------------------------------
-# The SPEFs are the sign-off's: the kit's extraction rules hold one nominal
-# model, and sign-off scales it to the maximum and minimum RC.
+# The SPEFs are the sign-off's, with the header's date left empty so that
+# one layout always gives the same file. The kit's extraction rules hold one
+# nominal model, and sign-off scales it to the maximum and minimum RC.
 HANDOFF_VIEWS = $(CHANNEL_VIEWS) $(TOP_LEF_VIEW) $(TOP_LIB_VIEWS) \
                 $(call mode_sdcs,$(CHANNEL),$(CB)) $(call mode_sdcs,$(TOP),$(TB))
 

@@ -53,7 +53,14 @@ for level in "$channel:$channel_build:$channel_signoff" "$top:$top_build:$top_si
     cp "$(need "$build/views/${name}_$short.lib")" "$out/$name.${corner[$short]}.lib"
   done
   for short in slow fast; do
-    cp "$(need "$signoff/parasitics/${corner[$short]}.spef")" "$out/$name.${corner[$short]}.spef"
+    # The extraction writes the time of its run in the SPEF header, so one
+    # layout gave SPEFs of other checksums at every sign-off. The date is
+    # left empty in the copy, which IEEE 1481 allows, and no other line
+    # changes.
+    spef=$(need "$signoff/parasitics/${corner[$short]}.spef")
+    copy=$out/$name.${corner[$short]}.spef
+    sed '0,/^\*DATE "[^"]*"$/s//*DATE ""/' "$spef" > "$copy"
+    [ "$(grep -m1 '^\*DATE ' "$copy")" = '*DATE ""' ] || fail "$spef has no *DATE line"
     for mode in func shift; do
       cp "$(need "$build/views/$name.$mode.$short.sdc")" "$out/$name.$mode.${corner[$short]}.sdc"
     done

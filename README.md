@@ -151,6 +151,7 @@ named in [tools/README.rst](tools/README.rst).
 | `make check-handoff-sdc`, `make check-top-liberty` | the hand-off SDC read back against the sign-off's slack; the top's Liberty against flat timing |
 | `make drc-extra-top` | the top's deck with the kit's extra rules, in `build/signoff_drc_extra/` |
 | `make correlation` | the flow's final slack against sign-off's, worst and over the 100 worst endpoints of each level, mode and check, after `make signoff` |
+| `make cell-classes` | each level's placed standard cells by class (synthesized logic, clock tree, hold, repair and port buffers, tie cells, diodes), counted from the final DEF against the synthesized netlist, in `build/cell_classes/`; `make cell-classes-selftest` shows the count stopping on a cell of unknown name |
 
 Stages write `build/<design>/<stage>.odb` and are redone only when the
 content of their inputs changes. `make ci` runs the function checks with
