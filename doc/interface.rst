@@ -501,12 +501,19 @@ edge after the edge that samples bin 8j+7 of the word at the ports (the 31st
 in a trace that the alignment stage delays), and that edge is the drop edge
 of a dropped word. Bits [31:4] read 0 and ignore writes.
 
+The set of bit k follows the first ``ch_clk{k}`` rising edge after the drop
+edge, called the toggle edge below. With the channel clock running, the toggle
+edge is one channel cycle after the drop edge.
+
 ============================================ =================================
 Event                                        Effect on bit k
 ============================================ =================================
-Drop of a word of channel k                  set, at the latest from the fifth
+Drop of a word of channel k                  set at the third to the fourth
                                              ``fab_clk`` rising edge after the
-                                             drop edge
+                                             toggle edge (with a channel
+                                             period of 10 ns or less, the
+                                             third to the fifth after the
+                                             drop edge)
 Write with ``ahb_hwdata[k]`` = 1             cleared at the end of the data
                                              phase
 Write with ``ahb_hwdata[k]`` = 0             none
@@ -516,24 +523,30 @@ Reset of channel k by its enable or a lost   none
 clock
 ============================================ =================================
 
-A set is counted from the drop edge only when ``ch_clk{k}`` gives one more
-rising edge after it before channel k's reset asserts. A drop whose channel
-reset asserts before that edge, such as one at the last edge before a clock
-stop that the detector reports, may be flagged or not; the word is lost either
-way. Drops come at least 8 channel cycles apart, and each is flagged even when
-firmware clears the bit between two of them. A read of ``DROP`` returns the
-value at the start of its data phase, as for every register, so a read whose
-data phase starts at the fifth ``fab_clk`` edge after a drop edge or later
-returns bit k set, unless a clearing write has taken effect since.
+A drop is flagged only if the toggle edge comes before channel k's reset
+asserts. A channel reset asserts at the ``fab_clk`` edge that sets channel k's
+hold request (a ``CTRL`` write that clears bit k, or a clock loss that the
+detector reports, section 6.3). A drop whose channel reset asserts before its
+toggle edge, such as one at the last edge before a clock stop that the
+detector reports, may be flagged or not; the word is lost either way. A stop
+that is not reported only delays the toggle edge, and the flag follows it.
+
+Drops come at least 8 channel cycles apart, and each is flagged, also when
+firmware clears the bit between two of them. A clearing write that takes
+effect before the set's edge leaves bit k set, and one that takes effect after
+it clears the flag of that drop too. Firmware therefore reads ``DROP`` and
+writes back the bits that it read as 1, so that no later drop is cleared
+unseen. A read returns the value at the start of its data phase, as for every
+register: the read data register takes the flags with that cycle's set and
+clear applied at the edge that ends the address phase. A read whose data phase
+starts at the fourth ``fab_clk`` edge after the toggle edge or later returns
+bit k set, unless a clearing write has taken effect since.
 
 8 Scan
 ======
 
 With ``test_mode`` and ``scan_en`` at 1, every register shifts on
-``scan_clk``, and no asynchronous clear acts unless ``rst_n`` is low. The 25
-registers that release 1.3 adds for ``DROP`` are the exception: they are on no
-chain, run on ``scan_clk`` in test mode and hold unknown values after it until
-``rst_n`` resets them (design specification, section 10). The
+``scan_clk``, and no asynchronous clear acts unless ``rst_n`` is low. The
 same holds in a capture cycle (``test_mode`` 1, ``scan_en`` 0): the regional
 reset flops of the partitions, which are on the chains, are bypassed by
 ``test_mode`` and clear nothing whatever they hold, so a capture result does
@@ -548,6 +561,12 @@ do not reset a channel in test mode, and ``COUNTk`` is cleared only by
 ``rst_n``. ``STATUS`` bits [7:4] and the ERROR rule for ``CFGk`` writes
 (section 7.3) still follow the enable bits and the detectors, so software
 writes ``CFGk`` in test mode only while no trace runs.
+
+The 25 registers that release 1.3 adds for ``DROP`` are on no chain (design
+specification, section 10). In test mode they run on ``scan_clk`` and take
+their functional inputs, so after a shift or a capture they hold unknown
+values. ``rst_n`` low clears them, and they then behave as section 7.4 states,
+in test mode too.
 
 Chains
 0 to 7 run through the channel partitions (chains 2k and 2k+1 through channel

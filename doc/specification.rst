@@ -381,38 +381,51 @@ The term that feeds the toggle is a register, never the Gray-pointer compare
 itself. When a channel reset asserts, the write pointer, the synchronized read
 pointer and ``word_valid`` clear at slightly different instants, and the
 combinational ``full`` can read 1 for a moment while ``word_valid`` is still 1.
-A flop that the channel reset does not clear could capture that as a drop, or
-go metastable. ``drop`` is cleared by the channel reset itself, so the
-reset's assertion can only lower it, and the toggle sees only values that
-``drop`` held over a whole channel cycle.
+A flop that the channel reset does not clear could capture that as a drop.
+``drop`` is cleared by the channel reset itself, so the reset's assertion can
+only lower it, and the toggle never sees a drop that did not happen. A reset
+that asserts close to a channel clock edge can clear ``drop`` inside the
+toggle's setup window, and the toggle can then go metastable. It resolves
+within the channel cycle to its old or its new value, which the interface
+specification allows for a drop at the assertion of a channel reset, and the
+synchronizer into ``fab_clk`` takes the resolved value. The channel reset
+asserts at the ``fab_clk`` edge that sets the hold request, about a
+nanosecond before ``drop`` clears.
 
 A toggle, unlike a four-phase handshake, needs no acknowledge. A drop that
 comes while an earlier one is still crossing, or just after firmware has
 cleared the flag, inverts the toggle again and is seen as one more change.
 
-The set latency is derived below at the worst offset, with the channel clock
-1% fast (9.9 ns) against ``fab_clk`` at 10 ns, counted in ``fab_clk`` rising
-edges after the drop edge.
+The drop edge is the channel clock edge at which a word meets the full FIFO.
+The gather's word register offers the word one cycle after the partition's
+``ph_valid`` of its last bin, and ``drop`` is set at the next edge, the drop
+edge. The toggle inverts at the edge after it, the toggle edge. The set
+latency is derived below at the worst offset, with the channel clock 1% fast
+(9.9 ns) against ``fab_clk`` at 10 ns, counted in ``fab_clk`` rising edges.
 
 ========================================================= ======
 Step                                                      Edges
 ========================================================= ======
-``drop`` is set at the drop edge, and the toggle one       1
-channel cycle later, which contains at most one
-``fab_clk`` edge
-A change just before a ``fab_clk`` edge may resolve one    1
-cycle late in the first stage
+From the drop edge to the toggle edge, one channel cycle  1
+of 9.9 ns, which holds at most one ``fab_clk`` edge
+A toggle change just before a ``fab_clk`` edge may        1
+resolve one cycle late in the first stage
 First and second synchronizer stage                       2
 ``drop_flags`` takes the change                           1
 Total                                                     5
 ========================================================= ======
 
+The earliest set is at the third ``fab_clk`` edge after the toggle edge, and
+the latest at the fourth, so the third to the fifth after the drop edge.
+
 The gather offers at most one word every 8 channel cycles (section 4.2), so
 drops come at least 79.2 ns apart, and each value of a toggle lasts at least
 that long. The synchronizer needs three ``fab_clk`` edges, 30 ns, to take a
 value, so no change is lost, and two drops cannot cancel before they are seen.
-A read returns ``drop_flags`` with the current cycle's set and clear applied,
-which is the value at the start of its data phase.
+The read data register takes ``drop_flags`` with the current cycle's set and
+clear applied, at the edge that ends the address phase, so a read returns the
+value at the start of its data phase as the interface specification requires.
+The synchronizer is a ``sync_bits`` instance, as at every other crossing.
 
 The 25 new registers are out of the scan chains (section 10).
 
@@ -778,7 +791,10 @@ Mode          ``test_mode``, ``scan_en``        case analysis, 0 in ``func`` and
 Gray codes    FIFO pointers, ``sts_traces``,    10 ns maximum delay without clock latency and no
               ``sts_ignored``                   hold check, so that the bits of a code arrive within
                                                 one period of each other
-Single bits   divider, ``sts_running``          the same, into the first stage of ``sync_bits``
+Single bits   divider, ``sts_running``, drop    the same, into the first stage of ``sync_bits``
+              toggles (release 1.3, in
+              ``constraints/pendant_demod_
+              drop_flags_func.sdc``)
 FIFO words    storage to the packer             the same, because a word is read only after its
                                                 pointer has crossed, two cycles or more later
 Resets        ``rst_n``, channel reset requests the same, because assertion is asynchronous and

@@ -57,7 +57,10 @@ kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 cell_models=("$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v")
 sram_models=("$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v"
              "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
-bench=tb/reset_x_tb.sv
+# DESIGN_JSON and BENCH_DIR name another design description and bench
+# folder, such as an ECO's patched copy
+design=${DESIGN_JSON:-designs/pendant_demod.json}
+bench=${BENCH_DIR:-tb}/reset_x_tb.sv
 
 rm -rf "$out"
 mkdir -p "$out"
@@ -71,7 +74,7 @@ mkdir -p "$out"
     echo "$file"
   done
   if [ "$mode" = rtl ]; then
-    python3 - designs/pendant_demod.json "${replacements[@]}" <<'EOF'
+    python3 - "$design" "${replacements[@]}" <<'EOF'
 import json, os, sys
 replacements = {os.path.basename(path): path for path in sys.argv[2:]}
 files = json.load(open(sys.argv[1]))["files"]

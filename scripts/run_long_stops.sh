@@ -41,8 +41,10 @@ command -v "${simulator%% *}" >/dev/null || fail "simulator ${simulator%% *} not
 read -r -a gate_flags <<< "$(tool_variable SIM_GATE_FLAGS)"
 
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+# DESIGN_JSON names another design description, such as an ECO's
+design=${DESIGN_JSON:-designs/pendant_demod.json}
 bench_files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' \
-  designs/pendant_demod.json) || fail "no bench files in designs/pendant_demod.json"
+  "$design") || fail "no bench files in $design"
 
 rm -rf "$out"
 mkdir -p "$out" "$(dirname "$handoff")"

@@ -84,7 +84,7 @@ lib  = { slow = "$views/demod_channel_slow.lib", typical = "$views/demod_channel
 # ----------------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/pendant_demod_func.sdc"]
+sdc  = ["constraints/pendant_demod_func.sdc", "constraints/pendant_demod_drop_flags_func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -132,6 +132,11 @@ to     = ["u_packer.st_data", "u_packer.st_first", "u_packer.st_freq", "u_packer
 reason = "FIFO words are read in fab_clk only after the synchronized write pointer shows them, two fab_clk edges after they last changed"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo*.wr_drop_toggle"]
+reason = "each channel's dropped-word toggle, which changes at most once every eight channel cycles, into a two-stage synchronizer in fab_clk (design specification, section 4.5)"
+
+[[crossing]]
 scheme = "static"
 from   = ["u_registers.cfg"]
 to     = ["u_channel*.cfg_avg_shift", "u_channel*.cfg_loop_shift"]
@@ -167,24 +172,66 @@ reason = "the top logic's scan flops and chains 8 to 12 are added by the layout 
 extra_rules = false
 
 # ----------------------------------------------------------------------------
+# Frozen layout
+# ----------------------------------------------------------------------------
+# The ECO starts from the frozen top's final layout, which make rebuilds from
+# the unchanged RTL and scripts. Ports, pins, their order, the outline and
+# every start cell's place are kept. The start fillers that the new cells
+# replace are listed in the ECO's record, not here: this check does not count
+# fill cells, and refuses exceptions that match no change (run 032).
+[frozen]
+start  = "$top/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "a functional ECO on the routed top: only new cells, their nets and the fill around them may change"
+
+# ----------------------------------------------------------------------------
+# The ECO's own targets (design specification, section 12)
+# ----------------------------------------------------------------------------
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 140
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 400
+
+# ----------------------------------------------------------------------------
 # Faults planted in a copy of the project
 # ----------------------------------------------------------------------------
-# Each must turn a passing own check into a failing one.
+# Each must turn a passing check into a failing one.
 
-# The stream's valid register cleared to an unknown value: the four-state
-# reset simulation must find an unknown control output.
+# The drop toggle cleared by the channel reset in the patched RTL: the bench
+# must miss a flag that a reset may not clear (design review, E2).
+[[fault]]
+name  = "drop_toggle_channel_reset"
+patch = "tests/faults/drop_toggle_channel_reset.patch"
+fails = "bench"
+
+# The stream's valid register cleared to an unknown value in the patched
+# RTL: the four-state reset simulation must find an unknown control output.
 [[fault]]
 name    = "unknown_st_valid"
 patch   = "tests/faults/unknown_st_valid.patch"
-command = "scripts/check_reset_x.sh rtl"
+command = "env DESIGN_JSON=designs/pendant_demod_drop_flags.json BENCH_DIR=build/pendant_demod_drop_flags/src/tb scripts/check_reset_x.sh rtl"
 says    = "RESET X FAIL"
 
-# Channel 1's clock-present register held at 1 in the routed top, so that
-# no stop is reported: the 40,000-cycle stop run of the routed netlists must
-# fail.
+# Channel 1's clock-present register held at 1 in the ECO'd top, so that no
+# stop is reported: the 40,000-cycle stop run must fail.
 [[fault]]
 name    = "clock_loss_never_reported"
-needs   = ["build/pendant_demod/final.v", "build/demod_channel/final.v"]
-build   = "python3 tests/faults/stick_clock_present.py build/pendant_demod/final.v 1 build/pendant_demod/final.v"
-command = "scripts/run_long_stops.sh"
+needs   = ["build/pendant_demod_drop_flags/final.v", "build/demod_channel/final.v"]
+build   = "python3 tests/faults/stick_clock_present.py build/pendant_demod_drop_flags/final.v 1 build/pendant_demod_drop_flags/final.v"
+command = "env DESIGN_JSON=designs/pendant_demod_drop_flags.json scripts/run_long_stops.sh build/pendant_demod_drop_flags/final.v build/demod_channel/final.v"
 says    = "BENCH FAIL"

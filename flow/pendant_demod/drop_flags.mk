@@ -50,18 +50,27 @@ $(EB)/%: TYP_MACRO_LIBS  = $(CHANNEL_VIEW_DIR)/$(CHANNEL)_typ.lib
 $(EB)/%: FAST_MACRO_LIBS = $(CHANNEL_VIEW_DIR)/$(CHANNEL)_fast.lib
 
 # ECO stage on the top's final database
-# The session reads the frozen top's layout settings and the ECO's own.
-eco_env = $(call layout_env,$(TOP),$(EB)) START_DB=$(TB)/final.odb ECO_NETLIST=$(EB)/synth.v
+# Its steps are sessions of their own, each saving its database
+# (flow/pendant_demod/drop_flags.tcl); the last one times the result against
+# the start and fails if an endpoint that moved lies under its margin.
+ECO_STEPS     = start edit repair_func repair_shift fill check
+ECO_SDC       = constraints/$(ECO_LEVEL)_func.sdc
+eco_env = $(call layout_env,$(TOP),$(EB)) START_DB=$(TB)/final.odb \
+          ECO_SDC_FUNC="$(ECO_SDC)" ECO_SDC_SHIFT=""
 
 $(EB)/final.odb: $(EB)/stamps/eco
 	@mkdir -p $(EB)/logs $(EB)/reports
-	$(eco_env) $(PNR_RUN) flow/$(TOP)/$(ECO).tcl 2>&1 | tee $(EB)/logs/eco.log > /dev/null || \
-	    { tail -40 $(EB)/logs/eco.log; exit 1; }
+	@for step in $(ECO_STEPS); do \
+	    echo "$(ECO) $$step"; \
+	    $(eco_env) DROP_FLAGS_STEP=$$step $(PNR_RUN) flow/$(TOP)/$(ECO).tcl > $(EB)/logs/$$step.log 2>&1 || \
+	        { tail -30 $(EB)/logs/$$step.log; exit 1; }; \
+	done
+	@cat $(EB)/reports/drop_flags.summary.txt $(EB)/reports/drop_flags.check.txt
 	@test -s $@
 
-$(EB)/stamps/eco: $(TB)/final.odb $(EB)/synth.v flow/$(TOP)/$(ECO).tcl FORCE
-	@$(STAMP) $@ $(TB)/final.def $(EB)/synth.v flow/$(TOP)/$(ECO).tcl $(call LAYOUT_COMMON,$(TOP)) \
-	    -l flow/$(TOP)/settings.tcl '^set (kit|route|eco)_' -s '$(PNR_RUN)' -s '$(eco_env)' -s '$(KIT_VIEWS)'
+$(EB)/stamps/eco: $(TB)/final.odb $(EB)/synth.v flow/$(TOP)/$(ECO).tcl $(ECO_SDC) FORCE
+	@$(STAMP) $@ $(TB)/final.def $(EB)/synth.v flow/$(TOP)/$(ECO).tcl $(ECO_SDC) $(call LAYOUT_COMMON,$(TOP)) \
+	    -l flow/$(TOP)/settings.tcl '^set (kit|route|eco|finish)_' -s '$(PNR_RUN)' -s '$(eco_env)' -s '$(KIT_VIEWS)'
 
 $(EB)/final.gds: $(EB)/final.odb $(SCRIPTS)/gds_merge.py
 	$(KLAYOUT) -zz -r $(SCRIPTS)/gds_merge.py -rd def=$(EB)/final.def -rd out=$@ \
