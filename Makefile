@@ -275,9 +275,6 @@ versions:
 TOP_FLOW_MK ?= flow/pendant_demod/flow.mk
 -include $(TOP_FLOW_MK)
 
-# The drop_flags ECO on the routed top
--include flow/$(TOP)/drop_flags.mk
-
 # ----------------------------------------------------------------------------
 # Project checks beside the sign-off command
 # ----------------------------------------------------------------------------
@@ -554,17 +551,23 @@ SIGNOFF_FLAGS ?=
 # then fails unless each level gave SIGNOFF PASS, or OPEN with only the rows
 # of its pending file, and every own check passed.
 SIGNOFF_LOGS = build/checks/signoff_logs
+# The own checks are single-threaded simulations and timing runs, and run
+# side by side.
+OWN_CHECK_JOBS ?= 4
 
-signoff: channel top
+signoff: channel top drop-flags
 	@mkdir -p $(SIGNOFF_LOGS)
 	signoff run signoff/$(CHANNEL).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/$(CHANNEL).log; \
 	    echo $$? > $(SIGNOFF_LOGS)/$(CHANNEL).status
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/$(TOP).log; \
 	    echo $$? > $(SIGNOFF_LOGS)/$(TOP).status
-	$(MAKE) -k check-floorplan-channel check-floorplan-top check-scan check-reset-x check-flat-timing long-stops \
+	signoff run signoff/$(ECO_LEVEL).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/$(ECO_LEVEL).log; \
+	    echo $$? > $(SIGNOFF_LOGS)/$(ECO_LEVEL).status
+	$(MAKE) -k -j $(OWN_CHECK_JOBS) check-floorplan-channel check-floorplan-top check-scan check-reset-x check-flat-timing long-stops \
 	    check-antenna check-scan-selftest check-reset-x-selftest check-flat-timing-selftest long-stops-selftest \
-	    check-floorplan-top-selftest check-flat-reset-selftest check-flat-parasitics-selftest; echo $$? > $(SIGNOFF_LOGS)/own_checks.status
-	@scripts/signoff_verdict.sh $(SIGNOFF_LOGS) $(CHANNEL) $(TOP)
+	    check-floorplan-top-selftest check-flat-reset-selftest check-flat-parasitics-selftest \
+	    $(ECO_OWN_CHECKS); echo $$? > $(SIGNOFF_LOGS)/own_checks.status
+	@scripts/signoff_verdict.sh $(SIGNOFF_LOGS) $(CHANNEL) $(TOP) $(ECO_LEVEL)
 
 # Failing input of the verdict: a level whose last line is SIGNOFF FAIL,
 # beside one that passed and own checks that passed
@@ -601,8 +604,11 @@ drc-extra-top: top
 ci: ci-function check-dither check-dither-selftest ci-channel ci-channel-selftest equiv-channel equiv-channel-selftest ci-early gds-merge-selftest ci-floorplan \
     ci-floorplan-selftest check-antenna-selftest check-reset-x-selftest signoff-verdict-selftest
 
-ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/ci/function
+# The function checks run on the block as delivered, the ECO's patched copy.
+# The frozen top's own run of them is left to make signoff, so that CI keeps
+# to its 20 minutes.
+ci-function: drop-flags-src
+	signoff run signoff/$(ECO_LEVEL).toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
 ci-early: $(CB)/place.odb
 	$(MAKE) finish views
@@ -639,3 +645,8 @@ layout-picture: $(TB)/pictures/final.png
 HANDOFF = build/handoff
 
 -include flow/handoff.mk
+
+# ----------------------------------------------------------------------------
+# The drop_flags ECO on the routed top (release 1.3)
+# ----------------------------------------------------------------------------
+-include flow/$(TOP)/drop_flags.mk

@@ -158,13 +158,19 @@ No. Step
 === =========================================================================
 1   Wait until the fourth ``fab_clk`` cycle after ``rst_n`` rises. A transfer
     before then is answered OKAY and has no effect.
-2   Read ``ID`` (0x50444D31).
+2   Read ``ID`` (0x50444D32 from release 1.3, 0x50444D31 before).
 3   Write ``CFGk`` for each channel that is used. A write while the channel
     is enabled gets an ERROR response and changes nothing.
 4   Set the bits of the channels in ``CTRL``. A channel with a running clock
     accepts a marker within 64 of its clock cycles.
 5   Check ``STATUS`` for clock present and trace running.
 === =========================================================================
+
+A word that a channel drops because the sink broke the stream's rules sets
+that channel's bit in ``DROP`` (from release 1.3). Software reads ``DROP``
+and writes back the bits that it read as 1, which clears them and no later
+drop. A channel reset leaves the bits as they are, so a loss before a restart
+stays readable; only ``rst_n`` clears them.
 
 To change the configuration of channel k, clear its bit in ``CTRL``, write
 ``CFGk`` and set the bit again. Clearing the bit cuts the running trace, and
@@ -248,8 +254,34 @@ timed flat at chip level. The SDC carries the 5% early and late derates of the
 block's sign-off. The typical Liberty view serves power estimates and has no
 SPEF in the hand-off.
 
-9 Limits of the hand-off
-========================
+9 Release 1.3
+=============
+
+Release 1.3 adds the ``DROP`` register and the new ``ID`` value by an ECO on
+the routed top of release 1.2.2 (interface specification, section 7.4). The
+partition, the top's outline, ports and pins, and every cell of release 1.2.2
+keep their places. ``make handoff`` hands over the ECO'd top with the
+unchanged partition, and its ``CONTENTS`` file says which each level is. An
+integrator of release 1.2.2 replaces and keeps the files below.
+
+============================== ====================================================
+Files                          Release 1.3 against release 1.2.2
+============================== ====================================================
+``pendant_demod.gds``          replaced: 87 new cells and their wires
+``pendant_demod.v``            replaced
+``pendant_demod.*.lib``        replaced: the arcs of ``ahb_*`` change with the new
+                               logic
+``pendant_demod.*.spef``       replaced
+``pendant_demod.func.*.sdc``   replaced: a maximum delay and a hold exception for
+                               the new crossing (design specification, section 9)
+``pendant_demod.shift.*.sdc``  replaced, since it is written from the new layout
+``pendant_demod.lef``          kept: outline, pins and obstructions are unchanged
+``demod_channel.*``            kept: every partition view is unchanged
+``long_stops.log``             replaced: the run of the ECO'd netlist
+============================== ====================================================
+
+10 Limits of the hand-off
+=========================
 
 The power and the static IR drop of the top are estimates, because each
 partition enters the top's analysis with the power of its Liberty view.

@@ -882,3 +882,71 @@ bench checks, the partition flow through global placement with equivalence, the
 early sign-off of both levels and the floorplan check. ``make signoff``
 rebuilds both levels to GDS and runs all of the above, and its results are kept
 in the run records.
+
+12 Release 1.3 ECO
+==================
+
+Release 1.3 is made as a change after hand-off. The RTL, bench and scripts of
+release 1.2.2 stay as they are, and make rebuilds its top byte for byte. The
+RTL and bench changes are patches (``eco/drop_flags/``) that make applies to a
+copy, and the layout change is a script on the top's final database
+(``flow/pendant_demod/drop_flags.tcl``), judged by a sign-off configuration of
+its own (``signoff/pendant_demod_drop_flags.toml``) with the top's limits.
+
+12.1 Layout change
+------------------
+
+The script builds the logic of section 4.5 from gates and plain flops, found
+by the registers' RTL names and by query, as listed below. It does not copy
+synthesis's netlist of the patched RTL, whose gate names differ from the
+frozen top's; sign-off proves the result equal to that netlist and to the
+patched RTL.
+
+=============================== =========================================================
+Step                            Method
+=============================== =========================================================
+Logic                           25 flops and 57 gates. ``full`` is rebuilt from the
+                                pointer registers, the write decode and the read selects
+                                from the AHB-Lite port buffers, and each of
+                                ``ahb_hrdata[3:0]`` gets one multiplexer ahead of its
+                                register, so the frozen read path gains one cell
+Clocks and clears               each flop on a leaf of its domain's tree, and on a clear
+                                net of its reset, that has a sink to spare under the
+                                fanout limit of 8, nearest the logic it serves
+Placement                       fillers out; each new cell on the nearest of its
+                                neighbours, in the top logic's region, legalized with
+                                every start cell locked
+Routing                         new nets and the four read data nets, incremental global
+                                and detailed routing
+Timing                          each mode on its own extraction, endpoint by endpoint
+                                against the start; hold buffers only where an endpoint
+                                moved under 0.05 ns, with every placed cell kept from
+                                resizing
+Fill                            start fillers clear of the new cells come back under
+                                their names; new fillers close the gaps
+Check                           the final layout timed again in both modes; it fails if
+                                an endpoint that moved is under its margin
+=============================== =========================================================
+
+12.2 Bounds
+-----------
+
+The ECO's goals in the sign-off configuration follow from the change's size.
+Synthesis of the patched RTL adds 25 registers, and the gate-level patch needs
+82 cells for them, since it rebuilds compares that synthesis shares with the
+frozen logic. Hold repair may add up to two buffers for each of the 29
+registers whose input changes (the 25 new ones and ``ahb_hrdata[3:0]``), so at
+most 140 cells are added. The patch joins at most one new net per added cell
+and about 110 start nets (pointer and port nets, clock leaves, clears and the
+four read data nets), and the router may move as many of their neighbours
+aside, so at most 400 nets are routed again. No start cell may move, change
+size or go.
+
+12.3 Scan coverage
+------------------
+
+The 87 added cells are about 0.1% of the block's 90,823 placed standard
+cells. None of them is on a chain (section 10), so their stuck-at faults are
+left to the functional test of ``DROP``, and in a capture cycle bits 3:0 of
+``ahb_hrdata`` take an unknown value where the address selects ``DROP``. The
+chains, their lengths and the scan ports' timing are those of release 1.2.2.

@@ -75,12 +75,14 @@ mode_sdcs = $(foreach m,$(HANDOFF_MODES),$(foreach c,$(SPEF_CORNERS),$(2)/views/
 HANDOFF_VIEWS = $(CHANNEL_VIEWS) $(TOP_LEF_VIEW) $(TOP_LIB_VIEWS) \
                 $(call mode_sdcs,$(CHANNEL),$(CB)) $(call mode_sdcs,$(TOP),$(TB))
 
-.PHONY: handoff handoff-views check-handoff-sdc check-handoff-sdc-selftest \
+.PHONY: handoff-frozen handoff-views check-handoff-sdc check-handoff-sdc-selftest \
         check-top-liberty check-top-liberty-selftest
 
 handoff-views: $(HANDOFF_VIEWS)
 
-handoff: channel top handoff-views long-stops
+# The frozen top's own hand-off; make handoff hands over the ECO'd top
+# (flow/pendant_demod/drop_flags.mk).
+handoff-frozen: channel top handoff-views long-stops
 	HANDOFF=$(HANDOFF_OUT) CHANNEL=$(CHANNEL) TOP=$(TOP) CHANNEL_BUILD=$(CB) TOP_BUILD=$(TB) \
 	    CHANNEL_SIGNOFF=$(CHANNEL_SIGNOFF) TOP_SIGNOFF=$(TOP_SIGNOFF) LONG_STOPS_LOG=$(LONG_STOPS_LOG) \
 	    scripts/collect_handoff.sh
@@ -91,7 +93,9 @@ handoff: channel top handoff-views long-stops
 # ----------------------------------------------------------------------------
 # Checks of the hand-off
 # ----------------------------------------------------------------------------
-handoff_check_env = HANDOFF_DIR=$(HANDOFF_OUT) CHANNEL_SIGNOFF_DIR=$(CHANNEL_SIGNOFF) TOP_SIGNOFF_DIR=$(TOP_SIGNOFF)
+# HANDOFF_TOP_SIGNOFF: the sign-off run of the top that is handed over
+HANDOFF_TOP_SIGNOFF ?= $(TOP_SIGNOFF)
+handoff_check_env = HANDOFF_DIR=$(HANDOFF_OUT) CHANNEL_SIGNOFF_DIR=$(CHANNEL_SIGNOFF) TOP_SIGNOFF_DIR=$(HANDOFF_TOP_SIGNOFF)
 
 check-handoff-sdc:
 	$(handoff_check_env) HANDOFF_SDC_DIR=$(HANDOFF_RUNS)/handoff_sdc $(OPENROAD_RUN) scripts/check_handoff_sdc.tcl
@@ -114,7 +118,7 @@ check-handoff-sdc-selftest:
 	python3 tests/faults/rename_sdc_port.py $(HANDOFF_OUT)/$(TOP)/$(TOP).func.$(corner_slow).sdc st_ready st_ready_n \
 	    $(HANDOFF_BAD)/sdc/$(TOP)/$(TOP).func.$(corner_slow).sdc
 	@if HANDOFF_SDC_SESSIONS="$(TOP) func slow" HANDOFF_SDC_DIR=$(HANDOFF_RUNS)/handoff_sdc_bad \
-	    HANDOFF_DIR=$(HANDOFF_BAD)/sdc CHANNEL_SIGNOFF_DIR=$(CHANNEL_SIGNOFF) TOP_SIGNOFF_DIR=$(TOP_SIGNOFF) \
+	    HANDOFF_DIR=$(HANDOFF_BAD)/sdc CHANNEL_SIGNOFF_DIR=$(CHANNEL_SIGNOFF) TOP_SIGNOFF_DIR=$(HANDOFF_TOP_SIGNOFF) \
 	    $(OPENROAD_RUN) scripts/check_handoff_sdc.tcl > $(HANDOFF_CHECKS)/handoff_sdc_selftest.log 2>&1; then \
 	    echo "check_handoff_sdc passed an SDC that names a missing port"; exit 1; \
 	elif grep -Eq '^FAIL $(TOP) func slow: .*st_ready_n.*not found' $(HANDOFF_CHECKS)/handoff_sdc_selftest.log; then \

@@ -71,6 +71,12 @@ done
 grep -q '^BENCH PASS' "$(need "$long_stops_log")" || fail "$long_stops_log does not end in a passing bench"
 cp "$long_stops_log" "$handoff/$top/$top.long_stops.log"
 
+# What each level's files are, as make names them
+{
+  echo "$channel: ${CHANNEL_NOTE:-the partition as make channel builds it}"
+  echo "$top: ${TOP_NOTE:-the top as make top builds it}"
+} > "$handoff/CONTENTS"
+
 # Manifest
-(cd "$handoff" && find "$channel" "$top" -type f ! -name SHA256SUMS | LC_ALL=C sort | xargs sha256sum > SHA256SUMS)
+(cd "$handoff" && find CONTENTS "$channel" "$top" -type f ! -name SHA256SUMS | LC_ALL=C sort | xargs sha256sum > SHA256SUMS)
 echo "collect_handoff: $(wc -l < "$handoff/SHA256SUMS") files in $handoff, listed in $handoff/SHA256SUMS"

@@ -160,6 +160,11 @@ proc ::flat_timing::session {mode corner out} {
   # Constraints of the mode, with the tree built
   set ::clock_tree_built 1
   read_sdc [need_file $root/constraints/pendant_demod_$mode.sdc]
+
+  # An ECO's own constraint files (ECO_SDC_FUNC, ECO_SDC_SHIFT) follow
+  foreach extra [setting ECO_SDC_[string toupper $mode] ""] {
+    read_sdc [need_file $root/$extra]
+  }
   set_propagated_clock [all_clocks]
 
   # Exceptions that end on a partition's pins end on leaf pins where the top

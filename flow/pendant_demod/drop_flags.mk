@@ -84,3 +84,107 @@ $(EB)/final.gds: $(EB)/final.odb $(SCRIPTS)/gds_merge.py
 drop-flags-src:   $(ECO_SRC)/applied
 drop-flags-synth: $(EB)/synth.v
 drop-flags:       $(EB)/final.odb $(EB)/final.gds
+
+# ----------------------------------------------------------------------------
+# Own checks of the ECO'd top, as of the released top
+# ----------------------------------------------------------------------------
+ECO_SIGNOFF   = $(SIGNOFF_OUT)/$(ECO_LEVEL)
+ECO_RUNS      = build/scan_checks/$(ECO)
+eco_design    = DESIGN_JSON=$(ECO_DESIGN)
+
+.PHONY: check-floorplan-eco check-scan-eco check-reset-x-eco check-flat-timing-eco long-stops-eco \
+        check-antenna-eco long-stops-eco-selftest
+
+check-floorplan-eco: $(EB)/final.odb
+	$(call floorplan_check,$(EB)/final.def,flow/$(TOP)/settings.tcl,$(CB)/reports/scan_chains.txt $(TB)/reports/scan_chains.txt,$(CHANNEL_VIEW_DIR)/$(CHANNEL).lef)
+
+# The ECO leaves every chain as it was, so the frozen top's chain report
+# serves its netlist.
+check-scan-eco: $(EB)/final.odb
+	scripts/check_scan_shift.sh top $(EB)/final.v $(TB)/reports/scan_chains.txt $(CB)/final.v $(CB)/reports/scan_chains.txt \
+	    $(ECO_RUNS)/shift_top
+
+check-reset-x-eco: $(EB)/synth.v
+	$(eco_design) BENCH_DIR=$(ECO_SRC)/tb scripts/check_reset_x.sh rtl $(ECO_RUNS)/reset_x_rtl
+	$(eco_design) BENCH_DIR=$(ECO_SRC)/tb scripts/check_reset_x.sh netlist $(EB)/synth.v $(CB)/synth.v $(ECO_RUNS)/reset_x_netlist
+
+check-flat-timing-eco:
+	ECO_SDC_FUNC="$(ECO_SDC)" TOP_SIGNOFF_DIR=$(ECO_SIGNOFF) FLAT_TIMING_DIR=$(ECO_RUNS)/flat_timing \
+	    $(OPENROAD_RUN) scripts/flat_timing.tcl
+
+# The ECO'd top's run is the one handed over
+long-stops-eco: $(EB)/final.odb
+	$(eco_design) LONG_STOPS_OUT=$(ECO_RUNS)/long_stops LONG_STOPS_LOG=$(ECO_RUNS)/long_stops.log \
+	    scripts/run_long_stops.sh $(EB)/final.v $(CB)/final.v
+
+check-antenna-eco: $(EB)/final.gds
+	OUT=$(ECO_RUNS)/antenna scripts/check_antenna.sh $(EB)/final.gds $(TOP)
+
+# Failing input: the ECO'd top with channel 1's clock-present register held
+# at 1, so that no stop is reported; the bench must fail.
+long-stops-eco-selftest: $(EB)/final.odb
+	@mkdir -p build/checks
+	python3 tests/faults/stick_clock_present.py $(EB)/final.v 1 build/checks/long_stops_eco_present.v
+	@if $(eco_design) LONG_STOPS_OUT=$(ECO_RUNS)/long_stops_bad LONG_STOPS_LOG=build/checks/long_stops_eco_bad.log \
+	    scripts/run_long_stops.sh build/checks/long_stops_eco_present.v $(CB)/final.v \
+	    > build/checks/long_stops_eco_selftest.log 2>&1; then \
+	    echo "run_long_stops passed an ECO'd top whose clock loss is never reported"; exit 1; \
+	elif grep -q 'BENCH FAIL' $(ECO_RUNS)/long_stops_bad/sim.log; then \
+	    grep -m3 'BENCH FAIL' $(ECO_RUNS)/long_stops_bad/sim.log; \
+	    echo "run_long_stops fails on the ECO'd top with a clock loss never reported, as it must"; \
+	else tail -5 build/checks/long_stops_eco_selftest.log; echo "run_long_stops failed for another reason"; exit 1; fi
+
+ECO_OWN_CHECKS = check-floorplan-eco check-scan-eco check-reset-x-eco check-flat-timing-eco long-stops-eco \
+                 check-antenna-eco long-stops-eco-selftest
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the ECO'd top
+# ----------------------------------------------------------------------------
+# The same scripts as for the frozen top, on the ECO's database and its
+# sign-off parasitics; the plain SDC adds the ECO's own constraints. The
+# Liberty views need no more: those constraints end inside the top.
+ECO_VIEW_DIR  = $(EB)/views
+ECO_LEF_VIEW  = $(ECO_VIEW_DIR)/$(TOP).lef
+ECO_LIB_VIEWS = $(foreach c,slow typ fast,$(ECO_VIEW_DIR)/$(TOP)_$(c).lib)
+
+$(ECO_LEF_VIEW): $(EB)/stamps/handoff_view_lef
+	@mkdir -p $(ECO_VIEW_DIR)
+	$(call layout_env,$(TOP),$(EB)) VIEW=lef LEF_OUT=$@ $(PNR_RUN) $(SCRIPTS)/handoff_views.tcl \
+	    2>&1 | tee $(EB)/logs/handoff_lef.log > /dev/null || { tail -20 $(EB)/logs/handoff_lef.log; exit 1; }
+	@test -s $@
+
+$(ECO_VIEW_DIR)/$(TOP)_%.lib: $(EB)/stamps/handoff_view_%
+	@mkdir -p $(ECO_VIEW_DIR)
+	$(call layout_env,$(TOP),$(EB)) VIEW=$* VIEW_SPEF=$(ECO_SIGNOFF)/parasitics/$(corner_$*).spef LIB_OUT=$@ \
+	    $(PNR_RUN) $(SCRIPTS)/handoff_views.tcl 2>&1 | tee $(EB)/logs/handoff_$*.log > /dev/null || \
+	    { tail -20 $(EB)/logs/handoff_$*.log; exit 1; }
+	@test -s $@
+
+$(EB)/stamps/handoff_view_%: $(EB)/final.odb $(SCRIPTS)/handoff_views.tcl $(call LAYOUT_COMMON,$(TOP)) FORCE
+	@$(STAMP) $@ $(EB)/final.def $(SCRIPTS)/handoff_views.tcl $(call LAYOUT_COMMON,$(TOP)) \
+	    $(wildcard $(ECO_SIGNOFF)/parasitics/*.spef) $(filter %.lib,$(CHANNEL_VIEWS)) -s '$(PNR_RUN) $(KIT_VIEWS)'
+
+$(EB)/views/%.sdc: export ECO_SDC_FUNC = $(ECO_SDC)
+$(eval $(call mode_sdc_rules,$(TOP),$(EB),$(ECO_SIGNOFF)))
+
+.PRECIOUS: $(EB)/stamps/handoff_view_% $(EB)/stamps/handoff_sdc_%
+
+ECO_HANDOFF_VIEWS = $(CHANNEL_VIEWS) $(ECO_LEF_VIEW) $(ECO_LIB_VIEWS) \
+                    $(call mode_sdcs,$(CHANNEL),$(CB)) $(call mode_sdcs,$(TOP),$(EB))
+
+# ----------------------------------------------------------------------------
+# Hand-off: the ECO'd top with the unchanged partition
+# ----------------------------------------------------------------------------
+HANDOFF_TOP_SIGNOFF = $(ECO_SIGNOFF)
+
+.PHONY: handoff
+
+handoff: channel drop-flags $(ECO_HANDOFF_VIEWS) long-stops-eco
+	HANDOFF=$(HANDOFF_OUT) CHANNEL=$(CHANNEL) TOP=$(TOP) CHANNEL_BUILD=$(CB) TOP_BUILD=$(EB) \
+	    CHANNEL_SIGNOFF=$(CHANNEL_SIGNOFF) TOP_SIGNOFF=$(ECO_SIGNOFF) LONG_STOPS_LOG=$(ECO_RUNS)/long_stops.log \
+	    CHANNEL_NOTE="the partition as make channel builds it, unchanged since release 1.2.2" \
+	    TOP_NOTE="the top with the drop_flags ECO (release 1.3), made by make drop-flags on the routed top that make top builds" \
+	    scripts/collect_handoff.sh
+	@mkdir -p $(HANDOFF_CHECKS)
+	TECH_LEF=$(TECH_LEF) LEF=$(HANDOFF_OUT)/$(TOP)/$(TOP).lef DEF=$(EB)/final.def SUPPLY_LAYER=TopMetal2 \
+	    $(OPENROAD_RUN) scripts/list_abstract.tcl 2>&1 | tee $(HANDOFF_CHECKS)/handoff_abstract.log | grep -v '^\[INFO'

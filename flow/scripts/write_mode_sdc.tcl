@@ -22,6 +22,12 @@ read_spef $::env(SPEF)
 # for repair, which no hand-off mode may do.
 set clock_tree_built 1
 read_sdc constraints/${design}_$mode.sdc
+
+# An ECO's own constraint files (ECO_SDC_FUNC, ECO_SDC_SHIFT) follow
+set extra_key ECO_SDC_[string toupper $mode]
+if {[info exists ::env($extra_key)]} {
+    foreach extra $::env($extra_key) { read_sdc $extra }
+}
 set_propagated_clock [all_clocks]
 
 # Plain SDC
