@@ -322,6 +322,38 @@ check-scan-selftest: $(CB)/final.odb
 	    echo "check_scan_shift fails on a cut chain, as it must"; \
 	else tail -5 build/checks/scan_selftest.log; echo "check_scan_shift failed for another reason"; exit 1; fi
 
+# Failing input: the routed partition with an inverter before the scan input
+# of its middle register, which leaves the registers after it at 0 when ones
+# are shifted in
+check-scan-inversion-selftest: $(CB)/final.odb
+	@mkdir -p build/checks
+	python3 tests/faults/invert_scan_path.py $(CB)/final.v build/checks/scan_inverted.v
+	@if scripts/check_scan_shift.sh channel build/checks/scan_inverted.v $(CB)/reports/scan_chains.txt \
+	    build/scan_checks/shift_inverted > build/checks/scan_inversion_selftest.log 2>&1; then \
+	    echo "check_scan_shift passed an inverted scan path"; exit 1; \
+	elif grep -Eq 'FAIL chain [01] inverts: [0-9]+ inverting stages traced, [1-9][0-9]* registers left at 0 by a shift of ones' \
+	    build/checks/scan_inversion_selftest.log; then \
+	    grep -A2 '^ *chain length' build/checks/scan_inversion_selftest.log; \
+	    grep 'FAIL chain' build/checks/scan_inversion_selftest.log; \
+	    echo "check_scan_shift fails on an inverted scan path, as it must"; \
+	else tail -5 build/checks/scan_inversion_selftest.log; echo "check_scan_shift failed for another reason"; exit 1; fi
+
+# Failing input: the chip bench's all-ones shift cut to 1,000 cycles, fewer
+# than the partition's chains hold
+check-scan-length-selftest: $(CB)/final.odb
+	@mkdir -p build/checks
+	sed -E 's/^( *localparam int SHIFT_CYCLES *= *)[0-9]+;/\11000;/' tb/pendant_demod_tb.sv \
+	    > build/checks/pendant_demod_tb_short.sv
+	@! cmp -s tb/pendant_demod_tb.sv build/checks/pendant_demod_tb_short.sv || { echo "no shift length replaced"; exit 1; }
+	@if ALL_ONES_BENCH=build/checks/pendant_demod_tb_short.sv scripts/check_scan_shift.sh channel $(CB)/final.v \
+	    $(CB)/reports/scan_chains.txt build/scan_checks/shift_short > build/checks/scan_length_selftest.log 2>&1; then \
+	    echo "check_scan_shift passed chains longer than the all-ones shift"; exit 1; \
+	elif grep -q 'FAIL chain [01] is longer than the all-ones shift: [0-9]* registers, 1000 cycles' \
+	    build/checks/scan_length_selftest.log; then \
+	    grep 'FAIL chain' build/checks/scan_length_selftest.log; \
+	    echo "check_scan_shift fails on chains longer than the all-ones shift, as it must"; \
+	else tail -5 build/checks/scan_length_selftest.log; echo "check_scan_shift failed for another reason"; exit 1; fi
+
 check-reset-x-selftest:
 	@mkdir -p build/checks
 	sed "s/st_valid <= 1'b0;/st_valid <= 1'bx;/" rtl/stream_packer.sv > build/checks/stream_packer.sv
@@ -564,7 +596,7 @@ signoff: channel top drop-flags
 	signoff run signoff/$(ECO_LEVEL).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/$(ECO_LEVEL).log; \
 	    echo $$? > $(SIGNOFF_LOGS)/$(ECO_LEVEL).status
 	$(MAKE) -k -j $(OWN_CHECK_JOBS) check-floorplan-channel check-floorplan-top check-scan check-reset-x check-flat-timing long-stops \
-	    check-antenna check-scan-selftest check-reset-x-selftest check-flat-timing-selftest long-stops-selftest \
+	    check-antenna check-scan-selftest check-scan-inversion-selftest check-scan-length-selftest check-reset-x-selftest check-flat-timing-selftest long-stops-selftest \
 	    check-floorplan-top-selftest check-flat-reset-selftest check-flat-parasitics-selftest \
 	    $(ECO_OWN_CHECKS); echo $$? > $(SIGNOFF_LOGS)/own_checks.status
 	@scripts/signoff_verdict.sh $(SIGNOFF_LOGS) $(CHANNEL) $(TOP) $(ECO_LEVEL)

@@ -867,8 +867,10 @@ Entering and leaving test       chip reset run (``+test=chip_reset``): after its
 Sixteen stops, 40,000 cycles    long run (``+test=long_stops``) on the routed netlists, log handed
                                 over (``scripts/run_long_stops.sh``)
 No unknown control output       four-state simulation after reset (``scripts/check_reset_x.sh``)
-Scan shift                      0101 and its complement through every chain, channel clocks idle
-                                (``scripts/check_scan_shift.sh``)
+Scan shift                      0101 and its complement through every chain, channel clocks idle,
+                                and each chain's length and inverting stages, traced in the
+                                routed netlist and measured in the shift, against the chip reset
+                                run's all-ones shift (``scripts/check_scan_shift.sh``)
 Insertion, skew, flat timing    flat timing across both levels (``scripts/flat_timing.tcl``)
 Floorplan and scan targets      utilization, halos, pin sides, orientation, channels, layers,
                                 chains (``scripts/check_floorplan.tcl``)

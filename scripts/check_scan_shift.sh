@@ -45,12 +45,15 @@ pdk=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 liberty=$pdk/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 sram_models=("$pdk/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v"
              "$pdk/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
+sram_liberty=$pdk/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib
 bench=$root/tb/scan_shift_tb.sv
+all_ones_bench=${ALL_ONES_BENCH:-$root/tb/pendant_demod_tb.sv}
 
 for tool in "$verilator" "$yosys"; do
   command -v "$tool" >/dev/null || fail "$tool not found"
 done
-for file in "${netlists[@]}" "$top_chains" "$channel_chains" "$liberty" "${sram_models[@]}" "$bench"; do
+for file in "${netlists[@]}" "$top_chains" "$channel_chains" "$liberty" "$sram_liberty" "${sram_models[@]}" \
+            "$bench" "$all_ones_bench"; do
   [ -s "$file" ] || fail "missing input $file"
 done
 
@@ -169,6 +172,32 @@ if [ "$level" = channel ]; then
 fi
 
 # ============================================================================
+# Scan paths traced in the netlists
+# ============================================================================
+# Registers in shift order with every buffer and inverter between them, from
+# scan_out back to scan_in, compared with the order reports
+python3 "$root/scripts/trace_scan_chains.py" --liberty "$liberty" --liberty "$sram_liberty" \
+  --out "$out/traced_" "${netlists[@]}" > "$out/trace.log" 2>&1 \
+  || fail "scan paths could not be traced, see $out/trace.log"
+
+if [ "$level" = channel ]; then
+  awk '!/^#/' "$channel_order" | tr -d '\\' > "$out/expected_order.txt"
+else
+  for channel in 0 1 2 3; do
+    awk -v channel=$channel '!/^#/ { print 2 * channel + $1, $2, "u_channel" channel "/" $3 }' "$channel_order"
+  done | tr -d '\\' > "$out/expected_order.txt"
+  awk '!/^#/' "$top_order" | tr -d '\\' >> "$out/expected_order.txt"
+fi
+
+# ============================================================================
+# All-ones shift of the chip reset run
+# ============================================================================
+# The chip bench leaves test mode after SHIFT_CYCLES shifts of ones, so every
+# chain must be at most that long and keep its polarity into every register.
+mapfile -t shift_cycles < <(sed -n 's/^ *localparam int SHIFT_CYCLES *= *\([0-9][0-9]*\) *;.*$/\1/p' "$all_ones_bench")
+[ ${#shift_cycles[@]} -eq 1 ] || fail "no single SHIFT_CYCLES in $all_ones_bench"
+
+# ============================================================================
 # Build and run
 # ============================================================================
 "$verilator" --binary --timing -j 2 --Mdir "$out/obj" --top-module scan_shift_tb \
@@ -196,6 +225,85 @@ awk '/^capture differs: chain/ { print $4, $6 }' "$out/shift.log" | while read -
   name=$(awk -v chain="$local_chain" -v position="$position" '!/^#/ && $1 == chain && $2 == position { print $3 }' "$order")
   echo "  chain $chain position $position: $name"
 done
+
+# ============================================================================
+# Chain table
+# ============================================================================
+# Length from the chain report, registers and inverting stages traced in the
+# netlist, delay measured in the simulation (true: the output repeats the
+# input as shifted in)
+problems=0
+messages=()
+problem() {
+  messages+=("$*")
+}
+
+{
+  echo "all-ones shift: ${shift_cycles[0]} cycles (SHIFT_CYCLES in $all_ones_bench)"
+  printf '%5s %6s %6s %6s %9s %9s %8s %10s  %s\n' \
+    chain length traced delay inverting left_at_0 output misordered result
+} | tee "$out/chains.txt"
+
+for chain in "${!lengths[@]}"; do
+  length=${lengths[$chain]}
+  traced_line=$(awk -v chain=$chain '!/^#/ && $1 == chain { $1 = ""; print substr($0, 2); exit }' "$out/traced_chains.txt")
+  read -r traced_from traced inverting left_at_0 _ <<< "$traced_line"
+  # The bench prints each chain's delay where the output repeats the input
+  # as shifted in; an inverted output repeats nothing and gives no delay.
+  read -r delay output < <(awk -v chain=$chain '
+    $1 == "chain" && $2 == chain ":" {
+      if (/bits out as shifted in/) { sub(/,$/, "", $4); print $4, "true" }
+      else if (match($0, /repeats the input after [0-9]+ cycles/)) {
+        split(substr($0, RSTART, RLENGTH), words, " "); print words[5], "true"
+      } else print "-", "-"
+      found = 1; exit
+    }
+    END { if (!found) print "-", "-" }' "$out/shift.log")
+  differ=$(awk -v chain=$chain 'FNR == 1 { file++ } /^#/ || $1 != chain { next }
+    file == 1 { expected[$2] = $3; next }
+    { if (expected[$2] != $3) count++; seen[$2] = 1 }
+    END { for (position in expected) if (!(position in seen)) count++; print count + 0 }' \
+    "$out/expected_order.txt" "$out/traced_order.txt")
+  messages=()
+
+  if [ -z "$traced_line" ]; then
+    problem "chain $chain missing from $out/traced_chains.txt"
+    traced_from=- traced=- inverting=- left_at_0=- differ=-
+  elif [ "$traced_from" = broken ]; then
+    problem "chain $chain: scan path not traced: ${traced_line#broken }"
+    traced_from=- traced=- inverting=- left_at_0=- differ=-
+  else
+    [ "$traced_from" = "$chain" ] || problem "chain $chain: traced from scan_in[$traced_from]"
+    [ "$traced" = "$length" ] || problem "chain $chain: $traced registers traced, length $length in the report"
+    [ "$differ" -eq 0 ] || problem "chain $chain: traced order differs from the order report at $differ positions"
+  fi
+  if [ "$delay" = - ]; then
+    problem "chain $chain: no shift delay found in the simulation"
+  elif [ "$delay" != "$length" ]; then
+    problem "chain $chain: shifts through in $delay cycles, length $length in the report"
+  fi
+
+  if [ "$inverting" != - ] && { [ $((inverting % 2)) -ne 0 ] || [ "$left_at_0" -ne 0 ]; }; then
+    problem "chain $chain inverts: $inverting inverting stages traced, $left_at_0 registers left at 0 by a shift of ones"
+  fi
+  longest=$length
+  for count in "$traced" "$delay"; do
+    [ "$count" = - ] || [ "$count" -le "$longest" ] || longest=$count
+  done
+  [ "$longest" -le "${shift_cycles[0]}" ] || \
+    problem "chain $chain is longer than the all-ones shift: $longest registers, ${shift_cycles[0]} cycles"
+
+  result=ok
+  [ ${#messages[@]} -eq 0 ] || result=FAIL
+  printf '%5s %6s %6s %6s %9s %9s %8s %10s  %s\n' \
+    "$chain" "$length" "$traced" "$delay" "$inverting" "$left_at_0" "$output" "$differ" "$result" | tee -a "$out/chains.txt"
+  for message in "${messages[@]}"; do
+    echo "check_scan_shift: FAIL $message" | tee -a "$out/chains.txt" >&2
+  done
+  problems=$((problems + ${#messages[@]}))
+done
+[ $problems -eq 0 ] || fail "$problems problems in the chain table"
+
 [ $status -eq 0 ] || fail "simulation ended with status $status, see $out/shift.log"
 grep -q '^SCAN CAPTURE PASS' "$out/shift.log" || fail "no capture pass line in $out/shift.log"
 grep -q '^SCAN SHIFT PASS' "$out/shift.log" || fail "no pass line in $out/shift.log"

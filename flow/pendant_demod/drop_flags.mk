@@ -100,8 +100,8 @@ check-floorplan-eco: $(EB)/final.odb
 
 # The ECO leaves every chain as it was, so the frozen top's chain report
 # serves its netlist.
-check-scan-eco: $(EB)/final.odb
-	scripts/check_scan_shift.sh top $(EB)/final.v $(TB)/reports/scan_chains.txt $(CB)/final.v $(CB)/reports/scan_chains.txt \
+check-scan-eco: $(EB)/final.odb $(ECO_SRC)/applied
+	ALL_ONES_BENCH=$(ECO_SRC)/tb/pendant_demod_tb.sv scripts/check_scan_shift.sh top $(EB)/final.v $(TB)/reports/scan_chains.txt $(CB)/final.v $(CB)/reports/scan_chains.txt \
 	    $(ECO_RUNS)/shift_top
 
 check-reset-x-eco: $(EB)/synth.v
