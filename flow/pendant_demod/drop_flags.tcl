@@ -551,17 +551,32 @@ if {[string match repair_* $step]} {
     global_route -start_incremental
 
     # Cells in place are kept from the repair's resizing, which would take
-    # sites that their neighbours hold: it may only add buffers.
-    set touch [dict create]
+    # sites that their neighbours hold, and every net but those into the
+    # endpoints that moved is kept from its buffering: it may only add
+    # buffers ahead of those endpoints.
+    set open_nets [dict create]
+    foreach entry $moved {
+        set pin [get_pins -quiet [lindex $entry 1]]
+        if {[llength $pin] != 1} { error "drop_flags: no pin [lindex $entry 1]" }
+        dict set open_nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+    set inst_touch [dict create]
     foreach inst [$block getInsts] {
-        dict set touch [$inst getName] [$inst isDoNotTouch]
+        dict set inst_touch [$inst getName] [$inst isDoNotTouch]
         $inst setDoNotTouch 1
+    }
+    set net_touch [dict create]
+    foreach net [$block getNets] {
+        if {[dict exists $open_nets [$net getName]]} continue
+        dict set net_touch [$net getName] [$net isDoNotTouch]
+        $net setDoNotTouch 1
     }
     if {[llength $moved] > 0} {
         repair_timing -hold -hold_margin $drop_flags_hold_margin -setup_margin $drop_flags_setup_margin \
             -skip_cell_moves -skip_size_down -skip_pin_swap -skip_gate_cloning
     }
-    dict for {name value} $touch { [$block findInst $name] setDoNotTouch $value }
+    dict for {name value} $inst_touch { [$block findInst $name] setDoNotTouch $value }
+    dict for {name value} $net_touch { [$block findNet $name] setDoNotTouch $value }
     set buffers {}
     set changed {}
     foreach inst [$block getInsts] {
@@ -569,7 +584,6 @@ if {[string match repair_* $step]} {
         if {![dict exists $known $name]} {
             $inst rename drop_flags_hold_$count
             incr count
-            $region_group addInst $inst
             lappend buffers $inst
         } elseif {[dict get $master_before $name] ne [[$inst getMaster] getName]} {
             lappend changed $inst
@@ -577,6 +591,21 @@ if {[string match repair_* $step]} {
     }
     if {[llength $changed] > 0} {
         error "drop_flags: the repair resized [llength $changed] cells: [lmap inst [lrange $changed 0 9] { $inst getName }]"
+    }
+    # A buffer joins the top logic's region where a cell that it drives is
+    # in it, so that the legalizer keeps it beside that cell
+    foreach inst $buffers {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            foreach load [[$iterm getNet] getITerms] {
+                set group [[$load getInst] getGroup]
+                if {$group ne "NULL" && [$group getName] eq "top_logic" && [$load getInst] ne $inst} {
+                    $region_group addInst $inst
+                    break
+                }
+            }
+            break
+        }
     }
     set nets [signal_nets $buffers]
     if {[llength $buffers] > 0} {
