@@ -666,10 +666,9 @@ ci-floorplan-selftest: $(CB)/place.odb
 # ----------------------------------------------------------------------------
 # README picture
 # ----------------------------------------------------------------------------
-# doc/layout.png is generated: the top's final layout as flow/scripts/
-# picture.tcl draws it, copied here so that the README shows it.
-layout-picture: $(TB)/pictures/final.png
-	cp $< doc/layout.png
+# doc/layout.png is generated: the final layout of the top as delivered,
+# the ECO'd top, as flow/scripts/picture.tcl draws it, copied here so that
+# the README shows it (make layout-picture, flow/pendant_demod/drop_flags.mk).
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -540,3 +540,147 @@ below. Findings 33, 34 and 38 were rated serious.
      - minor
      - Section 7.1 now cites run 028 and is written in short sentences.
      - None needed.
+
+9 Review of the dropped-word flags
+==================================
+
+Release 1.3 adds the ``DROP`` register by an ECO on the routed top
+(section 4.5 and section 12). The plan of the change was reviewed first,
+which gave findings E1 to E5. The revised specification was then reviewed
+from the requirements and the specification alone, by a reviewer who had no
+part in it, which gave findings R1 to R9. E1 and E2 were rated serious, and
+so was R1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - With a four-phase handshake, a drop that comes after firmware's
+       clear merges into the running handshake, and the flag stays 0.
+     - serious
+     - Each drop inverts a toggle in the channel clock, and each change of
+       the synchronized toggle sets the flag; no acknowledge is needed.
+     - Backpressure run: drops every eight channel cycles with a clearing
+       write between two drops, after which the second sets the flag again.
+   * - E2
+     - At a channel reset's assertion the write pointers and their
+       synchronized copy clear at different instants, so the combinational
+       ``full`` can read 1 while ``word_valid`` is 1, and a flop that the
+       channel reset does not clear takes a false drop or goes metastable.
+     - serious
+     - The term that feeds the toggle is the register ``drop``, which the
+       channel reset clears, so its assertion can only lower it.
+     - Backpressure and stops runs: channel resets by the enable and by a
+       lost clock in mid-traffic with no drop, after which ``DROP`` reads
+       0; the fault that clears the toggle by the channel reset fails the
+       bench.
+   * - E3
+     - Drops cannot come in consecutive cycles; eight channel cycles is the
+       fastest case, which the latency must be derived for.
+     - minor
+     - Section 4.5 derives the latency and the toggle's hold time from one
+       word every eight channel cycles at 9.9 ns.
+     - Backpressure run: a drop every eight cycles at 9.9 ns, each flag
+       set within the derived latency.
+   * - E4
+     - New flops on existing leaf buffers slow those leaves' other sinks,
+       so hold paths left a few picoseconds above zero can fail.
+     - minor
+     - The ECO times the whole top in both modes against the start,
+       endpoint by endpoint, repairs each endpoint that moved under
+       0.05 ns with hold buffers only, and fails if one is left.
+     - The ECO's check step; sign-off slack and flat timing at the ECO
+       level.
+   * - E5
+     - The routed top has fillers in its free sites, so new cells can only
+       go where fillers are taken out.
+     - minor
+     - The ECO takes the fillers out, puts back under their names those
+       that no new cell covers, and lists the others in its record.
+       Sign-off's frozen check does not count fill cells and refuses them
+       as exceptions that match no change, so they are not listed there.
+     - The frozen check (placement: no start cell moved or removed) and
+       the ECO's record of the fillers taken out.
+   * - R1
+     - No listed run produces a drop, so the new logic has no test and its
+       mutants survive.
+     - serious
+     - The bench gained drops: chosen channels lose words to a sink that
+       breaks the rules, and the scoreboard expects exactly those losses.
+     - Backpressure, chip reset and in-phase runs; mutants at the ECO
+       level.
+   * - R2
+     - A channel clock that pauses right after a drop edge delays the
+       toggle, so a latency counted from the drop edge is broken.
+     - minor
+     - The latency now counts from the toggle edge, the first channel edge
+       after the drop edge, and the specification says that an unreported
+       stop only delays the flag.
+     - Backpressure run: a clock stop of 200 ns after the toggle edge,
+       before the flag can set.
+   * - R3
+     - A clearing write near the set cannot be placed in the set's cycle
+       by a test, and its outcome in the edges around it was unstated.
+     - minor
+     - The interface specification gives the earliest and latest set edge
+       and the outcome of a clear before and after the set, and asks
+       firmware to write back only the bits that it read as 1.
+     - Backpressure run: clearing writes that end in the cycle in which
+       the flag sets, and after it.
+   * - R4
+     - The drop edge had no derivation, and the partition's latency table
+       sums to one cycle less than its text.
+     - minor
+     - Section 4.5 derives the drop edge from the gather's word register.
+       The bench measures each trace's delay from the stream instead of
+       relying on the table.
+     - Backpressure run, which derives each drop edge from the measured
+       latency of its trace.
+   * - R5
+     - A channel reset that clears ``drop`` near a channel edge can make the
+       toggle metastable, which the specification denied.
+     - minor
+     - Section 4.5 now says so: the toggle resolves within the channel
+       cycle to either value, which the interface specification allows for
+       a drop at a channel reset's assertion, and the synchronizer takes
+       the resolved value.
+     - Not covered by a simulation, which has no metastability.
+   * - R6
+     - The toggle's crossing into ``fab_clk`` had no constraint or
+       crossing entry.
+     - minor
+     - A constraint file of the ECO gives it the maximum delay and hold
+       exception of every single-bit crossing (section 9), and sign-off's
+       crossing list names it.
+     - Sign-off's crossings, exceptions and constrained checks at the ECO
+       level.
+   * - R7
+     - The scan section referred to a section 12 that did not exist, and
+       the coverage cost was not stated.
+     - minor
+     - Section 12 now states the method, the bounds and the scan coverage.
+     - None needed.
+   * - R8
+     - Whether a read returns the flags before or after the data phase's
+       clear was ambiguous.
+     - minor
+     - The read data register takes the flags with the cycle's set and
+       clear at the edge that ends the address phase, the value at the
+       start of the data phase.
+     - Backpressure and AHB runs: reads in every cycle around clearing
+       writes.
+   * - R9
+     - The scan section's new sentence read as if it applied to the
+       capture cycle, and did not say how the new registers behave after
+       ``rst_n`` in test mode.
+     - minor
+     - The sentence moved after the capture paragraph and says that the
+       registers are unknown after a shift or a capture until ``rst_n``.
+     - Chip reset run, which leaves test mode by the rule and reads
+       ``DROP`` at its reset value.

@@ -10,7 +10,7 @@ ECO           = drop_flags
 ECO_LEVEL     = $(TOP)_$(ECO)
 EB            = build/$(ECO_LEVEL)
 ECO_SRC       = $(EB)/src
-ECO_PATCHES   = $(wildcard eco/$(ECO)/rtl.patch eco/$(ECO)/bench.patch)
+ECO_PATCHES   = eco/$(ECO)/rtl.patch eco/$(ECO)/bench.patch
 ECO_DESIGN    = designs/$(ECO_LEVEL).json
 
 # Patched copy
@@ -188,3 +188,17 @@ handoff: channel drop-flags $(ECO_HANDOFF_VIEWS) long-stops-eco
 	@mkdir -p $(HANDOFF_CHECKS)
 	TECH_LEF=$(TECH_LEF) LEF=$(HANDOFF_OUT)/$(TOP)/$(TOP).lef DEF=$(EB)/final.def SUPPLY_LAYER=TopMetal2 \
 	    $(OPENROAD_RUN) scripts/list_abstract.tcl 2>&1 | tee $(HANDOFF_CHECKS)/handoff_abstract.log | grep -v '^\[INFO'
+
+# ----------------------------------------------------------------------------
+# Picture of the ECO'd top, the README's
+# ----------------------------------------------------------------------------
+$(EB)/pictures/final.png: $(EB)/final.odb $(SCRIPTS)/picture.tcl
+	@mkdir -p $(EB)/pictures
+	QT_QPA_PLATFORM=offscreen STAGE=final PICTURE=$@ DEF=$(EB)/final.def \
+	    $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/picture.tcl \
+	    > $(EB)/logs/picture_final.log 2>&1 || { tail -20 $(EB)/logs/picture_final.log; exit 1; }
+	@test -s $@
+
+.PHONY: layout-picture
+layout-picture: $(EB)/pictures/final.png
+	cp $< doc/layout.png
