@@ -587,18 +587,28 @@ SIGNOFF_LOGS = build/checks/signoff_logs
 # side by side.
 OWN_CHECK_JOBS ?= 4
 
+FROZEN_OWN_CHECKS = check-floorplan-channel check-floorplan-top check-scan check-reset-x check-flat-timing long-stops \
+    check-antenna check-scan-selftest check-scan-inversion-selftest check-scan-length-selftest check-reset-x-selftest \
+    check-flat-timing-selftest long-stops-selftest check-floorplan-top-selftest check-flat-reset-selftest \
+    check-flat-parasitics-selftest
+
+# The ECO level's sign-off runs beside the own checks of the two frozen
+# levels, which need only those levels' sign-off; the ECO's own checks
+# follow its sign-off.
 signoff: channel top drop-flags
 	@mkdir -p $(SIGNOFF_LOGS)
 	signoff run signoff/$(CHANNEL).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/$(CHANNEL).log; \
 	    echo $$? > $(SIGNOFF_LOGS)/$(CHANNEL).status
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/$(TOP).log; \
 	    echo $$? > $(SIGNOFF_LOGS)/$(TOP).status
-	signoff run signoff/$(ECO_LEVEL).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/$(ECO_LEVEL).log; \
-	    echo $$? > $(SIGNOFF_LOGS)/$(ECO_LEVEL).status
-	$(MAKE) -k -j $(OWN_CHECK_JOBS) check-floorplan-channel check-floorplan-top check-scan check-reset-x check-flat-timing long-stops \
-	    check-antenna check-scan-selftest check-scan-inversion-selftest check-scan-length-selftest check-reset-x-selftest check-flat-timing-selftest long-stops-selftest \
-	    check-floorplan-top-selftest check-flat-reset-selftest check-flat-parasitics-selftest \
-	    $(ECO_OWN_CHECKS); echo $$? > $(SIGNOFF_LOGS)/own_checks.status
+	{ signoff run signoff/$(ECO_LEVEL).toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(ECO_LEVEL).log 2>&1; \
+	    echo $$? > $(SIGNOFF_LOGS)/$(ECO_LEVEL).status; } & \
+	$(MAKE) -k -j $(OWN_CHECK_JOBS) $(FROZEN_OWN_CHECKS) > $(SIGNOFF_LOGS)/own_checks_frozen.log 2>&1; \
+	    echo $$? > $(SIGNOFF_LOGS)/own_checks_frozen.status; \
+	wait; cat $(SIGNOFF_LOGS)/own_checks_frozen.log $(SIGNOFF_LOGS)/$(ECO_LEVEL).log
+	$(MAKE) -k -j $(OWN_CHECK_JOBS) $(ECO_OWN_CHECKS); eco=$$?; \
+	    frozen=$$(cat $(SIGNOFF_LOGS)/own_checks_frozen.status); \
+	    if [ "$$frozen" = 0 ] && [ $$eco = 0 ]; then echo 0; else echo 1; fi > $(SIGNOFF_LOGS)/own_checks.status
 	@scripts/signoff_verdict.sh $(SIGNOFF_LOGS) $(CHANNEL) $(TOP) $(ECO_LEVEL)
 
 # Failing input of the verdict: a level whose last line is SIGNOFF FAIL,

@@ -793,8 +793,8 @@ Gray codes    FIFO pointers, ``sts_traces``,    10 ns maximum delay without cloc
                                                 one period of each other
 Single bits   divider, ``sts_running``, drop    the same, into the first stage of ``sync_bits``
               toggles (release 1.3, in
-              ``constraints/pendant_demod_
-              drop_flags_func.sdc``)
+              ``constraints/drop_flags_
+              func.sdc``)
 FIFO words    storage to the packer             the same, because a word is read only after its
                                                 pointer has crossed, two cycles or more later
 Resets        ``rst_n``, channel reset requests the same, because assertion is asynchronous and

@@ -84,7 +84,7 @@ lib  = { slow = "$views/demod_channel_slow.lib", typical = "$views/demod_channel
 # ----------------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/pendant_demod_func.sdc", "constraints/pendant_demod_drop_flags_func.sdc"]
+sdc  = ["constraints/pendant_demod_func.sdc", "constraints/drop_flags_func.sdc"]
 
 [[mode]]
 name = "shift"

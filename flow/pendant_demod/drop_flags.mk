@@ -54,7 +54,7 @@ $(EB)/%: FAST_MACRO_LIBS = $(CHANNEL_VIEW_DIR)/$(CHANNEL)_fast.lib
 # (flow/pendant_demod/drop_flags.tcl); the last one times the result against
 # the start and fails if an endpoint that moved lies under its margin.
 ECO_STEPS     = start edit repair_func repair_shift fill check
-ECO_SDC       = constraints/$(ECO_LEVEL)_func.sdc
+ECO_SDC       = constraints/$(ECO)_func.sdc
 eco_env = $(call layout_env,$(TOP),$(EB)) START_DB=$(TB)/final.odb \
           ECO_SDC_FUNC="$(ECO_SDC)" ECO_SDC_SHIFT=""
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# pendant_demod_drop_flags_func.sdc : drop_flags ECO, functional mode
+# drop_flags_func.sdc : drop_flags ECO, functional mode
 # ============================================================================
 # Read after the top's functional constraints, which hold as they are.
 

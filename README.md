@@ -10,95 +10,43 @@ stream on `fab_clk`, and a 32-bit AHB-Lite slave holds the channel enables,
 configuration and status. The channel partition `demod_channel` (five
 1024x64 SRAMs) is hardened once and placed four times under the top
 `pendant_demod`, which takes the northeast quarter of its L-shaped outline
-from the optical front-end controller.
+from the optical front-end controller. From release 1.3 a `DROP` register
+flags, per channel, words lost to a sink that breaks the stream's rules; it
+was added by an ECO on the routed top of release 1.2.2.
 
 ![Top-level layout](doc/layout.png)
 
 ## Status
 
-**Release 1.2.2** is commit 9ca1a8a (tag `v1.2.2`,
-`runs/031_release_1_2_2.rst`). Its whole sequence ran on that commit, from
-a clean clone with an empty build folder: `make signoff
-SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at both levels (the partition
-`demod_channel` with 31 checks, the top `pendant_demod` with 32) and passed
-every own check and failing input; `make handoff` built every view; `make
-check-top-liberty check-handoff-sdc` passed, and both failing inputs failed
-as they must. CI passed on the same commit. Its layouts equal release
-1.2.1's (both `final.def` files byte for byte). It adds a bench sequence
-that enters and leaves test mode by the integration notes' rule, in the
-chip reset run, with a failing input that leaves test without a reset, and
-the checks of run 030.
-
-Release 1.2.1 is commit a24f0e2 (tag `v1.2.1`, `runs/029_release_1_2_1.rst`).
-It closed release 1.2's deviation: the top's ECO puts a buffer beside each
-clock multiplexer's select, where `test_mode` had arrived with 1.1 ns of
-transition, which the sign-off timer read into the clocks of channels 1
-and 3 and the views' writer did not. The top Liberty now lies within 2.2 ps
-of flat timing at slow and 5.7 ps at fast.
-
-Release 1.2 is commit fb9e87f (tag `v1.2`, `runs/028_release_1_2.rst`),
-whose top Liberty check failed at slow by up to 15.8 ps.
-
-Release 1.2 takes the layout flow to the parasitics that sign-off extracts
-(run 027, `runs/027_flow_parasitics.rst`):
-
-- The layout sessions set each layer's and cut's resistance and
-  capacitance from the kit's extraction rules and technology LEF, scaled
-  per corner as sign-off scales it, where the platform's values priced
-  wires up to 5.8 times too resistive and cuts at 0.002 ohm. Each corner
-  reads its own extraction, so setup repair sees the slow maximum and hold
-  repair the fast minimum. The flow's worst slacks read within 20 ps of
-  sign-off's at both levels, modes and corners but the partition's shift
-  setup (83 ps, a quasi-static configuration path), where release 1.1's
-  read 17 to 226 ps apart.
-- One set of partition views, on the sign-off's extraction, serves the
-  top's layout, its sign-off and its hand-off. The layout sessions read the
-  SRAM Liberty with its capacitance limit in the library's unit.
-- Each top clock tree starts at a clock buffer beside its multiplexer, and
-  each partition's clock pin hangs on a leg of its own that the top pads
-  to the insertion target, with no hand-set offset. With 0.1 ns more in
-  the partition's views the trees come out the same and the legs arrive
-  0.09 to 0.11 ns earlier. The change was reviewed (design review,
-  section 7).
-- The top's ECO repairs hold to 0.05 ns, not 0.2 ns: the block holds 2,520
-  hold buffers (7,005 in release 1.1) and 90,730 placed standard cells
-  (96,428).
-
-Release 1.1 is commit 2cf56a9 (tag `v1.1`) and release 1.0 commit 24722b7
-(tag `v1.0`).
+Release 1.2.2 is commit 9ca1a8a (tag `v1.2.2`, run 031), signed off at both
+levels. Release 1.3, the `drop_flags` ECO on its routed top, is under way:
+its design, patches, layout script and sign-off configuration are in, and
+the ECO level gave SIGNOFF PASS in its checks on the development build
+(run 032). The history of every release is in
+[doc/release_notes.rst](doc/release_notes.rst).
 
 **Open:**
 
 - The bench follows the rule for changing `test_mode` but never breaks it,
   and it has no delays, so a clock pulse cut at a multiplexer cannot show
-  (design review, No. 33). Its failing input that releases `rst_n` early
-  passes, as it must with every clock stopped. The all-ones shift before
-  leaving test relies on non-inverting chains of at most 1,300 flops,
-  traced once at the top and never in the partitions (run 031).
+  (design review, No. 33).
 - The flow against sign-off correlation misses its 20 ps aim at the
-  partition's shift setup (83 ps; two extraction engines, one 199 fF net on
-  a 7.3 ns path) and the top's func setup (25 ps, the flow the worse of the
-  two, run 030), and the flow reads the scan outputs' budgets up to 0.25 ns
-  worse with both corners in one session (run 027, section 4).
-- Synthesis still reads the platform's wire values.
-- Surviving mutants: 4 of 30 at the partition and 1 of 30 at the top, which
-  no check at the top's ports can see (`runs/014_mutant_tests.rst`).
-- Weaknesses of the tests: inside the detector's 40 to 120 ns band, which
-  side a stop falls on is logged and not checked, as the specification
-  allows both. The scan capture check captures one cycle only. The bench
-  stops at its first failure.
-
-Closed since release 1.2.1 on its build (run 030): the kit's extra DRC
-rules found 0 violations on the top; coupling on channel 2's clock leg
-moves its insertion by 3 ps at most (design review, No. 31); the tree
-stages pass the layout tool's own options only through its hook in
-`tools/`, and rebuilt both layouts byte for byte.
+  partition's shift setup (83 ps) and the top's func setup (25 ps, run 030).
+  Synthesis still reads the platform's wire values.
+- Surviving mutants: 4 of 30 at the partition and 1 of 30 at the top
+  (run 014); inside the detector's 40 to 120 ns band which side a stop falls
+  on is logged, not checked; the scan capture check captures one cycle; the
+  bench stops at its first failure.
+- The ECO's 25 new registers are on no scan chain (design specification,
+  section 12), and a channel reset at the very edge of a drop is not
+  simulated for metastability (design review, R5).
 
 Targets against measured results follow. Each row names its run. Run 031
 is release 1.2.2 at 9ca1a8a, whose layouts equal release 1.2.1's (run 029)
 byte for byte; the partition equals that of runs 027 and 028, and the top
 differs from theirs by six cells. Run 030 ran on release 1.2.1's build.
-The picture above is the top of releases 1.2.1 and 1.2.2.
+The picture above is the ECO'd top of run 032, the top that release 1.3
+hands over.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
@@ -143,11 +91,12 @@ named in [tools/README.rst](tools/README.rst).
 | Command | Result |
 |---|---|
 | `make channel` | partition from RTL to GDS, LEF and Liberty views, the Liberty timed on the sign-off command's extraction (its parasitics check alone, in `build/signoff_rc/`) |
-| `make top` | top level to GDS on the partition's views |
-| `make signoff` | every level rebuilt and judged, then the project's own checks; fails unless every level gave SIGNOFF PASS and every own check passed; `SIGNOFF_FLAGS=--release` adds the release bars |
+| `make top` | top level to GDS on the partition's views, release 1.2.2's top (the frozen design of the ECO) |
+| `make drop-flags` | the `drop_flags` ECO: the patches of `eco/drop_flags/` applied to a copy of `rtl/` and `tb/`, that copy synthesized, and the layout change on the top's final database, in `build/pendant_demod_drop_flags/` |
+| `make signoff` | the partition, the frozen top and the ECO level rebuilt and judged, then the project's own checks of all three; fails unless every level gave SIGNOFF PASS and every own check passed; `SIGNOFF_FLAGS=--release` adds the release bars |
 | `make ci` | the test command of continuous integration (`.ci/run`) |
-| `make layout-picture` | the README picture, `doc/layout.png`, from the top's final layout |
-| `make handoff` | GDS, LEF, Liberty (three corners), netlist, SPEF (slow and fast) and plain SDC (`func` and `shift` at slow and fast) of both levels, the 40,000-cycle run's log and a SHA-256 manifest, in `build/handoff/`, after `make signoff` |
+| `make layout-picture` | the README picture, `doc/layout.png`, from the ECO'd top's final layout |
+| `make handoff` | GDS, LEF, Liberty (three corners), netlist, SPEF (slow and fast) and plain SDC (`func` and `shift` at slow and fast) of the partition and the ECO'd top, the 40,000-cycle run's log of the ECO'd netlist, a `CONTENTS` file and a SHA-256 manifest, in `build/handoff/`, after `make signoff`; `make handoff-frozen` hands over the frozen top instead |
 | `make check-handoff-sdc`, `make check-top-liberty` | the hand-off SDC read back against the sign-off's slack; the top's Liberty against flat timing |
 | `make drc-extra-top` | the top's deck with the kit's extra rules, in `build/signoff_drc_extra/` |
 | `make correlation` | the flow's final slack against sign-off's, worst and over the 100 worst endpoints of each level, mode and check, after `make signoff` |
@@ -155,7 +104,8 @@ named in [tools/README.rst](tools/README.rst).
 
 Stages write `build/<design>/<stage>.odb` and are redone only when the
 content of their inputs changes. `make ci` runs the function checks with
-mutants and coverage, the partition through placement with its constraint,
+mutants and coverage at the ECO level (the block as delivered; the frozen
+top's are left to `make signoff`), the partition through placement with its constraint,
 macro and supply checks, the equivalence of that netlist with the RTL, the
 early constraint checks of both levels, the GDS merge's stop on a missing
 macro view, the reference dither's unit bench with its failing variant, the
