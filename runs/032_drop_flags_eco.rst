@@ -72,3 +72,58 @@ The fillers taken out are listed in the record, not as exceptions of the
 frozen check: that check does not count fill cells, and refused five of them
 as exceptions that match no change (``frozen: listed: 5 frozen.except names
 that match no change``).
+
+Sign-off of the ECO level
+=========================
+
+The whole configuration ran once on this build (``signoff run
+signoff/pendant_demod_drop_flags.toml``, started 22:32). Every check that
+finished passed but one::
+
+    PASS  frozen       5 of 5 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  crossings    10 of 10 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  bench        20 of 20 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    ERROR lvs          10 of 11 items passed
+            error inside/demod_channel: nothing shows that this macro is
+            clean: give its SPICE as netlist, or give its gds and sign that
+            off first
+
+The partition's sign-off folder of this build was stale, so LVS could not
+take the partition as clean, and the deck then ran flat through all four
+partitions: after 60 minutes it was still deriving layers (22 GB), where the
+release 1.2.2 top's deck took three minutes. The run was stopped, and
+``drc``, ``levels``, ``faults`` and ``record`` did not run here. ``make
+signoff`` judges the partition first, as the release does.
+
+The development run gave setup 0.994 ns and hold 0.066 ns with the first
+layout (87 cells, before the repair fix), and the checks above on the final
+one (86 cells). The figures of record were then written by ``signoff run
+... --record --only bench,size,placement,routing,power,slack,constrained,exceptions``.
+
+Mutants and coverage on the patched RTL: 29 of 30 mutants caught (96.7%),
+20 of 20 control mutants (100%), the survivor in ``offset_loop.sv`` as at
+the top (not the new logic); lines 100%, branches 98.5%.
+
+Own checks
+==========
+
+On the ECO'd top of this build: scan shift through all 13 chains (PASS, the
+chains unchanged), floorplan (PASS), four-state after reset on the patched
+RTL and netlist (PASS, ``DROP`` included), antenna with the stricter deck
+(31 rules, 0 violations), the 40,000-cycle run with sixteen stops (BENCH
+PASS) and its failing input (fails as it must), and flat timing::
+
+    func   slow  hold           0.249
+    func   slow  setup          0.892
+    func   slow  fab_clk                  2.747     0.054     473
+    func   fast  hold           0.061
+    shift  slow  scan_clk                 4.046     0.362   13745
+    shift  fast  hold           0.071
+    flat_timing: PASS
+
+Flat timing ran on the first layout's sign-off parasitics (87 cells).

@@ -27,3 +27,17 @@ pendant_demod,setup_slack_ns,1.71141
 pendant_demod,synth_cells,9823
 pendant_demod,timed_endpoints,22881
 pendant_demod,wire_length_um,1.93718e+06
+pendant_demod_drop_flags,bench_phase_gbps,6.4
+pendant_demod_drop_flags,cell_area_um2,473078
+pendant_demod_drop_flags,core_area_um2,1.3761e+07
+pendant_demod_drop_flags,die_area_um2,1.37986e+07
+pendant_demod_drop_flags,excepted_endpoints,1520
+pendant_demod_drop_flags,exceptions,24
+pendant_demod_drop_flags,hold_slack_ns,0.06568
+pendant_demod_drop_flags,max_delays_ns,10
+pendant_demod_drop_flags,period_ns,10
+pendant_demod_drop_flags,power_mw,157.183
+pendant_demod_drop_flags,setup_slack_ns,1.03781
+pendant_demod_drop_flags,synth_cells,9851
+pendant_demod_drop_flags,timed_endpoints,22981
+pendant_demod_drop_flags,wire_length_um,1.94548e+06
