@@ -576,10 +576,12 @@ so was R1.
      - serious
      - The term that feeds the toggle is the register ``drop``, which the
        channel reset clears, so its assertion can only lower it.
-     - Backpressure and stops runs: channel resets by the enable and by a
-       lost clock in mid-traffic with no drop, after which ``DROP`` reads
-       0; the fault that clears the toggle by the channel reset fails the
-       bench.
+     - Backpressure run: an enable reset in mid-trace after an odd number
+       of drops, after which ``DROP`` reads 0; stops and enable reset runs:
+       ``DROP`` read after lost-clock and enable resets. The fault that
+       clears the toggle by the channel reset fails the backpressure run.
+       A toggle fed from the combinational compare is not caught: the
+       simulation has no delays, so ``full`` shows no glitch.
    * - E3
      - Drops cannot come in consecutive cycles; eight channel cycles is the
        fastest case, which the latency must be derived for.
@@ -637,11 +639,15 @@ so was R1.
      - The drop edge had no derivation, and the partition's latency table
        sums to one cycle less than its text.
      - minor
-     - Section 4.5 derives the drop edge from the gather's word register.
-       The bench measures each trace's delay from the stream instead of
-       relying on the table.
+     - Section 4.5 derives the drop edge from the partition's ``ph_valid``
+       and the gather's word register. The bench learns each trace's
+       alignment delay from the stream. A probe of the patched RTL found
+       the drop edge one channel edge earlier than release 1.3's documents
+       gave (the 29th, not the 30th); the documents were corrected after
+       the release, and the bench, which counts from the later edge, still
+       finds each flag within its deadline.
      - Backpressure run, which derives each drop edge from the measured
-       latency of its trace.
+       alignment of its trace.
    * - R5
      - A channel reset that clears ``drop`` near a channel edge can make the
        toggle metastable, which the specification denied.
@@ -673,8 +679,8 @@ so was R1.
      - The read data register takes the flags with the cycle's set and
        clear at the edge that ends the address phase, the value at the
        start of the data phase.
-     - Backpressure and AHB runs: reads in every cycle around clearing
-       writes.
+     - Backpressure run: ``DROP`` read in every cycle around the drops and
+       the clearing writes.
    * - R9
      - The scan section's new sentence read as if it applied to the
        capture cycle, and did not say how the new registers behave after
@@ -682,5 +688,5 @@ so was R1.
      - minor
      - The sentence moved after the capture paragraph and says that the
        registers are unknown after a shift or a capture until ``rst_n``.
-     - Chip reset run, which leaves test mode by the rule and reads
-       ``DROP`` at its reset value.
+     - Chip reset run, which reads ``DROP`` and ``ID`` in the first cycles
+       after leaving test mode by the rule.

@@ -496,8 +496,8 @@ port timing are those of release 1.2.2.
 
 Bit k of ``DROP`` is set when a word of channel k finds the channel's FIFO
 full and is dropped (section 5.3). This happens only when the sink breaks the
-sink rules. A word is offered to the FIFO at the 30th ``ch_clk{k}`` rising
-edge after the edge that samples bin 8j+7 of the word at the ports (the 31st
+sink rules. A word is offered to the FIFO at the 29th ``ch_clk{k}`` rising
+edge after the edge that samples bin 8j+7 of the word at the ports (the 30th
 in a trace that the alignment stage delays), and that edge is the drop edge
 of a dropped word. Bits [31:4] read 0 and ignore writes.
 

@@ -397,9 +397,12 @@ comes while an earlier one is still crossing, or just after firmware has
 cleared the flag, inverts the toggle again and is seen as one more change.
 
 The drop edge is the channel clock edge at which a word meets the full FIFO.
-The gather's word register offers the word one cycle after the partition's
-``ph_valid`` of its last bin, and ``drop`` is set at the next edge, the drop
-edge. The toggle inverts at the edge after it, the toggle edge. The set
+The partition sets ``ph_valid`` of a bin at the 27th channel edge after the
+edge that samples it at the ports (the 28th in a trace that the alignment
+stage delays). The gather's word register takes the word at the next edge,
+and the FIFO meets it at the edge after that, the drop edge, where ``drop``
+is set: the 29th after the sample of the word's last bin (the 30th). These counts were measured on
+the patched RTL in simulation. The toggle inverts at the edge after it, the toggle edge. The set
 latency is derived below at the worst offset, with the channel clock 1% fast
 (9.9 ns) against ``fab_clk`` at 10 ns, counted in ``fab_clk`` rising edges.
 
