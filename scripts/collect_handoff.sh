@@ -33,9 +33,12 @@ declare -A corner=([slow]=slow_1p08V_125C [typ]=typ_1p20V_25C [fast]=fast_1p32V_
 for level in "$channel:$channel_build:$channel_signoff" "$top:$top_build:$top_signoff"; do
   IFS=: read -r name build signoff <<< "$level"
   def_hash=$(sha256sum "$(need "$build/final.def")" | cut -d' ' -f1)
+  # An ECO's sign-off also read its start layout, so the input is matched by
+  # its whole path
   signed=$(python3 -c 'import json, sys
 inputs = json.load(open(sys.argv[1]))["inputs"]
-print(next((h for p, h in inputs.items() if p.endswith("/final.def")), ""))' "$(need "$signoff/report.json")") \
+print(next((h for p, h in inputs.items() if p == sys.argv[2] or p.endswith("/" + sys.argv[2])), ""))' \
+    "$(need "$signoff/report.json")" "$build/final.def") \
     || fail "no inputs in $signoff/report.json"
   [ "$signed" = "$def_hash" ] || fail "$signoff was signed off on another $name layout than $build/final.def"
 done
