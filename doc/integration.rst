@@ -267,7 +267,7 @@ integrator of release 1.2.2 replaces and keeps the files below.
 ============================== ====================================================
 Files                          Release 1.3 against release 1.2.2
 ============================== ====================================================
-``pendant_demod.gds``          replaced: 87 new cells and their wires
+``pendant_demod.gds``          replaced: 86 new cells and their wires
 ``pendant_demod.v``            replaced
 ``pendant_demod.*.lib``        replaced: the arcs of ``ahb_*`` change with the new
                                logic

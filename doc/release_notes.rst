@@ -8,14 +8,53 @@ Pendant-DEMOD release notes
 
 Pendant-DEMOD is a four-channel phase demodulator in IHP SG13G2. The channel
 partition ``demod_channel`` is hardened once and placed four times under the
-top ``pendant_demod``. A release is a tagged commit on which both levels pass
+top ``pendant_demod``. A release is a tagged commit on which every level passes
 sign-off with the release bars, and its run record gives the verdicts, the
 figures and what was not run. The dates below are those of the run table.
 
 1 Release 1.3
 =============
 
-To be completed with release 1.3's run.
+Release 1.3 is commit 785f32b, tagged ``v1.3``. Its record is run 033
+(Release 1.3), dated 2026-12-25, and the ECO's development run 032. It adds
+the ``DROP`` register, which flags per channel the words that a channel drops
+when the sink breaks the stream's rules, and the ``ID`` value 0x50444D32.
+
+The change was made as an ECO after hand-off. The RTL and bench changes are
+patches that make applies to a copy, and a script adds 82 cells (25 flops,
+57 gates) and 4 hold buffers to the routed top of release 1.2.2, which make
+rebuilds from the unchanged sources byte for byte. No start cell moved,
+changed size or went. The partition and its views, the top's outline,
+ports and pins are release 1.2.2's. ``make handoff`` hands over the ECO'd
+top with the unchanged partition.
+
+The whole sequence ran on 785f32b from a clean clone with an empty build
+folder: the partition, the frozen top and the ECO level gave SIGNOFF PASS
+with the release bars, and every own check and failing input behaved as it
+must. ``make handoff`` stopped on that commit, because its collecting script
+took the ECO's start layout for the one signed off. Commit 3bd9966 mends the
+script; with it the hand-off was built on the release build and its view
+checks passed. The main figures of
+the ECO level are listed below against the frozen top.
+
+===============================  =====================  =====================
+Figure                           Release 1.2.2 top      Release 1.3 top
+===============================  =====================  =====================
+Setup slack, worst (ns)          1.7186                 1.0378
+Hold slack, worst (ns)           0.0974                 0.0657
+Power at the workload (mW)       157.01                 157.18
+Standard cells placed            17,128                 17,214
+Mutants caught, all / control    29 of 30 / 20 of 20    29 of 30 / 20 of 20
+===============================  =====================  =====================
+
+Open at this release:
+
+- The specifications of the release gave the drop edge one channel edge late
+  (the 30th, not the 29th); they were corrected after the release, and the
+  bench's deadline is one channel cycle looser than the specification's.
+- The ECO's 25 registers are on no scan chain, and a toggle fed from the
+  combinational compare is not caught by the zero-delay bench.
+- CI took 1,525 s, over its 20-minute aim, run beside the release sequence.
 
 2 Release 1.2.2
 ===============

@@ -950,8 +950,8 @@ size or go.
 12.3 Scan coverage
 ------------------
 
-The 87 added cells are about 0.1% of the block's 90,823 placed standard
-cells. None of them is on a chain (section 10), so their stuck-at faults are
+The 86 added cells (run 033) are about 0.1% of the block's 90,822 placed
+standard cells. None of them is on a chain (section 10), so their stuck-at faults are
 left to the functional test of ``DROP``, and in a capture cycle bits 3:0 of
 ``ahb_hrdata`` take an unknown value where the address selects ``DROP``. The
 chains, their lengths and the scan ports' timing are those of release 1.2.2.

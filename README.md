@@ -18,67 +18,81 @@ was added by an ECO on the routed top of release 1.2.2.
 
 ## Status
 
-Release 1.2.2 is commit 9ca1a8a (tag `v1.2.2`, run 031), signed off at both
-levels. Release 1.3, the `drop_flags` ECO on its routed top, is under way:
-its design, patches, layout script and sign-off configuration are in, and
-the ECO level gave SIGNOFF PASS in its checks on the development build
-(run 032). The history of every release is in
+**Release 1.3** is commit 785f32b (tag `v1.3`, run 033). It hands over the
+top with the `drop_flags` ECO, made on the routed top of release 1.2.2, with
+release 1.2.2's partition. On that commit, from a clean clone with an empty
+build folder, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at
+every level, and every own check passed:
+
+| Level | Verdict, release bars | Checks |
+|---|---|---|
+| `demod_channel`, the partition | SIGNOFF PASS | 31 |
+| `pendant_demod`, the frozen top (release 1.2.2's, rebuilt byte for byte) | SIGNOFF PASS | 32 |
+| `pendant_demod_drop_flags`, the ECO'd top that is handed over | SIGNOFF PASS | 33 |
+
+On that commit `make handoff` stopped on a fault of its collecting script,
+which took the ECO's start layout for the one signed off; commit 3bd9966
+mends it, and the hand-off, built with it on the release build, passed its
+view checks (run 033). The hand-off's `CONTENTS` file names each level. The history of every release is in
 [doc/release_notes.rst](doc/release_notes.rst).
 
 **Open:**
 
+- The specifications of release 1.3 give the drop edge one channel edge late
+  (the 30th, not the 29th); this commit's documents are corrected, and the
+  bench's deadline stays one channel cycle looser than the specification's.
+- The ECO's 25 registers are on no scan chain (design specification,
+  section 12). A drop toggle fed from the combinational compare is not caught
+  by the bench, which has no delays, and a channel reset at the edge of a
+  drop is not simulated for metastability (design review, R5).
+- CI took 1,525 s on the release commit, over its 20-minute aim, beside the
+  release sequence; the ECO bench takes twice as long to build.
+- Mutants: the sign-off draw catches 29 of 30 at the ECO level (survivor in
+  `offset_loop`); a probe with another seed caught 21 of 30, the survivors
+  all in logic older than the ECO (Gray count bits, registers never reset,
+  test-mode selects, the packer). At the partition 4 of 30 survive (run 014).
 - The bench follows the rule for changing `test_mode` but never breaks it,
-  and it has no delays, so a clock pulse cut at a multiplexer cannot show
-  (design review, No. 33).
-- The flow against sign-off correlation misses its 20 ps aim at the
-  partition's shift setup (83 ps) and the top's func setup (25 ps, run 030).
-  Synthesis still reads the platform's wire values.
-- Surviving mutants: 4 of 30 at the partition and 1 of 30 at the top
-  (run 014); inside the detector's 40 to 120 ns band which side a stop falls
-  on is logged, not checked; the scan capture check captures one cycle; the
-  bench stops at its first failure.
-- The ECO's 25 new registers are on no scan chain (design specification,
-  section 12), and a channel reset at the very edge of a drop is not
-  simulated for metastability (design review, R5).
+  and has no delays, so a clock pulse cut at a multiplexer cannot show
+  (design review, No. 33). Inside the detector's 40 to 120 ns band which
+  side a stop falls on is logged, not checked; the scan capture check
+  captures one cycle; the bench stops at its first failure.
+- The flow against sign-off correlation misses its 20 ps aim (partition
+  shift setup 83 ps, top func setup 25 ps, run 030); synthesis reads the
+  platform's wire values. The kit's extra DRC rules were not run on the
+  ECO'd top.
 
-Targets against measured results follow. Each row names its run. Run 031
-is release 1.2.2 at 9ca1a8a, whose layouts equal release 1.2.1's (run 029)
-byte for byte; the partition equals that of runs 027 and 028, and the top
-differs from theirs by six cells. Run 030 ran on release 1.2.1's build.
-The picture above is the ECO'd top of run 032, the top that release 1.3
-hands over.
+Targets against measured results follow, for the block as delivered: the
+partition and the ECO'd top of run 033. The picture above is that top.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | 031 |
-| Setup slack, all modes and corners | >= 0 ns | +1.180 ns | +1.719 ns | 031 |
-| Hold slack, slow and fast corners | >= 0 ns | +0.061 ns | +0.097 ns | 031 |
-| Flow against sign-off, worst slack (`make correlation`) | 20 ps (aim) | 17 ps func, 83 ps shift setup | 25 ps func setup | 030 |
-| Clock insertion, port to register (flat, own check) | 5.1 ns | | 2.945 ns func; 4.046 ns shift | 029 |
-| Skew per domain (flat, own check) | 0.7 ns | | 0.292 ns func; 0.363 ns shift | 029 |
-| Hold, flat, at fast | >= 0 ns | | 0.061 ns func; 0.097 ns shift | 029 |
-| Reset release into the partitions (flat) | >= 0 ns | | recovery 6.355 ns, removal 0.783 ns | 029 |
-| Static IR drop | 2.0% / 1.0% | 0.114% | 0.093% | 029 |
+| Sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | 033 |
+| Setup slack, all modes and corners | >= 0 ns | +1.180 ns | +1.038 ns | 033 |
+| Hold slack, slow and fast corners | >= 0 ns | +0.061 ns | +0.066 ns | 033 |
+| Clock insertion, port to register (flat, own check) | 5.1 ns | | 2.945 ns func; 4.046 ns shift | 033 |
+| Skew per domain (flat, own check) | 0.7 ns | | 0.292 ns func; 0.363 ns shift | 033 |
+| Hold, flat, at fast | >= 0 ns | | 0.061 ns func; 0.071 ns shift | 033 |
+| Static IR drop | 2.0% / 1.0% | 0.114% | 0.093% | 033 |
 | Standard-cell utilization | 53% | 51.6% of rows (own check) | n/a | 028 |
 | Plain channels between partitions | <= 40 um | n/a | 39.84 um (own check) | 028 |
-| West-edge pin order | 0, 1, 2, 3 | n/a | 0, 1, 2, 3 (own check) | 028 |
-| Cells, synthesized | | 14,926 | 9,823 | 028 |
-| Standard cells placed, without fill and decap | | 18,402 and 5 SRAMs | 17,128 and 4 partitions | 029 |
-| Standard cells placed in the block | | | 90,736 (4 x 18,402 + 17,128), 20 SRAMs | 029 |
-| Hold buffers in the block | | 348 each | 1,128; 2,520 in all | 029 |
-| Phase throughput (`bench_phase_gbps`) | >= 6.4 Gb/s | 6.4 | 6.4 | 028 |
-| Router and DRC violations | 0 | 0 | 0 | 028 |
-| Extra DRC rules of the kit (862 rules) | 0 | 0 (run 028, same layout) | 0 | 030 |
-| Top Liberty against flat timing (own check) | 2% or 10 ps | | 2.2 ps slow, 5.7 ps fast | 029 |
-| Hand-off SDC slack against sign-off (own check) | 1 ps | 0.02 ps | 0.00 ps | 028 |
-| Mutants caught (all / control) | 85% / 70% | 86.7% / 95% | 96.7% / 100% | 031 |
-| Line / branch coverage | 90% | 100% / 97.9% | 100% / 98.4% | 031 |
-| Power at the workload | estimate | 36.0 mW | 157.0 mW with partitions | 029 |
+| Cells, synthesized | | 14,926 | 9,851 (patched RTL) | 033 |
+| Standard cells placed, without fill and decap | | 18,402 and 5 SRAMs | 17,214 and 4 partitions | 033 |
+| ECO: cells added / moved / resized / removed | 140 / 0 / 0 / 0 | n/a | 86 / 0 / 0 / 0 | 033 |
+| ECO: nets routed again | 400 | n/a | 194 | 033 |
+| Phase throughput (`bench_phase_gbps`) | >= 6.4 Gb/s | 6.4 | 6.4 | 033 |
+| Router and DRC violations | 0 | 0 | 0 | 033 |
+| Scan chains: length, inversion (own check) | <= 1,300, none | 1,046, none | 1,214 and 456, none | 033 |
+| Top Liberty against flat timing (own check) | 2% or 10 ps | | 10.1 ps slow, 5.0 ps fast | 033 |
+| Hand-off SDC slack against sign-off (own check) | 1 ps | | 0.20 ps | 033 |
+| Mutants caught (all / control) | 85% / 70% | 86.7% / 95% | 96.7% / 100% | 033 |
+| Line / branch coverage | 90% | 100% / 97.9% | 100% / 98.5% | 033 |
+| Power at the workload | estimate | 36.0 mW | 157.2 mW with partitions | 033 |
 | Die | <= 2,117,000 / 13,800,000 um² | 2,403.36 x 880.74 um | 4,966.56 x 2,778.30 um | 023 |
 
 The power and IR figures of the top rest on the partition's Liberty power
 and are estimates. Each run's record is in `runs/`, and the table of runs in
-`runs/runs.csv`.
+`runs/runs.csv`; `make cell-classes` gives each level's placed cells by
+class.
 
 ## Building
 
