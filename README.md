@@ -33,8 +33,9 @@ every level, and every own check passed:
 On that commit `make handoff` stopped on a fault of its collecting script,
 which took the ECO's start layout for the one signed off; commit 3bd9966
 mends it, and the hand-off, built with it on the release build, passed its
-view checks (run 033). The hand-off's `CONTENTS` file names each level. The history of every release is in
-[doc/release_notes.rst](doc/release_notes.rst).
+view checks (run 033). The hand-off's `CONTENTS` file names each level.
+CI passed on 785f32b (1,525 s) and on c668530 (1,358 s). The history of every
+release is in [doc/release_notes.rst](doc/release_notes.rst).
 
 **Open:**
 
@@ -45,8 +46,10 @@ view checks (run 033). The hand-off's `CONTENTS` file names each level. The hist
   section 12). A drop toggle fed from the combinational compare is not caught
   by the bench, which has no delays, and a channel reset at the edge of a
   drop is not simulated for metastability (design review, R5).
-- CI took 1,525 s on the release commit, over its 20-minute aim, beside the
-  release sequence; the ECO bench takes twice as long to build.
+- CI takes 1,358 s alone (c668530) and took 1,525 s beside the release
+  sequence, over its 20-minute aim: the ECO level's bench takes twice as
+  long to build as the frozen top's, and nothing was moved to `make
+  signoff`.
 - Mutants: the sign-off draw catches 29 of 30 at the ECO level (survivor in
   `offset_loop`); a probe with another seed caught 21 of 30, the survivors
   all in logic older than the ECO (Gray count bits, registers never reset,
