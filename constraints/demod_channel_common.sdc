@@ -109,5 +109,9 @@ set_false_path -hold -from [get_ports {cfg_avg_shift[*] cfg_loop_shift[*]}]
 # flops in recovery at the slow corner and in removal at both corners, and
 # fails on a negative slack or a missing path (run record "Channel-ordered
 # top floorplan", section on the reset release).
+# In test mode rst_n follows the chip's rst_n past the synchronizer and the
+# regional flops, and rises only while scan_clk is stopped low, 20 ns or
+# more from any rising edge of it (interface specification, section 8), so
+# the 10 ns bound keeps its release clear of every clock edge.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -56,5 +56,9 @@ set_output_delay {*}$outside -min 0.0  $data_outputs
 # rst_n stays high while the chains shift and clears every register
 # asynchronously through the reset bypasses when it falls.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
-# No hold or removal check on rst_n: it never rises while scan_clk runs.
+# No hold or removal check on rst_n: in test mode it rises only while
+# scan_clk is stopped low, with no rising edge of scan_clk from 20 ns before
+# the rise at the pin to 20 ns after it (interface specification, section 8).
+# The 10 ns bound above and a clock insertion under 5.1 ns keep every
+# release inside that window, so no release meets a clock edge.
 set_false_path -hold -from [get_ports rst_n]

@@ -116,8 +116,12 @@ the same source as the block.
 =====================
 
 ``rst_n`` is asynchronous and active low. It may be asserted at any time,
-whether or not the clocks run, and resets the whole block. It may be released
-at any time, and each domain releases it through a synchronizer of its own.
+whether or not the clocks run, and resets the whole block. With
+``test_mode`` at 0 it may be released at any time, and each domain releases
+it through a synchronizer of its own. With ``test_mode`` at 1 it rises only
+while ``scan_clk`` is stopped low: ``scan_clk`` stays low, with no rising
+edge, from 20 ns before the rise of ``rst_n`` at its pin to 20 ns after it
+(interface specification, section 8).
 ``test_mode`` and ``scan_en`` are static in each mode, with the values below.
 
 ========= ============= =========== =================================================================

@@ -556,11 +556,14 @@ With ``test_mode`` 1 and ``scan_en`` 0, every domain, the four channels
 included, runs on the rising edge of ``scan_clk``, and every reset follows
 ``rst_n`` with no synchronizer: the first rising edge of ``scan_clk`` after
 ``rst_n`` rises is the first cycle of every domain, and a channel accepts a
-marker sampled on that edge. The enable bits and the clock-activity detectors
-do not reset a channel in test mode, and ``COUNTk`` is cleared only by
-``rst_n``. ``STATUS`` bits [7:4] and the ERROR rule for ``CFGk`` writes
-(section 7.3) still follow the enable bits and the detectors, so software
-writes ``CFGk`` in test mode only while no trace runs.
+marker sampled on that edge. While ``test_mode`` is 1, ``rst_n`` rises only
+while ``scan_clk`` is stopped low: ``scan_clk`` stays low, with no rising
+edge, from 20 ns before the rise of ``rst_n`` at its pin to 20 ns after it.
+No mode times that release against ``scan_clk``. The enable bits and the
+clock-activity detectors do not reset a channel in test mode, and ``COUNTk``
+is cleared only by ``rst_n``. ``STATUS`` bits [7:4] and the ERROR rule for
+``CFGk`` writes (section 7.3) still follow the enable bits and the detectors,
+so software writes ``CFGk`` in test mode only while no trace runs.
 
 The 25 registers that release 1.3 adds for ``DROP`` are on no chain (design
 specification, section 10). In test mode they run on ``scan_clk`` and take

@@ -441,8 +441,10 @@ the channel resets, the FIFO read-side clears, the ``fab_clk`` reset and the
 divider resets. The enable and detector terms are masked, and in the partitions
 the regional reset follows ``rst_n`` while ``test_mode`` is 1. Neither scan
 shift nor a capture cycle therefore clears a register while ``rst_n`` is
-high. Clock gates are open
-while ``scan_en`` is 1, and ``A_MEN`` of all macros is low.
+high. The release of ``rst_n`` through these paths is timed against no
+clock, so in test mode it comes only while ``scan_clk`` is stopped
+(interface specification, section 8). Clock gates are open while
+``scan_en`` is 1, and ``A_MEN`` of all macros is low.
 
 5 Floorplan
 ===========
