@@ -518,6 +518,34 @@ module pendant_demod_tb;
   end
 
   // ==========================================================================
+  // Reset release in test mode
+  // ==========================================================================
+  // With test_mode at 1, scan_clk stays low, with no edge, from 20 ns before
+  // a rise of rst_n to 20 ns after it (interface specification, section 8).
+  // Every edge is also judged against the last release, so an edge in the
+  // same time step as the rise fails whichever process runs first.
+  localparam realtime RELEASE_QUIET = 20.0;
+
+  realtime scan_edge_time    = -1.0e9;
+  realtime test_release_time = -1.0e9;
+
+  always @(posedge rst_n) begin
+    if (test_mode === 1'b1) begin
+      test_release_time = $realtime;
+      scan_low_before_release : assert (scan_clk === 1'b0 && $realtime - scan_edge_time >= RELEASE_QUIET)
+        else fail($sformatf("rst_n rose in test mode with scan_clk running: scan_clk %b, last edge %0.1f ns before",
+                            scan_clk, $realtime - scan_edge_time));
+    end
+  end
+
+  always @(scan_clk) begin
+    scan_low_after_release : assert ($realtime - test_release_time >= RELEASE_QUIET)
+      else fail($sformatf("rst_n rose in test mode with scan_clk running: scan_clk edge %0.1f ns after the rise",
+                          $realtime - test_release_time));
+    scan_edge_time = $realtime;
+  end
+
+  // ==========================================================================
   // Register and channel view
   // ==========================================================================
   function automatic void set_running(int k, bit value);
@@ -1538,10 +1566,26 @@ module pendant_demod_tb;
     end
   endfunction
 
+  // In test mode rst_n rises only with scan_clk stopped low (interface
+  // specification, section 8). It rises 40 ns after the last falling edge
+  // and 40 ns before the first rising edge back, which is then edge 1.
+  task automatic release_with_scan_clk_stopped();
+    scan_run = 1'b0;
+    wait (scan_stopped);
+    #(SCAN_PERIOD / 2.0);
+    chip_release();
+    #(SCAN_PERIOD);
+    scan_run = 1'b1;
+  endtask
+
   task automatic chip_reset_release();
     @(posedge fab_tick);
-    #5;
-    chip_release();
+    if (test_mode) begin
+      release_with_scan_clk_stopped();
+    end else begin
+      #5;
+      chip_release();
+    end
   endtask
 
   task automatic bring_up(bit [3:0] mask);
@@ -2727,9 +2771,9 @@ module pendant_demod_tb;
     return gaps[k][n];
   endfunction
 
-  // A second chip reset in test mode. rst_n rises 5 ns after a falling edge
-  // of scan_clk, and every channel's first marker is sampled on the next
-  // rising edge, edge 1 (interface specification, section 8). CTRL and CFGk
+  // A second chip reset in test mode. rst_n rises with scan_clk stopped low,
+  // and every channel's first marker is sampled on the first rising edge
+  // after it, edge 1 (interface specification, section 8). CTRL and CFGk
   // keep their reset values. Each channel then stays on one frequency: a
   // trace back to back, whose primed reference gives loop terms, and a
   // trace after each gap of one to six cycles, whose first bins take the
@@ -2759,9 +2803,9 @@ module pendant_demod_tb;
         queue_tail(k, k, (n % 2 == 0) ? -turn : turn);
       end
     end
-    #(SCAN_PERIOD / 2.0 + 5.0);
-    chip_release();
-    $display("chip reset released at %0.1f ns, 5 ns after a falling edge of scan_clk", $realtime);
+    release_with_scan_clk_stopped();
+    $display("chip reset released at %0.1f ns with scan_clk stopped low, edge 1 at %0.1f ns", release_time[0],
+             $realtime);
     repeat (2) @(posedge fab_tick);
     for (int k = 0; k < CHANNELS; k++) begin
       if (position_trace[k] != first[k] || marker_edge[k] != 1) begin
@@ -2835,7 +2879,9 @@ module pendant_demod_tb;
   // shift of all ones, then a power-up configuration and traffic again.
   // test_mode changes only with rst_n low and the clocks of all five
   // multiplexers stopped low, so no clock or bench tick sees an edge as the
-  // selects switch. The outputs are not judged in test mode, where the
+  // selects switch. rst_n then rises at least 40 ns after the last edge of
+  // scan_clk and a period before its first pulse (interface specification,
+  // section 8). The outputs are not judged in test mode, where the
   // netlists shift junk through every output register.
   //
   // It starts where the chip-reset run ends, with every channel enabled and
@@ -2868,7 +2914,7 @@ module pendant_demod_tb;
     scan_en   = 1'b1;
     #(SCAN_PERIOD / 4.0);
     rst_n     = 1'b1;
-    #(SCAN_PERIOD / 4.0);
+    #(SCAN_PERIOD);
     $display("test mode entered at %0.1f ns", $realtime);
 
     // shift, capture, shift
