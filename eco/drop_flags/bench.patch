@@ -2,8 +2,8 @@ Bench change of the drop_flags ECO: DROP in the reference model and the bench, I
 Applied by make to a copy of tb/ (patch -p1).
 Generated: diff -ruN of tb/ before and after the change.
 diff -ruN a/tb/demod_model_pkg.sv b/tb/demod_model_pkg.sv
---- a/tb/demod_model_pkg.sv	2026-12-24 21:10:09.259282222 +0000
-+++ b/tb/demod_model_pkg.sv	2026-12-24 21:41:43.977664505 +0000
+--- a/tb/demod_model_pkg.sv	2026-12-25 11:48:40.190951170 +0000
++++ b/tb/demod_model_pkg.sv	2026-12-25 11:48:40.195677151 +0000
 @@ -10,6 +10,12 @@
    localparam int LOOP_DELAY    = 6;
    localparam real PI           = 3.14159265358979323846;
@@ -142,8 +142,8 @@ diff -ruN a/tb/demod_model_pkg.sv b/tb/demod_model_pkg.sv
  
  endpackage
 diff -ruN a/tb/pendant_demod_tb.sv b/tb/pendant_demod_tb.sv
---- a/tb/pendant_demod_tb.sv	2026-12-24 21:10:09.259357493 +0000
-+++ b/tb/pendant_demod_tb.sv	2026-12-24 22:06:31.742855196 +0000
+--- a/tb/pendant_demod_tb.sv	2026-12-25 11:48:40.190016705 +0000
++++ b/tb/pendant_demod_tb.sv	2026-12-25 11:48:40.205411229 +0000
 @@ -10,7 +10,8 @@
    localparam int          CHANNELS    = 4;
    localparam realtime     FAB_PERIOD  = 10.0;
@@ -225,7 +225,7 @@ diff -ruN a/tb/pendant_demod_tb.sv b/tb/pendant_demod_tb.sv
    end
  
    // ==========================================================================
-@@ -556,6 +597,7 @@
+@@ -584,6 +625,7 @@
      ignored_count[k]  = 0;
      count_change[k]   = $realtime;
      set_running(k, 1'b0);
@@ -233,7 +233,7 @@ diff -ruN a/tb/pendant_demod_tb.sv b/tb/pendant_demod_tb.sv
    endfunction
  
    // In test mode only rst_n holds a channel (interface specification,
-@@ -616,6 +658,12 @@
+@@ -644,6 +686,12 @@
          end
          update_held(c);
        end
@@ -246,7 +246,7 @@ diff -ruN a/tb/pendant_demod_tb.sv b/tb/pendant_demod_tb.sv
      end else if (addr[3:0] == 4'h0 && addr >= 8'h10 && addr <= 8'h40) begin
        k           = int'(addr[7:4]) - 1;
        cfg_avg[k]  = int'(data[2:0]);
-@@ -669,8 +717,17 @@
+@@ -697,8 +745,17 @@
      return 32'h0;
    endfunction
  
@@ -264,7 +264,7 @@ diff -ruN a/tb/pendant_demod_tb.sv b/tb/pendant_demod_tb.sv
      if (early) begin
        value = register_value(addr);
        if (data !== 32'h0 && data !== value) begin
-@@ -693,6 +750,170 @@
+@@ -721,6 +778,170 @@
    endfunction
  
    // ==========================================================================
@@ -435,7 +435,7 @@ diff -ruN a/tb/pendant_demod_tb.sv b/tb/pendant_demod_tb.sv
    // Bus master
    // ==========================================================================
    function automatic bit transfer_to_us(ahb_op_t op);
-@@ -959,9 +1180,12 @@
+@@ -987,9 +1208,12 @@
      rec.chan      = k;
      rec.number    = trace_count[k];
      rec.freq      = sample_freq[k];
@@ -451,7 +451,7 @@ diff -ruN a/tb/pendant_demod_tb.sv b/tb/pendant_demod_tb.sv
      if (pending) begin
        gaps_pending[k][gap][delay]++;
        flipped = new model[k];
-@@ -977,11 +1201,19 @@
+@@ -1005,11 +1229,19 @@
          delay_shown[k][delay]++;
        end
      end
@@ -471,7 +471,7 @@ diff -ruN a/tb/pendant_demod_tb.sv b/tb/pendant_demod_tb.sv
      end
      expected[k].push_back(rec);
      active_record[k] = rec;
-@@ -1025,6 +1257,8 @@
+@@ -1053,6 +1285,8 @@
        if (active_record[k] != null) begin
          if (b % 8 == 7) begin
            active_record[k].last_sample[b/8] = $realtime;
@@ -480,7 +480,7 @@ diff -ruN a/tb/pendant_demod_tb.sv b/tb/pendant_demod_tb.sv
          end
          if (disturb[k]) begin
            active_record[k].disturbed = 1'b1;
-@@ -1207,6 +1441,14 @@
+@@ -1235,6 +1469,14 @@
    function automatic bit ready_next();
      bit value;
      int highs;
@@ -495,7 +495,7 @@ diff -ruN a/tb/pendant_demod_tb.sv b/tb/pendant_demod_tb.sv
      case (ready_mode)
        READY_WORST: begin
          value       = (ready_phase >= 6);
-@@ -1279,6 +1521,57 @@
+@@ -1307,6 +1549,57 @@
      return value;
    endfunction
  
@@ -553,7 +553,7 @@ diff -ruN a/tb/pendant_demod_tb.sv b/tb/pendant_demod_tb.sv
    function automatic void take_word(realtime appear);
      trace_record rec;
      int          c;
-@@ -1319,6 +1612,11 @@
+@@ -1347,6 +1640,11 @@
        end
        break;
      end
@@ -565,7 +565,7 @@ diff -ruN a/tb/pendant_demod_tb.sv b/tb/pendant_demod_tb.sv
  
      if (!match) begin
        if (cap_freq != 2'(rec.freq) || cap_first != (w == 0) || cap_last != (w == WORDS - 1)) begin
-@@ -1511,6 +1809,7 @@
+@@ -1539,6 +1837,7 @@
  
    function automatic void chip_reset_enter();
      rst_n         = 1'b0;
@@ -573,7 +573,7 @@ diff -ruN a/tb/pendant_demod_tb.sv b/tb/pendant_demod_tb.sv
      rst_fell      = 1'b1;
      chip_in_reset = 1'b1;
      ctrl          = 4'h0;
-@@ -1601,6 +1900,353 @@
+@@ -1645,6 +1944,353 @@
    endfunction
  
    // ==========================================================================
@@ -927,7 +927,7 @@ diff -ruN a/tb/pendant_demod_tb.sv b/tb/pendant_demod_tb.sv
    // Stops near the detector's loss time
    // ==========================================================================
    // A 30 ns stop, below the detector's 40 ns bound, with the enable left set.
-@@ -1673,6 +2319,35 @@
+@@ -1717,6 +2363,35 @@
      queue_trace(k, freq, PAT_TONE);
    endtask
  
@@ -963,7 +963,7 @@ diff -ruN a/tb/pendant_demod_tb.sv b/tb/pendant_demod_tb.sv
    // A 150 ns stop, beyond the detector's 120 ns bound, with the enable left
    // set. Some STATUS read must show the clock lost and the channel held.
    task automatic stop_reported(int k, int follow_traces, int freq_base);
-@@ -1682,7 +2357,7 @@
+@@ -1726,7 +2401,7 @@
        stop_channel_clock(k, 150.0, 1'b1, follow_traces, freq_base);
        begin
          wait (ch_stopped[k]);
@@ -972,7 +972,7 @@ diff -ruN a/tb/pendant_demod_tb.sv b/tb/pendant_demod_tb.sv
        end
      join
      lost = 1'b0;
-@@ -1935,6 +2610,9 @@
+@@ -1979,6 +2654,9 @@
  
    task automatic finish_run();
      settle_traces();
@@ -982,7 +982,7 @@ diff -ruN a/tb/pendant_demod_tb.sv b/tb/pendant_demod_tb.sv
      for (int k = 0; k < CHANNELS; k++) begin
        for (int i = 0; i < expected[k].size(); i++) begin
          if (expected[k][i].may_cut) begin
-@@ -2074,10 +2752,12 @@
+@@ -2118,10 +2796,12 @@
      finish_run();
    endtask
  
@@ -996,7 +996,7 @@ diff -ruN a/tb/pendant_demod_tb.sv b/tb/pendant_demod_tb.sv
      ready_mode = READY_WORST;
      clocks_started = 1'b1;
      bring_up(4'hF);
-@@ -2088,6 +2768,8 @@
+@@ -2132,6 +2812,8 @@
          queue_trace(k, hop_freq(k, n), (k % 2 == 0) ? PAT_RANDOM : PAT_TONE);
        end
      end
@@ -1005,7 +1005,7 @@ diff -ruN a/tb/pendant_demod_tb.sv b/tb/pendant_demod_tb.sv
      finish_run();
    endtask
  
-@@ -2184,6 +2866,7 @@
+@@ -2228,6 +2910,7 @@
      #(status_window + 20.0);
      ahb_read(8'h08);
      ahb_read(8'h14);
@@ -1013,7 +1013,7 @@ diff -ruN a/tb/pendant_demod_tb.sv b/tb/pendant_demod_tb.sv
      queue_sync(0, $realtime, 65);
      queue_trace(0, 2, PAT_TONE);
      present[0] = 1'b1;
-@@ -2226,12 +2909,23 @@
+@@ -2270,12 +2953,23 @@
      clocks_started = 1'b1;
      bring_up(4'hF);
      base = $realtime;
@@ -1038,7 +1038,7 @@ diff -ruN a/tb/pendant_demod_tb.sv b/tb/pendant_demod_tb.sv
      wait_position(0, 1, 1000);
      chip_reset_assert();
      $display("chip reset asserted at %0.1f ns", $realtime);
-@@ -2247,11 +2941,13 @@
+@@ -2291,11 +2985,13 @@
        status_change[k] = $realtime;
      end
      $display("chip reset released at %0.1f ns", $realtime);
@@ -1053,7 +1053,7 @@ diff -ruN a/tb/pendant_demod_tb.sv b/tb/pendant_demod_tb.sv
      ahb_ops.push_back(make_op(1'b1, 8'h04, 32'hF));
      ahb_ops.push_back(make_op(1'b0, 8'h04, 32'h0));
      ahb_ops.push_back(make_op(1'b0, 8'h10, 32'h0));
-@@ -2280,7 +2976,10 @@
+@@ -2324,7 +3020,10 @@
      ready_mode    = READY_STALL;
      stall_channel = k;
      @(stall_started);
@@ -1065,7 +1065,7 @@ diff -ruN a/tb/pendant_demod_tb.sv b/tb/pendant_demod_tb.sv
      $display("channel %0d disabled at %0.1f ns (trace %0d bin %0d) with its word stalled in the output register",
               k, $realtime, number, bin);
      while (stall_left > 0) begin
-@@ -2298,6 +2997,8 @@
+@@ -2342,6 +3041,8 @@
      ahb_ops.push_back(make_op(1'b1, 8'h04, {28'h0, ctrl | (4'b1 << k)}));
      ahb_ops.push_back(make_op(1'b1, 8'h10 + 8'(16 * k), 32'h0000_0011));
      ahb_ops.push_back(make_op(1'b1, 8'h10 + 8'(16 * k), value));
@@ -1074,7 +1074,7 @@ diff -ruN a/tb/pendant_demod_tb.sv b/tb/pendant_demod_tb.sv
      ahb_execute();
      $display("channel %0d enabled at %0.1f ns, CFG%0d 0x%02h", k, release_time[k], k, value);
      queue_sync(k, release_time[k] + 0.001, 64);
-@@ -2332,7 +3033,7 @@
+@@ -2376,7 +3077,7 @@
    task automatic test_ahb();
      ahb_op_t  op;
      realtime  base;
@@ -1083,7 +1083,7 @@ diff -ruN a/tb/pendant_demod_tb.sv b/tb/pendant_demod_tb.sv
      ch_offset = '{3.0, 6.0, 9.0, 1.0};
      clocks_started = 1'b1;
      bring_up(4'h0);
-@@ -2361,6 +3062,8 @@
+@@ -2405,6 +3106,8 @@
        ahb_ops.push_back(make_op(1'b0, unmapped[i], 32'h0));
      end
      ahb_ops.push_back(make_op(1'b1, 8'h00, 32'h1234_5678));
@@ -1092,7 +1092,7 @@ diff -ruN a/tb/pendant_demod_tb.sv b/tb/pendant_demod_tb.sv
      ahb_ops.push_back(make_op(1'b1, 8'h08, 32'hFFFF_FFFF));
      ahb_ops.push_back(make_op(1'b1, 8'h14, 32'hFFFF_FFFF));
      ahb_ops.push_back(make_op(1'b0, 8'h00, 32'h0));
-@@ -2493,9 +3196,44 @@
+@@ -2537,9 +3240,44 @@
      // cycles leaves a backlog that must leave in consecutive cycles.
      long_stall(1, 8, 61);
      long_stall(2, 8, 40);
@@ -1137,7 +1137,7 @@ diff -ruN a/tb/pendant_demod_tb.sv b/tb/pendant_demod_tb.sv
    // The FIFO of a channel holds eight words (interface specification,
    // section 5.3), and depth 8 absorbs a single stall of about 40 cycles
    // beyond the sink rules (design specification, section 4.2). With one
-@@ -2842,6 +3580,7 @@
+@@ -2888,6 +3626,7 @@
    // CFGk at their reset values, so a software restart first sets the
    // configuration of the traffic before test mode.
    task automatic test_mode_excursion();
@@ -1145,7 +1145,7 @@ diff -ruN a/tb/pendant_demod_tb.sv b/tb/pendant_demod_tb.sv
      int before_avg [CHANNELS]  = '{5, 2, 3, 7};
      int before_loop [CHANNELS] = '{1, 4, 2, 0};
      int avg [CHANNELS]  = '{6, 1, 4, 2};
-@@ -2897,11 +3636,22 @@
+@@ -2943,11 +3682,22 @@
      repeat (3) @(posedge fab_tick);
      judge = 1'b1;
      repeat (27) @(posedge fab_tick);
@@ -1169,7 +1169,7 @@ diff -ruN a/tb/pendant_demod_tb.sv b/tb/pendant_demod_tb.sv
      // registers at their reset values, then configuration
      repeat (40) @(posedge fab_tick);
      for (int a = 0; a <= 8'h44; a += 4) begin
-@@ -2944,6 +3694,7 @@
+@@ -2990,6 +3740,7 @@
    initial begin
      errors         = 0;
      finished       = 1'b0;
@@ -1177,7 +1177,7 @@ diff -ruN a/tb/pendant_demod_tb.sv b/tb/pendant_demod_tb.sv
      clocks_started = 1'b0;
      fab_cycle      = 0;
      next_uid       = 0;
-@@ -2961,6 +3712,7 @@
+@@ -3007,6 +3758,7 @@
      long_cycles    = 0;
      long_left      = 0;
      long_done      = 1'b0;
@@ -1185,7 +1185,7 @@ diff -ruN a/tb/pendant_demod_tb.sv b/tb/pendant_demod_tb.sv
      judge          = 1'b0;
      cap_valid      = 1'b0;
      cap_ready      = 1'b0;
-@@ -2984,6 +3736,7 @@
+@@ -3030,6 +3782,7 @@
      rst_fell       = 1'b0;
      ctrl           = 4'h0;
      watchdog_ns    = 2.0e6;
@@ -1193,7 +1193,7 @@ diff -ruN a/tb/pendant_demod_tb.sv b/tb/pendant_demod_tb.sv
      for (int k = 0; k < CHANNELS; k++) begin
        model[k]          = new();
        ch_period[k]      = 10.0;
-@@ -2995,6 +3748,7 @@
+@@ -3041,6 +3794,7 @@
        words_checked[k]  = 0;
        cut_words[k]      = 0;
        max_latency[k]    = 0.0;
@@ -1201,7 +1201,7 @@ diff -ruN a/tb/pendant_demod_tb.sv b/tb/pendant_demod_tb.sv
        current_valid[k]  = 1'b0;
        drive_bin[k]      = -1;
        sample_bin[k]     = -1;
-@@ -3065,6 +3819,7 @@
+@@ -3111,6 +3865,7 @@
      // whatever state they start in.
      #(0.5);
      rst_n = 1'b0;
@@ -1210,8 +1210,8 @@ diff -ruN a/tb/pendant_demod_tb.sv b/tb/pendant_demod_tb.sv
      // judge outputs once the chip reset has been low for a few cycles
      fork
 diff -ruN a/tb/reset_x_tb.sv b/tb/reset_x_tb.sv
---- a/tb/reset_x_tb.sv	2026-12-24 21:10:09.259526059 +0000
-+++ b/tb/reset_x_tb.sv	2026-12-24 21:36:23.136086454 +0000
+--- a/tb/reset_x_tb.sv	2026-12-25 11:48:40.191252266 +0000
++++ b/tb/reset_x_tb.sv	2026-12-25 11:48:40.195261070 +0000
 @@ -227,6 +227,7 @@
      repeat (8) @(posedge fab_clk);
  
