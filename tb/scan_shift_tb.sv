@@ -112,6 +112,42 @@ module scan_shift_tb;
 `endif
 
   // ==========================================================================
+  // Reset release in test mode
+  // ==========================================================================
+  // shift_clk carries scan_clk, which stays low, with no edge, from 20 ns
+  // before a rise of rst_n in test mode to 20 ns after it (interface
+  // specification, section 8).
+  localparam realtime RELEASE_QUIET = 20.0;
+
+  realtime shift_edge_time   = -1.0e9;
+  realtime test_release_time = -1.0e9;
+  int      release_errors    = 0;
+
+  always @(posedge rst_n) begin
+    if (test_mode === 1'b1) begin
+      test_release_time = $realtime;
+      scan_low_before_release : assert (shift_clk === 1'b0 && $realtime - shift_edge_time >= RELEASE_QUIET)
+        else begin
+          release_errors++;
+          $display("SCAN SHIFT FAIL rst_n rose in test mode with scan_clk running: %s",
+                   $sformatf("scan_clk %b, last edge %0.1f ns before (t=%0.1f ns)", shift_clk,
+                             $realtime - shift_edge_time, $realtime));
+        end
+    end
+  end
+
+  always @(shift_clk) begin
+    scan_low_after_release : assert ($realtime - test_release_time >= RELEASE_QUIET)
+      else begin
+        release_errors++;
+        $display("SCAN SHIFT FAIL rst_n rose in test mode with scan_clk running: %s",
+                 $sformatf("scan_clk edge %0.1f ns after the rise (t=%0.1f ns)", $realtime - test_release_time,
+                           $realtime));
+      end
+    shift_edge_time = $realtime;
+  end
+
+  // ==========================================================================
   // Patterns
   // ==========================================================================
   int length [CHAINS];
@@ -289,6 +325,7 @@ module scan_shift_tb;
     end
 
     // Clear through the test-mode reset bypass, then release for the shift
+    // with the clock stopped low, 40 ns clear of its edges on either side
     test_mode = 1'b1;
     scan_en   = 1'b1;
     rst_n     = 1'b0;
@@ -296,6 +333,7 @@ module scan_shift_tb;
       #HALF_PERIOD shift_clk = 1'b1;
       #HALF_PERIOD shift_clk = 1'b0;
     end
+    #(2 * HALF_PERIOD);
     rst_n = 1'b1;
     #HALF_PERIOD;
     scan_shift_pkg::shifting = 1'b1;
@@ -404,6 +442,7 @@ module scan_shift_tb;
       end
     end
 
+    failures += release_errors;
     if (failures == 0) begin
       $display("SCAN SHIFT PASS %0d chains, %0d cycles", CHAINS, cycles);
       $finish;
