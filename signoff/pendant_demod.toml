@@ -176,6 +176,14 @@ patch   = "tests/faults/unknown_st_valid.patch"
 command = "scripts/check_reset_x.sh rtl"
 says    = "RESET X FAIL"
 
+# rst_n released in test mode 5 ns after a falling edge of a running
+# scan_clk, in the capture run's second chip reset: the bench must fail the
+# release (interface specification, section 8).
+[[fault]]
+name  = "rst_n_release_scan_clk_running"
+patch = "tests/faults/rst_n_release_scan_clk_running.patch"
+fails = "bench"
+
 # Channel 1's clock-present register held at 1 in the routed top, so that
 # no stop is reported: the 40,000-cycle stop run of the routed netlists must
 # fail.

@@ -219,6 +219,14 @@ name  = "drop_toggle_channel_reset"
 patch = "tests/faults/drop_toggle_channel_reset.patch"
 fails = "bench"
 
+# rst_n released in test mode 5 ns after a falling edge of a running
+# scan_clk, in the capture run's second chip reset of the patched bench: the
+# bench must fail the release (interface specification, section 8).
+[[fault]]
+name  = "rst_n_release_scan_clk_running"
+patch = "tests/faults/rst_n_release_scan_clk_running_drop_flags.patch"
+fails = "bench"
+
 # The stream's valid register cleared to an unknown value in the patched
 # RTL: the four-state reset simulation must find an unknown control output.
 [[fault]]
