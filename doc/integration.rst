@@ -161,7 +161,7 @@ The channels leave reset held, because the enable bits of ``CTRL`` reset to
 No. Step
 === =========================================================================
 1   Wait until the fourth ``fab_clk`` cycle after ``rst_n`` rises. A transfer
-    before then is answered OKAY and has no effect.
+    before then is answered OKAY and may be ignored.
 2   Read ``ID`` (0x50444D32 from release 1.3, 0x50444D31 before).
 3   Write ``CFGk`` for each channel that is used. A write while the channel
     is enabled gets an ERROR response and changes nothing.
@@ -176,14 +176,17 @@ and writes back the bits that it read as 1, which clears them and no later
 drop. A channel reset leaves the bits as they are, so a loss before a restart
 stays readable; only ``rst_n`` clears them.
 
-To change the configuration of channel k, clear its bit in ``CTRL``, write
-``CFGk`` and set the bit again. Clearing the bit cuts the running trace, and
+To change the configuration of channel k, clear its bit in ``CTRL``, leave at
+least two idle cycles, write ``CFGk`` and set the bit again. Clearing the bit cuts the running trace, and
 its words that have not reached the stream's output register are dropped.
 
 With all clocks at 10 ns, the clock-activity detector always reports a stop
 of ``ch_clk{k}`` for 120 ns or more. The block then holds the channel in reset
 by itself and releases it when the clock returns, with no write. A stop of
-40 ns or less is never reported, and one in between may or may not be. A stop
+40 ns or less is never reported, and one in between may or may not be. The
+40 ns figure holds for a stop that at least two rising edges separate from
+the previous one. Two stops with a single edge between them can act as one
+stop of their combined length. A stop
 that is not reported pauses the running trace instead of resetting it, and
 the channel ignores markers until that trace's 2,048 bins have passed.
 Before any stop that may be shorter than 120 ns, software therefore clears bit
@@ -296,13 +299,12 @@ without parasitics in the project's flat timing, so a chip flow that times
 the block flat must join the two levels' parasitics on those nets, as the
 project's flat timing now does (run record "Channel-ordered top
 floorplan"). The partition's Liberty views are timed on the sign-off's
-parasitics of their corner, as the top's are. At the slow corner the top's
-Liberty asks for up to 15.8 ps less hold than flat timing at the ADC inputs of
-channels 1 and 3 (``adc1_*``, ``adc3_*``), so its hold there is optimistic by
-that much, against the project's limit of 10 ps; the front-end inputs differ
-by up to 16.2 ps, within 2% of their arcs. At the fast corner, which binds
-hold, every arc lies within 5.7 ps of flat timing (run record "Release 1.2").
-The cause at slow is open. A Liberty pin carries the partition's clock input
+parasitics of their corner, as the top's are. Every arc of the top's
+Liberty is held to flat timing of the delivered layout within 10 ps or 2% of
+the arc, whichever is larger. At the slow corner the largest difference is
+10.1 ps, on the hold of ``ahb_hwdata``, which passes by the 2% limit only.
+At the fast corner, which binds hold, every arc lies within 5.0 ps of flat
+timing (run record "Release 1.3"). A Liberty pin carries the partition's clock input
 as one lumped capacitance, where flat timing sees the resistance of the wire
 from the pin to the partition's first clock buffer.
 The fast corner uses the kit's SRAM view at -55 C, while the cells are at

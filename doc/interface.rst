@@ -346,7 +346,9 @@ A word is transferred in every ``fab_clk`` cycle in which ``st_valid`` and
 ``st_ready`` are both 1. While ``st_valid`` is 1 and ``st_ready`` is 0, every
 ``st_*`` output holds. Words of one channel leave in order. Between channels
 the order is round-robin: after a word of channel c, the next word is from the
-first channel after c, cyclically, that has a word waiting.
+first channel after c, cyclically, that has a word waiting. A word is
+waiting from the fifth ``fab_clk`` rising edge after the ``ch_clk{k}`` edge
+that offers it to its FIFO (section 7.4).
 
 5.3 Sink rules
 --------------
@@ -357,10 +359,11 @@ The sink must keep ``st_ready`` to both of these rules:
 * In any 16 consecutive ``fab_clk`` cycles, ``st_ready`` is high in at least
   10.
 
-The channel clocks may run up to 1% faster than ``fab_clk``. Under these rules
-no word is lost. A word that a channel cannot write because its FIFO is full
-is dropped, and from release 1.3 the drop is flagged in ``DROP`` (section 7.4). The FIFO depth of eight words, with its margin, is derived in
-the design specification.
+The channel clocks may run up to 1% faster or slower than ``fab_clk``. Under
+these rules no word is lost. A word that a channel cannot write because its FIFO is full
+is dropped, and from release 1.3 the drop is flagged in ``DROP`` (section
+7.4). The FIFO depth of eight words, with its margin, is derived in the design
+specification.
 
 5.4 Throughput
 --------------
@@ -375,10 +378,11 @@ delivers 4 × 16 bits per ns, 6.4 Gb/s of phase, on a stream of 12.8 Gb/s.
 --------------
 
 ``rst_n`` low resets the whole block asynchronously. It is released to each
-domain through that domain's reset synchronizer. After ``rst_n`` rises, the
-AHB-Lite slave accepts a transfer in the fourth ``fab_clk`` cycle at the
-latest; before that ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY, and a
-transfer started then is ignored and returns zero read data.
+domain through that domain's reset synchronizer. A transfer whose address
+phase is sampled on the first or second rising edge of ``fab_clk`` after
+``rst_n`` rises is ignored, one sampled on the third is taken or ignored, and
+every transfer from the fourth on is taken. An ignored transfer gets OKAY with
+``ahb_hreadyout`` 1 and zero read data.
 
 6.2 Channel reset
 -----------------
@@ -403,14 +407,19 @@ channel restarts as after power-up.
 A divided copy of each channel clock (one change every two channel cycles),
 cleared only by ``rst_n``, is sampled in ``fab_clk``. The clock is reported
 present after two changes of that copy, and lost after 8 ``fab_clk`` cycles
-without a change. The last change before a stop comes up to two channel
-cycles before it, and the copy passes two synchronizer flops, so with every
-clock at 10 ns a stop of 40 ns or less is never reported, and a stop of
-120 ns or more always is. Between the two, either can happen, and the loss
+without a change. A stop of S ns delays the next rising edge of
+``ch_clk{k}`` by S ns beyond its period, and begins when that edge was due.
+The last change before a stop comes up to two channel cycles before it, and
+the copy passes two synchronizer flops, so with every clock at 10 ns a stop
+of 40 ns or less is never reported, and a stop of 120 ns or more always is.
+The 40 ns figure holds for a stop that at least two rising edges separate
+from the previous one. Two stops with a single edge between them can act as
+one stop of their combined length. Between the two, either can happen, and the loss
 can be reported up to 120 ns after the stop began, after the clock has
 returned. The channel is then held and restarts as after any reported stop.
 After the clock returns, ``STATUS`` shows it present within 110 ns, and the
-channel no longer held within 150 ns if its enable is set.
+channel no longer held within 150 ns if its enable is set. After ``rst_n``
+rises with the clock running, ``STATUS`` shows it present within 150 ns.
 
 A stop that is not reported pauses the channel without a reset: the running
 trace goes on after the restart with the samples that follow, so one trace
@@ -447,7 +456,8 @@ phase. Reads return the value at the start of the data phase.
 ----------------
 
 The registers are listed below. Addresses not listed read 0 and ignore
-writes, with an OKAY response.
+writes, with an OKAY response. Writes to RO registers are ignored and answered
+OKAY.
 
 ======== ============ ===== ==================================================
 Address  Name         Type  Fields
@@ -478,10 +488,13 @@ the channel clocks and lag the channel by up to four ``fab_clk`` cycles.
 
 A write to ``CFGk`` while channel k is not held in reset gets an ERROR
 response and leaves the register unchanged. The test uses the hold state in
-the cycle of the address phase. A ``CFGk`` write whose address phase follows
-the data phase of a ``CTRL`` write that sets bit k is therefore accepted, and
-it completes before the channel leaves reset, because the channel's reset
-release takes at least two of its own clock cycles after the request clears.
+the cycle of the address phase. The hold state follows a ``CTRL`` write one
+cycle after its data phase. After a ``CTRL`` write that clears bit k, a
+``CFGk`` write is accepted only with at least two idle cycles between the two
+transfers. After one that sets bit k, a ``CFGk`` write with at most one idle
+cycle between them is accepted, and it completes before the channel leaves
+reset, because the channel's reset release takes at least two of its own
+clock cycles after the request clears.
 
 A ``CTRL`` write that clears bit k of a running channel cuts its trace as in
 section 6.2. A read of ``STATUS`` or ``COUNTk`` in the same cycle as a change

@@ -59,8 +59,8 @@ Clock                      Period Enters     Clocks
 ``scan_clk``               40 ns  south edge all registers, in mode ``shift`` only
 ========================== ====== ========== =================================================
 
-Any set of channel clocks may stop at any time, and a channel clock may run up
-to 1% faster than ``fab_clk``. Inside a partition the clock port is ``ch_clk``,
+Any set of channel clocks may stop at any time. The channel clocks may run up
+to 1% faster or slower than ``fab_clk``. Inside a partition the clock port is ``ch_clk``,
 constrained at 10 ns in ``func`` and 40 ns in ``shift``. The two timed modes
 are fixed by case analysis on the test pins.
 

@@ -105,6 +105,18 @@ the ECO level's sign-off parasitics::
     shift  fast  hold           0.071
     flat_timing: PASS
 
+Flat insertion and skew of every clock of the delivered layout, at slow,
+are listed below, from the same check on the same layout rebuilt byte for
+byte in run 034::
+
+    mode   clock     insertion (ns)  skew (ns)  clock pins
+    func   ch_clk0            2.880      0.291       3318
+    func   ch_clk1            2.945      0.292       3318
+    func   ch_clk2            2.671      0.291       3318
+    func   ch_clk3            2.923      0.291       3318
+    func   fab_clk            2.747      0.053        473
+    shift  scan_clk           4.046      0.363      13745
+
 The own checks of the ECO'd top passed: scan shift through all 13 chains
 (lengths and inversion traced, chains unchanged), floorplan, four-state
 after reset on the patched RTL and netlist, antenna with the stricter deck,

@@ -72,8 +72,8 @@ partition and the ECO'd top of run 033. The picture above is that top.
 | Sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | 033 |
 | Setup slack, all modes and corners | >= 0 ns | +1.180 ns | +1.038 ns | 033 |
 | Hold slack, slow and fast corners | >= 0 ns | +0.061 ns | +0.066 ns | 033 |
-| Clock insertion, port to register (flat, own check) | 5.1 ns | | 2.945 ns func; 4.046 ns shift | 033 |
-| Skew per domain (flat, own check) | 0.7 ns | | 0.292 ns func; 0.363 ns shift | 033 |
+| Clock insertion, port to register (flat, own check) | 5.1 ns | | func: `ch_clk0` to `ch_clk3` 2.880, 2.945, 2.671, 2.923 ns, `fab_clk` 2.747 ns; shift: `scan_clk` 4.046 ns | 034 |
+| Skew per domain (flat, own check) | 0.7 ns | | func: `ch_clk0` to `ch_clk3` 0.291, 0.292, 0.291, 0.291 ns, `fab_clk` 0.053 ns; shift: `scan_clk` 0.363 ns | 034 |
 | Hold, flat, at fast | >= 0 ns | | 0.061 ns func; 0.071 ns shift | 033 |
 | Static IR drop | 2.0% / 1.0% | 0.114% | 0.093% | 033 |
 | Standard-cell utilization | 53% | 51.6% of rows (own check) | n/a | 028 |
