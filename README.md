@@ -37,6 +37,12 @@ view checks (run 033). The hand-off's `CONTENTS` file names each level.
 CI passed on 785f32b (1,525 s) and on c668530 (1,358 s). The history of every
 release is in [doc/release_notes.rst](doc/release_notes.rst).
 
+After release 1.3 the documents state the test-mode rule that `rst_n` rises
+only while `scan_clk` is stopped, which the bench checks and every bench run
+keeps, and nine interface statements exactly (interface specification,
+sections 5 to 7). The constraints changed in comments only, and the layouts
+rebuild byte for byte. These commits are not yet signed off.
+
 **Open:**
 
 - The specifications of release 1.3 give the drop edge one channel edge late
