@@ -354,6 +354,21 @@ check-scan-length-selftest: $(CB)/final.odb
 	    echo "check_scan_shift fails on chains longer than the all-ones shift, as it must"; \
 	else tail -5 build/checks/scan_length_selftest.log; echo "check_scan_shift failed for another reason"; exit 1; fi
 
+# Failing input: the scan bench releasing rst_n in test mode at a falling
+# edge of the shift clock, 20 ns after its last rising edge; the bench's
+# release check must fail it (interface specification, section 8).
+check-scan-release-selftest: $(CB)/final.odb
+	@mkdir -p build/checks
+	sed '/^ *#(2 \* HALF_PERIOD);$$/d' tb/scan_shift_tb.sv > build/checks/scan_shift_tb_early_release.sv
+	@! cmp -s tb/scan_shift_tb.sv build/checks/scan_shift_tb_early_release.sv || { echo "no release wait removed"; exit 1; }
+	@if SCAN_BENCH=build/checks/scan_shift_tb_early_release.sv scripts/check_scan_shift.sh channel $(CB)/final.v \
+	    $(CB)/reports/scan_chains.txt build/scan_checks/shift_early_release > build/checks/scan_release_selftest.log 2>&1; then \
+	    echo "check_scan_shift passed a release of rst_n against a running shift clock"; exit 1; \
+	elif grep -q 'SCAN SHIFT FAIL rst_n rose in test mode with scan_clk running' build/checks/scan_release_selftest.log; then \
+	    grep -m1 'SCAN SHIFT FAIL rst_n rose' build/checks/scan_release_selftest.log; \
+	    echo "check_scan_shift fails on a release of rst_n against a running shift clock, as it must"; \
+	else tail -5 build/checks/scan_release_selftest.log; echo "check_scan_shift failed for another reason"; exit 1; fi
+
 check-reset-x-selftest:
 	@mkdir -p build/checks
 	sed "s/st_valid <= 1'b0;/st_valid <= 1'bx;/" rtl/stream_packer.sv > build/checks/stream_packer.sv
@@ -588,9 +603,9 @@ SIGNOFF_LOGS = build/checks/signoff_logs
 OWN_CHECK_JOBS ?= 4
 
 FROZEN_OWN_CHECKS = check-floorplan-channel check-floorplan-top check-scan check-reset-x check-flat-timing long-stops \
-    check-antenna check-scan-selftest check-scan-inversion-selftest check-scan-length-selftest check-reset-x-selftest \
-    check-flat-timing-selftest long-stops-selftest check-floorplan-top-selftest check-flat-reset-selftest \
-    check-flat-parasitics-selftest
+    check-antenna check-scan-selftest check-scan-inversion-selftest check-scan-length-selftest check-scan-release-selftest \
+    check-reset-x-selftest check-flat-timing-selftest long-stops-selftest check-floorplan-top-selftest \
+    check-flat-reset-selftest check-flat-parasitics-selftest
 
 # The ECO level's sign-off runs beside the own checks of the two frozen
 # levels, which need only those levels' sign-off; the ECO's own checks

@@ -46,7 +46,7 @@ liberty=$pdk/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 sram_models=("$pdk/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v"
              "$pdk/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
 sram_liberty=$pdk/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib
-bench=$root/tb/scan_shift_tb.sv
+bench=${SCAN_BENCH:-$root/tb/scan_shift_tb.sv}
 all_ones_bench=${ALL_ONES_BENCH:-$root/tb/pendant_demod_tb.sv}
 
 for tool in "$verilator" "$yosys"; do
