@@ -302,7 +302,8 @@ floorplan"). The partition's Liberty views are timed on the sign-off's
 parasitics of their corner, as the top's are. Every arc of the top's
 Liberty is held to flat timing of the delivered layout within 10 ps or 2% of
 the arc, whichever is larger. At the slow corner the largest difference is
-10.1 ps, on the hold of ``ahb_hwdata``, which passes by the 2% limit only.
+10.1 ps, on the hold of ``ahb_hwdata``, where the view asks for more hold
+than flat timing. It passes by the 2% limit only.
 At the fast corner, which binds hold, every arc lies within 5.0 ps of flat
 timing (run record "Release 1.3"). A Liberty pin carries the partition's clock input
 as one lumped capacitance, where flat timing sees the resistance of the wire

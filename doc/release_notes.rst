@@ -12,7 +12,33 @@ top ``pendant_demod``. A release is a tagged commit on which every level passes
 sign-off with the release bars, and its run record gives the verdicts, the
 figures and what was not run. The dates below are those of the run table.
 
-1 Release 1.3
+1 Release 1.3.1
+===============
+
+Release 1.3.1 is commit d4784c0, tagged ``v1.3.1``. Its record is run 034
+(Release 1.3.1), dated 2026-12-25. Its layouts are release 1.3's, rebuilt
+byte for byte.
+
+The interface specification (section 8) and the integration notes (section
+5) now state that in test mode ``rst_n`` rises only while ``scan_clk`` is
+stopped low, from 20 ns before the rise to 20 ns after it, since no mode
+times that release against ``scan_clk``. The top-level bench and the scan
+bench check the rule, every bench run keeps it, and a planted fault that
+breaks it is caught at the top and ECO levels. The constraints of both
+levels give the rule as the reason for their waiver, in comments only.
+Nine statements of the interface specification and the integration notes
+were made exact, among them the length of a clock stop and the 40 ns
+figure's condition, the first transfers after ``rst_n`` rises, and the
+idle cycles needed between a ``CTRL`` write and a ``CFGk`` write.
+
+The whole sequence ran on d4784c0 from a clean clone with an empty build
+folder: the three levels gave SIGNOFF PASS with the release bars (31, 32
+and 33 checks), and every own check and failing input behaved as it must.
+
+Open at this release: the items of release 1.3 below, and CI took 2,260 s
+beside the release sequence, over its 20-minute aim.
+
+2 Release 1.3
 =============
 
 Release 1.3 is commit 785f32b, tagged ``v1.3``. Its record is run 033
@@ -56,7 +82,7 @@ Open at this release:
   combinational compare is not caught by the zero-delay bench.
 - CI took 1,525 s, over its 20-minute aim, run beside the release sequence.
 
-2 Release 1.2.2
+3 Release 1.2.2
 ===============
 
 Release 1.2.2 is commit 9ca1a8a, tagged ``v1.2.2``. Its record is run 031
@@ -103,7 +129,7 @@ Open at this release:
 - Why the hand-off's GDS and SPEF checksums differ from release 1.2.1's
   was not looked into beyond the GDS date records.
 
-3 Release 1.2.1
+4 Release 1.2.1
 ===============
 
 Release 1.2.1 is commit a24f0e2, tagged ``v1.2.1``. Its record is run 029
@@ -142,7 +168,7 @@ aside. Run 030 then found 0 violations with the extra rules, measured the
 correlation and bounded the coupling's effect on insertion to 3 ps on the
 release build.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
 Release 1.2 is commit fb9e87f, tagged ``v1.2``. Its record is run 028
@@ -183,7 +209,7 @@ gaps to sign-off at the partition's shift setup (83 ps) and the top's scan
 outputs (up to 0.25 ns), the platform's wire values in synthesis, and the
 coupling on channel 2's 2.6 mm clock leg, which was not yet judged.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 is commit 2cf56a9, tagged ``v1.1``. Its record is run 026
@@ -222,7 +248,7 @@ chip-level use of the views, and the top's layout on the partition's timing
 views. Run 028 later timed this build's flow against sign-off, and the
 worst slacks lay 17 to 226 ps apart.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 is commit 24722b7, tagged ``v1.0``. Its record is run 024

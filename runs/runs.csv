@@ -32,3 +32,4 @@ run,commit,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 031,9ca1a8a,2026-12-24,pendant_demod,release,1.719,0.000,0.097,0,0,471080,release 1.2.2 (tag v1.2.2): chip reset run enters and leaves test mode by the rule (last shift all ones; failing input leave without reset fails on the top final netlist); layouts equal release 1.2.1 (final.def byte for byte); whole sequence on 9ca1a8a from an empty build folder; both levels SIGNOFF PASS with release bars (31 and 32 checks); every own check and failing input as it must; hand-off built; check-top-liberty PASS (2.2 ps slow); check-handoff-sdc PASS; CI passed (821 s)
 032,deef4b6,2026-12-24,pendant_demod_drop_flags,eco,1.038,0.000,0.066,0,0,473078,drop_flags ECO on the development build (layouts equal release 1.2.2): 86 cells added (82 logic; 4 hold buffers); 0 moved/resized/removed; 205 start fillers taken out; ECO check no endpoint moved under margin; ECO level signoff checks passed but lvs/drc (stale partition sign-off; drc stopped after 60 min flat); figures of record written with --only
 033,785f32b,2026-12-25,pendant_demod_drop_flags,release,1.038,0.000,0.066,0,0,473078,release 1.3 (tag v1.3): whole sequence on 785f32b from an empty build folder; demod_channel PASS (31); pendant_demod (frozen; final.def equal to release 1.2.2) PASS (32); pendant_demod_drop_flags PASS (33) with release bars; every own check and failing input as it must; CI passed (1525 s)
+034,d4784c0,2026-12-25,pendant_demod_drop_flags,release,1.038,0.000,0.066,0,0,473078,release 1.3.1 (tag v1.3.1): test-mode rst_n release rule stated and checked by the benches (fault caught at top and ECO levels); nine interface statements corrected; layouts equal release 1.3 (final.def byte for byte on a new machine); whole sequence on d4784c0 from an empty build folder; demod_channel PASS (31); pendant_demod PASS (32); pendant_demod_drop_flags PASS (33) with release bars; every own check and failing input as it must; hand-off built; check-top-liberty and check-handoff-sdc PASS; CI passed (2260 s)

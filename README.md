@@ -18,11 +18,15 @@ was added by an ECO on the routed top of release 1.2.2.
 
 ## Status
 
-**Release 1.3** is commit 785f32b (tag `v1.3`, run 033). It hands over the
-top with the `drop_flags` ECO, made on the routed top of release 1.2.2, with
-release 1.2.2's partition. On that commit, from a clean clone with an empty
-build folder, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at
-every level, and every own check passed:
+**Release 1.3.1** is commit d4784c0 (tag `v1.3.1`, run 034). It hands over
+the top with the `drop_flags` ECO, made on the routed top of release 1.2.2,
+with release 1.2.2's partition; its layouts are release 1.3's, rebuilt byte
+for byte. It adds the test-mode rule that `rst_n` rises only while
+`scan_clk` is stopped low (interface specification, section 8), which the
+benches check, and nine corrected interface statements. On that commit, from
+a clean clone with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at every level, and every own
+check passed:
 
 | Level | Verdict, release bars | Checks |
 |---|---|---|
@@ -30,32 +34,26 @@ every level, and every own check passed:
 | `pendant_demod`, the frozen top (release 1.2.2's, rebuilt byte for byte) | SIGNOFF PASS | 32 |
 | `pendant_demod_drop_flags`, the ECO'd top that is handed over | SIGNOFF PASS | 33 |
 
-On that commit `make handoff` stopped on a fault of its collecting script,
-which took the ECO's start layout for the one signed off; commit 3bd9966
-mends it, and the hand-off, built with it on the release build, passed its
-view checks (run 033). The hand-off's `CONTENTS` file names each level.
-CI passed on 785f32b (1,525 s) and on c668530 (1,358 s). The history of every
-release is in [doc/release_notes.rst](doc/release_notes.rst).
-
-After release 1.3 the documents state the test-mode rule that `rst_n` rises
-only while `scan_clk` is stopped, which the bench checks and every bench run
-keeps, and nine interface statements exactly (interface specification,
-sections 5 to 7). The constraints changed in comments only, and the layouts
-rebuild byte for byte. These commits are not yet signed off.
+`make handoff` built the hand-off on the same build, and its view checks
+passed (run 034). The hand-off's `CONTENTS` file names each level. CI passed
+on d4784c0 in 2,260 s, beside the release sequence. Commit 02370eb adds a
+failing input for the scan bench's release check, run on the development
+build only. The history of every release is in
+[doc/release_notes.rst](doc/release_notes.rst).
 
 **Open:**
 
-- The specifications of release 1.3 give the drop edge one channel edge late
-  (the 30th, not the 29th); this commit's documents are corrected, and the
-  bench's deadline stays one channel cycle looser than the specification's.
+- The bench's deadline for the drop flag is one channel cycle looser than
+  the specification's, which puts the drop edge on the 29th channel edge
+  (the bench counts from the 30th).
 - The ECO's 25 registers are on no scan chain (design specification,
   section 12). A drop toggle fed from the combinational compare is not caught
   by the bench, which has no delays, and a channel reset at the edge of a
   drop is not simulated for metastability (design review, R5).
-- CI takes 1,358 s alone (c668530) and took 1,525 s beside the release
-  sequence, over its 20-minute aim: the ECO level's bench takes twice as
-  long to build as the frozen top's, and nothing was moved to `make
-  signoff`.
+- CI took 1,358 s alone (c668530) and 2,260 s beside the release sequence
+  of release 1.3.1, over its 20-minute aim: the ECO level's bench takes
+  twice as long to build as the frozen top's, and nothing was moved to
+  `make signoff`.
 - Mutants: the sign-off draw catches 29 of 30 at the ECO level (survivor in
   `offset_loop`); a probe with another seed caught 21 of 30, the survivors
   all in logic older than the ECO (Gray count bits, registers never reset,
@@ -71,31 +69,31 @@ rebuild byte for byte. These commits are not yet signed off.
   ECO'd top.
 
 Targets against measured results follow, for the block as delivered: the
-partition and the ECO'd top of run 033. The picture above is that top.
+partition and the ECO'd top of run 034. The picture above is that top.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | 033 |
-| Setup slack, all modes and corners | >= 0 ns | +1.180 ns | +1.038 ns | 033 |
-| Hold slack, slow and fast corners | >= 0 ns | +0.061 ns | +0.066 ns | 033 |
+| Sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | 034 |
+| Setup slack, all modes and corners | >= 0 ns | +1.180 ns | +1.038 ns | 034 |
+| Hold slack, slow and fast corners | >= 0 ns | +0.061 ns | +0.066 ns | 034 |
 | Clock insertion, port to register (flat, own check) | 5.1 ns | | func: `ch_clk0` to `ch_clk3` 2.880, 2.945, 2.671, 2.923 ns, `fab_clk` 2.747 ns; shift: `scan_clk` 4.046 ns | 034 |
 | Skew per domain (flat, own check) | 0.7 ns | | func: `ch_clk0` to `ch_clk3` 0.291, 0.292, 0.291, 0.291 ns, `fab_clk` 0.053 ns; shift: `scan_clk` 0.363 ns | 034 |
-| Hold, flat, at fast | >= 0 ns | | 0.061 ns func; 0.071 ns shift | 033 |
-| Static IR drop | 2.0% / 1.0% | 0.114% | 0.093% | 033 |
+| Hold, flat, at fast | >= 0 ns | | 0.061 ns func; 0.071 ns shift | 034 |
+| Static IR drop | 2.0% / 1.0% | 0.114% | 0.093% | 034 |
 | Standard-cell utilization | 53% | 51.6% of rows (own check) | n/a | 028 |
 | Plain channels between partitions | <= 40 um | n/a | 39.84 um (own check) | 028 |
-| Cells, synthesized | | 14,926 | 9,851 (patched RTL) | 033 |
-| Standard cells placed, without fill and decap | | 18,402 and 5 SRAMs | 17,214 and 4 partitions | 033 |
-| ECO: cells added / moved / resized / removed | 140 / 0 / 0 / 0 | n/a | 86 / 0 / 0 / 0 | 033 |
-| ECO: nets routed again | 400 | n/a | 194 | 033 |
-| Phase throughput (`bench_phase_gbps`) | >= 6.4 Gb/s | 6.4 | 6.4 | 033 |
-| Router and DRC violations | 0 | 0 | 0 | 033 |
-| Scan chains: length, inversion (own check) | <= 1,300, none | 1,046, none | 1,214 and 456, none | 033 |
-| Top Liberty against flat timing (own check) | 2% or 10 ps | | 10.1 ps slow, 5.0 ps fast | 033 |
-| Hand-off SDC slack against sign-off (own check) | 1 ps | | 0.20 ps | 033 |
-| Mutants caught (all / control) | 85% / 70% | 86.7% / 95% | 96.7% / 100% | 033 |
-| Line / branch coverage | 90% | 100% / 97.9% | 100% / 98.5% | 033 |
-| Power at the workload | estimate | 36.0 mW | 157.2 mW with partitions | 033 |
+| Cells, synthesized | | 14,926 | 9,851 (patched RTL) | 034 |
+| Standard cells placed, without fill and decap | | 18,402 and 5 SRAMs | 17,214 and 4 partitions | 034 |
+| ECO: cells added / moved / resized / removed | 140 / 0 / 0 / 0 | n/a | 86 / 0 / 0 / 0 | 034 |
+| ECO: nets routed again | 400 | n/a | 194 | 034 |
+| Phase throughput (`bench_phase_gbps`) | >= 6.4 Gb/s | 6.4 | 6.4 | 034 |
+| Router and DRC violations | 0 | 0 | 0 | 034 |
+| Scan chains: length, inversion (own check) | <= 1,300, none | 1,046, none | 1,214 and 456, none | 034 |
+| Top Liberty against flat timing (own check) | 2% or 10 ps | | 10.1 ps slow, 5.0 ps fast | 034 |
+| Hand-off SDC slack against sign-off (own check) | 1 ps | | 0.20 ps | 034 |
+| Mutants caught (all / control) | 85% / 70% | 86.7% / 95% | 96.7% / 100% | 034 |
+| Line / branch coverage | 90% | 100% / 97.9% | 100% / 98.5% | 034 |
+| Power at the workload | estimate | 36.0 mW | 157.2 mW with partitions | 034 |
 | Die | <= 2,117,000 / 13,800,000 um² | 2,403.36 x 880.74 um | 4,966.56 x 2,778.30 um | 023 |
 
 The power and IR figures of the top rest on the partition's Liberty power
