@@ -36,7 +36,8 @@ check passed:
 
 `make handoff` built the hand-off on the same build, and its view checks
 passed (run 034). The hand-off's `CONTENTS` file names each level. CI passed
-on d4784c0 in 2,260 s, beside the release sequence. Commit 02370eb adds a
+on d4784c0 in 2,260 s, beside the release sequence, and on 6d72ebc in
+2,044 s. Commit 02370eb adds a
 failing input for the scan bench's release check, run on the development
 build only. The history of every release is in
 [doc/release_notes.rst](doc/release_notes.rst).
@@ -50,10 +51,10 @@ build only. The history of every release is in
   section 12). A drop toggle fed from the combinational compare is not caught
   by the bench, which has no delays, and a channel reset at the edge of a
   drop is not simulated for metastability (design review, R5).
-- CI took 1,358 s alone (c668530) and 2,260 s beside the release sequence
-  of release 1.3.1, over its 20-minute aim: the ECO level's bench takes
-  twice as long to build as the frozen top's, and nothing was moved to
-  `make signoff`.
+- CI took 2,044 s alone on this machine (6d72ebc) and 2,260 s beside the
+  release sequence of release 1.3.1, over its 20-minute aim: the ECO level's
+  bench takes twice as long to build as the frozen top's, and nothing was
+  moved to `make signoff`.
 - Mutants: the sign-off draw catches 29 of 30 at the ECO level (survivor in
   `offset_loop`); a probe with another seed caught 21 of 30, the survivors
   all in logic older than the ECO (Gray count bits, registers never reset,
